@@ -1,0 +1,348 @@
+Interface
+=========
+
+This page gives every port and register of ``tdfe`` and of its engine
+partition ``tdfe_engine``, with the outcome wherever two requests can meet on
+one address or resource. The signal processing that produces the data is
+defined in the specification.
+
+All data interfaces use valid/ready. A transfer happens in a cycle of the
+interface's clock in which both valid and ready are high. Once valid is high,
+the sender holds valid and data until the transfer. Every top-level port is
+registered next to its pin, so ready and valid outputs come straight from
+flip-flops.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, 900 MHz (1111 ps).
+   * - ``clk_fe``
+     - in
+     -
+     - Front-end clock, 600 MHz (1666 ps).
+   * - ``clk_reg``
+     - in
+     -
+     - Register port clock, 100 MHz (10 ns).
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core domain reset, active low, asserted asynchronously.
+   * - ``rst_fe_n``
+     - in
+     - async
+     - Front-end domain reset, active low.
+   * - ``rst_reg_n``
+     - in
+     - async
+     - Register domain reset, active low.
+   * - ``sym_valid``
+     - in
+     - clk_fe
+     - A symbol is offered on ``sym_data``.
+   * - ``sym_ready``
+     - out
+     - clk_fe
+     - The block takes the offered symbol.
+   * - ``sym_data[31:0]``
+     - in
+     - clk_fe
+     - Symbol word, see `Symbol word`_.
+   * - ``tap_valid``
+     - in
+     - clk_fe
+     - A tap word is offered on ``tap_data``.
+   * - ``tap_ready``
+     - out
+     - clk_fe
+     - The block takes the offered tap word.
+   * - ``tap_data[63:0]``
+     - in
+     - clk_fe
+     - Tap word, see `Tap word`_.
+   * - ``err_valid``
+     - out
+     - clk_fe
+     - An error record is offered on ``err_data``.
+   * - ``err_ready``
+     - in
+     - clk_fe
+     - The adaptation engine takes the record.
+   * - ``err_data[31:0]``
+     - out
+     - clk_fe
+     - Error record, see `Error record`_.
+   * - ``dec_valid``
+     - out
+     - clk_core
+     - A decoded byte is offered on ``dec_data``.
+   * - ``dec_ready``
+     - in
+     - clk_core
+     - The FEC takes the byte.
+   * - ``dec_data[15:0]``
+     - out
+     - clk_core
+     - Decoded byte word, see `Decoded byte word`_.
+   * - ``reg_req``
+     - in
+     - clk_reg
+     - Register request, four-phase handshake.
+   * - ``reg_ack``
+     - out
+     - clk_reg
+     - Register acknowledge.
+   * - ``reg_write``
+     - in
+     - clk_reg
+     - 1 for a write, 0 for a read. Stable while ``reg_req`` is high.
+   * - ``reg_addr[15:0]``
+     - in
+     - clk_reg
+     - Byte address, bits [1:0] ignored. Stable while ``reg_req`` is high.
+   * - ``reg_wdata[31:0]``
+     - in
+     - clk_reg
+     - Write data. Stable while ``reg_req`` is high.
+   * - ``reg_rdata[31:0]``
+     - out
+     - clk_reg
+     - Read data, valid while ``reg_ack`` is high after a read.
+   * - ``scan_en``
+     - in
+     - shift
+     - Scan shift enable. Held at 0 in functional operation.
+   * - ``scan_in[3:0]``
+     - in
+     - shift
+     - Scan chain inputs.
+   * - ``scan_out[3:0]``
+     - out
+     - shift
+     - Scan chain outputs.
+
+Symbol word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Sample ``y``, two's complement, 256 units per level step of 1 (so
+       level +7 is 1792).
+   * - [20:16]
+     - Channel 0 to 31. Bits [20:19] select the engine, bits [18:16] the
+       channel inside it.
+   * - [21]
+     - Segment start: 1 on the first symbol of every segment.
+   * - [22]
+     - Field sync: 1 on the first symbol of a field-sync segment (together
+       with bit 21).
+   * - [31:23]
+     - Reserved, ignored.
+
+Tap word
+~~~~~~~~
+
+A tap set holds the 280 taps of one channel and is sent as 94 tap words with
+indices 0 to 93 in order. Tap number ``3 * index + k`` is carried in field k.
+Taps 0 to 23 are the head taps a\ :sub:`1` to a\ :sub:`24`, taps 24 to 279
+are the tail taps t\ :sub:`25` to t\ :sub:`280`, and taps 280 and 281 are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Tap ``3 * index``, two's complement, 2\ :sup:`14` units per 1.0.
+   * - [31:16]
+     - Tap ``3 * index + 1``.
+   * - [47:32]
+     - Tap ``3 * index + 2``.
+   * - [54:48]
+     - Word index 0 to 93.
+   * - [59:55]
+     - Channel 0 to 31.
+   * - [60]
+     - Last: 1 on word 93 and on no other word.
+   * - [63:61]
+     - Reserved, ignored.
+
+Error record
+~~~~~~~~~~~~
+
+One record is sent for every symbol of an enabled channel from the channel's
+start (see the specification), in the channel's symbol order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Error ``e``, two's complement, 256 units per level step, saturated.
+   * - [18:16]
+     - Decision level index of the symbol (level ``2 * index - 7``).
+   * - [19]
+     - Data symbol: 1 if the symbol stepped a trellis decoder.
+   * - [20]
+     - Segment start, as received.
+   * - [21]
+     - Field sync, as received.
+   * - [26:22]
+     - Channel.
+   * - [31:27]
+     - Zero.
+
+Decoded byte word
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - Decoded byte, first decoded symbol in bits [7:6].
+   * - [12:8]
+     - Channel.
+   * - [13]
+     - Field flag: 1 on each decoder's first byte of a field.
+   * - [15:14]
+     - Zero.
+
+Engine partition ports
+----------------------
+
+``tdfe_engine`` has one parameter, ``TAP_UNITS`` (default 32), which the top
+never overrides. Its resets are synchronous and come already synchronized
+from the top. Channel numbers at the engine are the three low bits of the
+top-level channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_core``, ``clk_fe``
+     - in
+     -
+     - Clocks, as at the top.
+   * - ``rst_core_n``
+     - in
+     - clk_core
+     - Core domain reset: clears every memory, taps included.
+   * - ``rst_fe_n``
+     - in
+     - clk_fe
+     - Front-end domain reset.
+   * - ``rst_link_core_n``
+     - in
+     - clk_core
+     - Low while either domain is in reset. Resets the core half of the
+       symbol FIFOs and restarts every channel.
+   * - ``rst_link_fe_n``
+     - in
+     - clk_fe
+     - Low while either domain is in reset. Resets the front-end half of
+       the symbol FIFOs.
+   * - ``sym_valid``
+     - in
+     - clk_fe
+     - A symbol for this engine is on ``sym_data``. Taken in every cycle in
+       which it is high.
+   * - ``sym_data[20:0]``
+     - in
+     - clk_fe
+     - {field sync, segment start, channel[2:0], sample[15:0]}.
+   * - ``sym_space[7:0]``
+     - out
+     - clk_fe
+     - Bit c: channel c's FIFO has room for at least 8 more symbols. Low
+       during reset and until the memories are cleared.
+   * - ``tap_avail[7:0]``
+     - in
+     - clk_core
+     - Bit c: a complete tap set for channel c waits in staging.
+   * - ``tap_take``
+     - out
+     - clk_core
+     - One-cycle pulse: the engine takes the set of ``tap_take_channel``.
+   * - ``tap_take_channel[2:0]``
+     - out
+     - clk_core
+     - Channel of the set taken, valid with ``tap_take``.
+   * - ``tap_wvalid``
+     - in
+     - clk_core
+     - A word of the taken set is on ``tap_wdata``. The 35 words of a set
+       follow in order, one per cycle, starting 2 to 8 cycles after
+       ``tap_take``. A gap is allowed.
+   * - ``tap_wdata[127:0]``
+     - in
+     - clk_core
+     - Eight taps, the lowest-numbered in bits [15:0]. Words 0 to 2 carry
+       taps 0 to 23 (head), words 3 to 34 carry taps 24 to 279 (tail).
+   * - ``err_valid``, ``err_ready``, ``err_data[31:0]``
+     - out, in, out
+     - clk_core
+     - Error records, as at the top with channel bits [26:25] zero.
+   * - ``dec_valid``, ``dec_ready``, ``dec_data[15:0]``
+     - out, in, out
+     - clk_core
+     - Decoded bytes, as at the top with channel bits [12:11] zero.
+   * - ``cfg_dec_en[7:0]``
+     - in
+     - clk_core
+     - Per channel: send decoded bytes.
+   * - ``cfg_err_en[7:0]``
+     - in
+     - clk_core
+     - Per channel: send error records.
+   * - ``sts_ready``
+     - out
+     - clk_core
+     - The engine has cleared its memories and runs.
+   * - ``sts_symbol``, ``sts_symbol_channel[2:0]``
+     - out
+     - clk_core
+     - One-cycle pulse per symbol processed, and its channel.
+   * - ``sts_restart``, ``sts_restart_channel[2:0]``
+     - out
+     - clk_core
+     - One-cycle pulse when a channel restarts after a lost symbol, and its
+       channel.
+   * - ``sts_commit``, ``sts_commit_channel[2:0]``
+     - out
+     - clk_core
+     - One-cycle pulse when a tap set is committed, and its channel.
+   * - ``scan_en``
+     - in
+     - shift
+     - Scan shift enable.
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - shift
+     - Chain 0 is clocked by clk_core, chain 1 by clk_fe.
