@@ -346,3 +346,112 @@ top-level channel.
      - in, out
      - shift
      - Chain 0 is clocked by clk_core, chain 1 by clk_fe.
+
+Registers
+---------
+
+Registers live in ``clk_core``. The host raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block performs the
+access and raises ``reg_ack`` (with ``reg_rdata`` for a read), the host drops
+``reg_req``, and the block drops ``reg_ack``. A new request may start once
+``reg_ack`` is low. Addresses not listed read 0 and ignore writes, and writes
+to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Address
+     - Name
+     - Access
+     - Meaning
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x54444645.
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - Bits [3:0]: engine 3 to 0 has cleared its memories and runs.
+   * - 0x0008
+     - ``SETS_COMMITTED``
+     - RO
+     - Tap sets committed, all channels, 32 bits, wrapping.
+   * - 0x000C
+     - ``SETS_DROPPED``
+     - RO
+     - Tap sets dropped as incomplete or faulty, 32 bits, wrapping.
+   * - 0x0010
+     - ``SETS_REPLACED``
+     - RO
+     - Waiting tap sets replaced by a newer set of the same channel.
+   * - 0x0100 + 4c
+     - ``CH_CONFIG[c]``
+     - RW
+     - Bit 0 ``dec_en`` and bit 1 ``err_en`` of channel c, both 1 after
+       reset.
+   * - 0x0200 + 4c
+     - ``CH_SYMBOLS[c]``
+     - RO
+     - Symbols of channel c taken from its FIFO, waiting or running, 32
+       bits, wrapping.
+   * - 0x0300 + 4c
+     - ``CH_RESTARTS[c]``
+     - RO
+     - Restarts of channel c after a lost symbol, 16 bits, wrapping.
+   * - 0x0400 + 4c
+     - ``CH_COMMITS[c]``
+     - RO
+     - Tap sets committed to channel c, 16 bits, wrapping.
+
+Counters and configuration return to 0 (``CH_CONFIG`` to 3) on a reset of
+``clk_core`` only.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A tap set for a channel that is in a burst
+     - The set waits in its slot and is committed after the burst ends.
+       The burst keeps the old taps.
+   * - A second complete set for a channel whose first set still waits
+     - The second replaces the first, which is counted in
+       ``SETS_REPLACED``.
+   * - A tap word with a missing or repeated index
+     - The set is dropped and counted in ``SETS_DROPPED``. Words are
+       discarded up to the next word with index 0. A repeated index 0
+       starts a new set.
+   * - Sets for several channels that can all be committed
+     - The order between channels is free. Each engine commits one set at a
+       time.
+   * - A write to ``CH_CONFIG[c]`` during a burst of channel c
+     - The burst in progress keeps the old setting. Bursts that begin after
+       the write use the new one.
+   * - A read of a counter while it counts
+     - The value is the count before the ``clk_core`` cycle in which the
+       read is performed. The 32 bits are read in one cycle, so they are
+       consistent.
+   * - A write and a count in the same cycle
+     - Counters are read-only, so the write is ignored.
+   * - Error records and bytes of different channels
+     - The order between channels, and between engines, is free. Within a
+       channel, error records come in symbol order and bytes in the order
+       in which they are completed.
+   * - ``rst_core_n`` alone in the middle of a transfer
+     - ``sym_ready``, ``tap_ready`` and ``err_valid`` fall within three
+       ``clk_fe`` cycles, ``dec_valid`` at once. A tap set cut short is
+       dropped. A register request is held until the core leaves reset.
+   * - ``rst_fe_n`` alone in the middle of a transfer
+     - The front-end ports drop ready and valid at once. A tap set cut
+       short is dropped and counted once the next set begins.
+   * - ``rst_reg_n`` alone in the middle of a transfer
+     - ``reg_ack`` falls at once. A write that had reached ``clk_core`` is
+       performed.
+   * - An access in the first cycle after a reset ends
+     - It is handled as at any other time: a valid waits for ready, and a
+       request is acknowledged once the core is out of reset.
