@@ -297,9 +297,10 @@ top-level channel.
    * - ``tap_wvalid``
      - in
      - clk_core
-     - A word of the taken set is on ``tap_wdata``. The 35 words of a set
-       follow in order, one per cycle, starting 2 to 8 cycles after
-       ``tap_take``. A gap is allowed.
+     - A word of the taken set is on ``tap_wdata``. The 35 words of the set
+       follow ``tap_take`` in order, after any delay and with any gaps. The
+       engine takes no other set until all 35 have arrived, and the top
+       drops ``tap_avail`` for the taken set at once.
    * - ``tap_wdata[127:0]``
      - in
      - clk_core
