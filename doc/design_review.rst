@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the plan. Each
+row gives the failing case they showed, its severity, the fix that the
+specification now carries, and the test or run that covers it. Where the
+covering run has not passed yet, the row says so.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 832 mod 12 = 4, so a decoder index of ``n mod 12`` puts sync symbols
+       into the decoders and shifts their order every segment. Without a
+       segment mark, a reset that loses 42 symbols leaves every decoder on
+       another decoder's symbols for good.
+     - Serious
+     - ``sym_data`` marks segment start and field sync. The feedback runs
+       in raw symbol time with sync levels fed back, only data symbols step
+       the decoders in the A/53 order, and a channel restarts after any
+       reset or lost symbol (at the next field sync, see S2).
+     - Segment and field syncs in every bench stream; the per-domain reset
+       runs and the lost-symbol case compare against the model after the
+       restart.
+   * - R2
+     - Two 256x64 macros hold seven sets, not one per channel. With eight
+       sets for engine 0 in staging and the adaptation engine not taking
+       errors, engine 0 stalls mid-burst, no commit frees a slot, and
+       ``tap_ready`` never rises.
+     - Serious
+     - Seven set slots with a pending table, commits to channels outside
+       the current burst even while the engine is stalled, and replacement
+       of a waiting set (S3).
+     - Bench run with ``err_ready`` and ``dec_ready`` held low while sets
+       for all eight channels of one engine arrive.
+   * - R3
+     - Tap macros are read every cycle and have no write mask. Streamed over
+       64 bits a commit takes 70 cycles, and the rate falls to 80.0 Msym/s,
+       below 86.1.
+     - Serious
+     - A 512-bit landing register, 8 stolen cycles per commit.
+     - ``FIGURE engine_msym_s`` of the workload run, with sets at the full
+       tap-port rate, against the goal of 86.1.
+   * - R4
+     - A set cut by a one-sided reset was framed by a header or a count, so
+       the unreset side misframed every later set, or completed one
+       channel's set with another's words.
+     - Serious
+     - Self-describing tap words (channel, index 0 to 93, last flag),
+       commit only of complete in-order sets, partial sets dropped and
+       counted.
+     - Bench runs resetting ``clk_core`` alone and ``clk_fe`` alone in the
+       middle of a set.
+   * - R5
+     - +10% M1 to M4 capacitance costs a wire-heavy SS path 30 to 35 ps,
+       and a banned SLVT end flop about 16 ps more, against 30 ps kept.
+       No hold margin at FF was kept.
+     - Serious
+     - At freeze at least 50 ps of setup slack at SS on ``clk_core`` and
+       10 ps of hold at FF, LVT and RVT flops preferred, and a timing run at
+       +10% M1 to M4 capacitance before the update.
+     - The freeze timing run recorded in ``runs/`` (not run yet).
+   * - R6
+     - Head taps written back at the end of a burst could undo a commit
+       made in the same switch slot.
+     - Minor
+     - Head taps are written only by a commit.
+     - Bench run committing a set to a channel while it is in a burst.
+   * - R7
+     - A cleared 3-bit history entry reads as level -7 and feeds back full
+       scale through every tap after a reset.
+     - Minor
+     - Decisions before the channel's start contribute nothing, in the RTL
+       and in the model.
+     - Reset runs compared against the model from the first symbol after
+       the restart.
+   * - R8
+     - The error value used the best state's own sample, which belongs to
+       its predecessor.
+     - Minor
+     - The error is ``z`` of the surviving predecessor minus the level on
+       that branch.
+     - Model comparison of every error record.
+   * - R9
+     - 0.12 um2 per instance is below the smallest 2-input gate once 3,000
+       flops and 3,300 hold buffers are counted.
+     - Minor
+     - 0.145 um2 and 27,000 instances per engine, 197 x 110 um, corrected
+       after the first synthesis.
+     - First synthesis cell count and the placed utilization script.
+   * - R10
+     - More than 32 tap units cannot be fed from 512 bits a cycle.
+     - Minor
+     - ``S = ceil(256 / min(TAP_UNITS, 32))``, legal values 32 and 48.
+     - The specification's parameter table.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - History decisions taken at the next step of the symbol's own
+       decoder arrive too late across a segment sync (decoder 0 steps at
+       820 and next at 844, but the tail of 845 needs ``dh[820]`` during
+       slot 844) and hundreds of symbols late across a field sync.
+     - Serious
+     - ``dh[m]`` is fixed when ``m + 12`` is processed: the survivor entry
+       if ``m + 12`` steps the same decoder, else ``d~[m]``. The model
+       uses the same rule.
+     - Bench streams with long echoes across segment and field syncs,
+       compared against the model.
+   * - S2
+     - Each decoder takes 69 symbols a segment, so after a restart at an
+       arbitrary segment start the byte phase and the decoder order (which
+       depends on the segment number modulo 3) are unknown, and every byte
+       would be shifted.
+     - Serious
+     - A channel restarts only at a field sync, where decoder order and
+       byte phase are fixed.
+     - Lost-symbol and reset runs, compared against the model.
+   * - S3
+     - Sets for a channel in a stalled burst fill every slot, and a limit
+       of one commit per burst blocks other channels' sets, so
+       ``tap_ready`` waits on ``err_ready``.
+     - Serious
+     - A newer complete set replaces a waiting one of the same channel, and
+       an engine commits to any channel outside its current burst with no
+       per-burst limit, also while stalled. At most five of the seven
+       slots can be held.
+     - The stalled-engine bench run.
+   * - S4
+     - Field-sync symbols without a fixed level (the middle PN63, which
+       changes sign every field, and the reserved symbols) would be fed
+       back from a table with the wrong sign or content.
+     - Serious
+     - Such symbols are fed back from a two-level slicer on ``z``, and the
+       last 12 from the previous segment's decisions.
+     - Bench streams whose field syncs alternate the middle PN63 and carry
+       random reserved symbols, with echoes across the field sync.
+   * - S5
+     - The top's drop analysis sees only its own six SRAMs (10 mW), not the
+       engines' (72 mW of SRAMs before logic), so both levels can pass
+       1.5% while the total exceeds 3%.
+     - Serious
+     - Each engine's total power from its workload run is applied at its
+       M6 supply pins in the top's drop analysis, with the 1.5% limit kept.
+     - The top-level drop analysis (not run yet).
