@@ -1,0 +1,112 @@
+// Symbol distributor
+
+module top_distributor (
+  input  logic             clk_fe,
+  input  logic             link_fe_reset_n,
+  input  logic             engines_ready,
+  input  logic             sym_valid,
+  output logic             sym_ready,
+  input  logic [22:0]      sym_data,
+  input  logic [3:0][7:0]  engine_space,
+  output logic [3:0]       engine_valid,
+  output logic [3:0][20:0] engine_data
+);
+
+  localparam int DEPTH = 4;
+
+  logic                  input_valid;
+  logic [22:0]           input_data;
+  logic                  ready_seen;
+  logic                  arriving;
+  logic [22:0]           queue [DEPTH];
+  logic [1:0]            head;
+  logic [1:0]            tail;
+  logic [2:0]            count;
+  logic [2:0]            count_next;
+  logic [22:0]           head_data;
+  logic [1:0]            head_engine;
+  logic [2:0]            head_channel;
+  logic [3:0][7:0]       space;
+  logic                  dispatch;
+
+  // capture the port
+  always_ff @(posedge clk_fe) begin
+    if (!link_fe_reset_n) begin
+      input_valid <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      input_valid <= sym_valid;
+      ready_seen <= sym_ready;
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    input_data <= sym_data;
+  end
+
+  assign arriving = input_valid & ready_seen;
+
+  // register engine space
+  always_ff @(posedge clk_fe) begin
+    if (!link_fe_reset_n) begin
+      space <= '0;
+    end else begin
+      space <= engine_space;
+    end
+  end
+
+  // send the head when its channel has room
+  assign head_data = queue[head];
+  assign head_engine = head_data[20:19];
+  assign head_channel = head_data[18:16];
+  assign dispatch = (count != 3'd0) & space[head_engine][head_channel];
+
+  // store arriving symbols
+  always_ff @(posedge clk_fe) begin
+    if (arriving) begin
+      queue[tail] <= input_data;
+    end
+  end
+
+  assign count_next = count + {2'b00, arriving} - {2'b00, dispatch};
+
+  always_ff @(posedge clk_fe) begin
+    if (!link_fe_reset_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      head <= head + {1'b0, dispatch};
+      tail <= tail + {1'b0, arriving};
+      count <= count_next;
+    end
+  end
+
+  // offer ready with room for the words in flight
+  // A word may already sit in the capture register and another may be taken in the next cycle.
+  always_ff @(posedge clk_fe) begin
+    if (!link_fe_reset_n) begin
+      sym_ready <= 1'b0;
+    end else begin
+      sym_ready <= engines_ready & ({1'b0, count_next} + {3'b000, sym_ready} <= 4'(DEPTH - 1));
+    end
+  end
+
+  // drive one register stage per engine
+  always_ff @(posedge clk_fe) begin
+    if (!link_fe_reset_n) begin
+      engine_valid <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        engine_valid[e] <= dispatch & (head_engine == 2'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    for (int e = 0; e < 4; e++) begin
+      engine_data[e] <= {head_data[22:21], head_data[18:0]};
+    end
+  end
+
+endmodule
