@@ -1,0 +1,870 @@
+// Kitalpha-TDFE top-level testbench
+
+`timescale 1ns / 1ps
+
+module tdfe_tb;
+
+  localparam int CHANNELS = 32;
+  localparam int MAX_PHASES = 16;
+  localparam int CASE_SPACE = 1024;
+  localparam int SYMBOL_SPACE = 1 << 17;
+  localparam int TAP_SPACE = 1 << 14;
+  localparam int BYTE_SPACE = 1 << 14;
+  localparam int MAX_REPORTS = 30;
+
+  // command codes of case.hex, as tests/cases/generate.py writes them
+  localparam int END = 0;
+  localparam int SEND_SYMBOLS = 1;
+  localparam int SEND_TAPS = 2;
+  localparam int WAIT_SENT = 3;
+  localparam int DRAIN = 4;
+  localparam int RESET_ASSERT = 5;
+  localparam int RESET_RELEASE = 6;
+  localparam int WAIT_NS = 7;
+  localparam int REG_READ = 8;
+  localparam int REG_WRITE = 9;
+  localparam int REG_WAIT = 10;
+  localparam int REG_POLL = 11;
+  localparam int SET_READY = 12;
+  localparam int MEASURE_START = 13;
+  localparam int MEASURE_STOP = 14;
+  localparam int CHECK_SETS = 15;
+
+  localparam int CORE = 0;
+  localparam int FE = 1;
+  localparam int REG = 2;
+  localparam logic [31:0] ALL = 32'hFFFFFFFF;
+
+  // clocks
+  real core_period = 1.111;
+  real fe_period = 1.666;
+  real reg_period = 10.0;
+  logic clk_core = 1'b0;
+  logic clk_fe = 1'b0;
+  logic clk_reg = 1'b0;
+
+  // resets
+  logic rst_core_n = 1'b0;
+  logic rst_fe_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  // ports
+  logic        sym_valid = 1'b0;
+  logic        sym_ready;
+  logic [31:0] sym_data = '0;
+  logic        tap_valid = 1'b0;
+  logic        tap_ready;
+  logic [63:0] tap_data = '0;
+  logic        err_valid;
+  logic        err_ready = 1'b0;
+  logic [31:0] err_data;
+  logic        dec_valid;
+  logic        dec_ready = 1'b0;
+  logic [15:0] dec_data;
+  logic        reg_req = 1'b0;
+  logic        reg_ack;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = '0;
+  logic [3:0]  scan_out;
+
+  tdfe dut (
+    .clk_core  (clk_core),
+    .clk_fe    (clk_fe),
+    .clk_reg   (clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_fe_n  (rst_fe_n),
+    .rst_reg_n (rst_reg_n),
+    .sym_valid (sym_valid),
+    .sym_ready (sym_ready),
+    .sym_data  (sym_data),
+    .tap_valid (tap_valid),
+    .tap_ready (tap_ready),
+    .tap_data  (tap_data),
+    .err_valid (err_valid),
+    .err_ready (err_ready),
+    .err_data  (err_data),
+    .dec_valid (dec_valid),
+    .dec_ready (dec_ready),
+    .dec_data  (dec_data),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // case data
+  logic [31:0] case_words [CASE_SPACE];
+  logic [31:0] symbol_words [SYMBOL_SPACE];
+  logic [63:0] tap_words [TAP_SPACE];
+  logic [31:0] error_words [SYMBOL_SPACE];
+  logic [15:0] byte_words [BYTE_SPACE];
+  int phase_count;
+  int symbol_first [MAX_PHASES];
+  int symbol_count [MAX_PHASES];
+  int tap_first [MAX_PHASES];
+  int tap_count [MAX_PHASES];
+  int error_first [MAX_PHASES];
+  int error_count [MAX_PHASES];
+  int byte_first [MAX_PHASES];
+  int byte_count [MAX_PHASES];
+  string test_name;
+  string folder;
+
+  // bookkeeping
+  int errors = 0;
+  int records_checked = 0;
+  int bytes_checked = 0;
+  longint core_cycles = 0;
+
+  function automatic real now_us();
+    return $realtime / 1000.0;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_REPORTS) begin
+      $display("ERROR [%0.3f us] %s", now_us(), message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%9.3f us] %s", now_us(), message);
+  endfunction
+
+  // clock generators
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.2;
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #0.5;
+    forever begin
+      clk_fe = 1'b1;
+      #(fe_period / 2.0);
+      clk_fe = 1'b0;
+      #(fe_period / 2.0);
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      clk_reg = 1'b1;
+      #(reg_period / 2.0);
+      clk_reg = 1'b0;
+      #(reg_period / 2.0);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycles++;
+  end
+
+  // reset state seen by the monitors
+  bit core_in_reset = 1'b1;
+  bit fe_in_reset = 1'b1;
+  bit reg_in_reset = 1'b1;
+  int core_reset_fe_edges = 0;
+  int fe_reset_fe_edges = 0;
+  int core_reset_core_edges = 0;
+  int reg_reset_reg_edges = 0;
+  realtime ready_expected_from = 0;
+  bit ready_watch = 1'b0;
+
+  // symbol sender
+  int  symbol_phase = -1;
+  int  symbol_queued = -1;
+  bit  symbol_active = 1'b0;
+  bit  symbol_stop = 1'b0;
+  bit  symbol_taking = 1'b0;
+  int  symbol_index = 0;
+  int  symbol_sent = 0;
+  longint symbols_total = 0;
+
+  always @(negedge clk_fe) begin
+    if (symbol_taking) begin
+      symbol_taking = 1'b0;
+      symbol_sent++;
+      symbols_total++;
+      symbol_index++;
+      if (symbol_stop || symbol_index == symbol_first[symbol_phase] + symbol_count[symbol_phase]) begin
+        symbol_active = 1'b0;
+        symbol_stop = 1'b0;
+      end
+    end
+    if (!symbol_active && symbol_queued >= 0) begin
+      symbol_phase = symbol_queued;
+      symbol_queued = -1;
+      symbol_index = symbol_first[symbol_phase];
+      symbol_sent = 0;
+      symbol_active = symbol_count[symbol_phase] > 0;
+    end
+    sym_valid = symbol_active;
+    sym_data = symbol_active ? symbol_words[symbol_index] : '0;
+    symbol_taking = sym_valid && sym_ready;
+  end
+
+  // tap sender
+  int  tap_phase = -1;
+  int  tap_queued = -1;
+  bit  tap_repeat = 1'b0;
+  bit  tap_queued_repeat = 1'b0;
+  bit  tap_active = 1'b0;
+  bit  tap_taking = 1'b0;
+  int  tap_index = 0;
+  int  tap_sent = 0;
+  int  sets_sent = 0;
+  int  tap_longest_wait = 0;
+  int  tap_wait = 0;
+
+  always @(negedge clk_fe) begin
+    if (tap_taking) begin
+      tap_taking = 1'b0;
+      tap_sent++;
+      if (tap_data[60]) begin
+        sets_sent++;
+      end
+      tap_index++;
+      if (tap_index == tap_first[tap_phase] + tap_count[tap_phase]) begin
+        if (tap_repeat && symbol_active) begin
+          tap_index = tap_first[tap_phase];
+        end else begin
+          tap_active = 1'b0;
+        end
+      end
+    end
+    if (!tap_active && tap_queued >= 0) begin
+      tap_phase = tap_queued;
+      tap_repeat = tap_queued_repeat;
+      tap_queued = -1;
+      tap_index = tap_first[tap_phase];
+      tap_sent = 0;
+      tap_active = tap_count[tap_phase] > 0;
+    end
+    tap_valid = tap_active;
+    tap_data = tap_active ? tap_words[tap_index] : '0;
+    tap_taking = tap_valid && tap_ready;
+
+    // longest wait for tap_ready outside resets
+    if (tap_valid && !tap_ready && !core_in_reset && !fe_in_reset) begin
+      tap_wait++;
+      if (tap_wait > tap_longest_wait) begin
+        tap_longest_wait = tap_wait;
+      end
+    end else begin
+      tap_wait = 0;
+    end
+  end
+
+  // expected records and bytes of the current phase, by channel
+  int error_queue [CHANNELS][$];
+  int byte_queue [CHANNELS][$];
+  int records_in_phase [CHANNELS];
+  int bytes_in_phase [CHANNELS];
+  int check_phase = -1;
+  bit check_cut = 1'b0;
+
+  function automatic bit queues_empty();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (error_queue[c].size() != 0 || byte_queue[c].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void report_missing(string when);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (error_queue[c].size() != 0 || byte_queue[c].size() != 0) begin
+        fail($sformatf("%s: channel %0d of phase %0d still misses %0d records and %0d bytes (received %0d and %0d)",
+                       when, c, check_phase, error_queue[c].size(), byte_queue[c].size(),
+                       records_in_phase[c], bytes_in_phase[c]));
+      end
+    end
+  endfunction
+
+  function automatic void expect_phase(int phase);
+    if (!check_cut) begin
+      report_missing("next phase");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      error_queue[c].delete();
+      byte_queue[c].delete();
+      records_in_phase[c] = 0;
+      bytes_in_phase[c] = 0;
+    end
+    for (int i = error_first[phase]; i < error_first[phase] + error_count[phase]; i++) begin
+      error_queue[error_words[i][26:22]].push_back(i);
+    end
+    for (int i = byte_first[phase]; i < byte_first[phase] + byte_count[phase]; i++) begin
+      byte_queue[byte_words[i][12:8]].push_back(i);
+    end
+    check_phase = phase;
+    check_cut = 1'b0;
+  endfunction
+
+  // ready patterns: 0 low, 1 high, 2 pseudo-random
+  int err_mode = 0;
+  int dec_mode = 0;
+  logic [15:0] err_lfsr = 16'hACE1;
+  logic [15:0] dec_lfsr = 16'h1D2B;
+
+  function automatic logic [15:0] lfsr_step(logic [15:0] value);
+    return {value[14:0], value[15] ^ value[13] ^ value[12] ^ value[10]};
+  endfunction
+
+  // throughput window
+  bit measuring = 1'b0;
+  realtime measure_start = 0;
+  longint measured [4];
+
+  // error records
+  bit err_last_valid = 1'b0;
+  bit err_last_ready = 1'b0;
+  logic [31:0] err_last_data = '0;
+
+  always @(negedge clk_fe) begin
+    int channel;
+    int index;
+    err_lfsr = lfsr_step(err_lfsr);
+    err_ready = err_mode == 1 || (err_mode == 2 && err_lfsr[0]);
+
+    // output held until taken
+    if (err_last_valid && !err_last_ready && !core_in_reset && !fe_in_reset
+        && (!err_valid || err_data !== err_last_data)) begin
+      fail($sformatf("err_valid or err_data changed before the record %08h was taken", err_last_data));
+    end
+    err_last_valid = err_valid;
+    err_last_ready = err_ready;
+    err_last_data = err_data;
+
+    if (err_valid === 1'b1 && err_ready) begin
+      channel = int'(err_data[26:22]);
+      if (measuring) begin
+        measured[channel / 8]++;
+      end
+      if (error_queue[channel].size() == 0) begin
+        fail($sformatf("extra error record %08h for channel %0d after %0d records of phase %0d",
+                       err_data, channel, records_in_phase[channel], check_phase));
+      end else begin
+        index = error_queue[channel].pop_front();
+        if (err_data !== error_words[index]) begin
+          fail($sformatf("channel %0d phase %0d record %0d: expected %08h (e %0d, level %0d, data %0d, marks %0d%0d), got %08h (e %0d, level %0d, data %0d, marks %0d%0d)",
+                         channel, check_phase, records_in_phase[channel], error_words[index],
+                         $signed(error_words[index][15:0]), error_words[index][18:16], error_words[index][19],
+                         error_words[index][20], error_words[index][21],
+                         err_data, $signed(err_data[15:0]), err_data[18:16], err_data[19], err_data[20], err_data[21]));
+        end
+        records_checked++;
+      end
+      records_in_phase[channel]++;
+    end
+  end
+
+  // decoded bytes
+  bit dec_last_valid = 1'b0;
+  bit dec_last_ready = 1'b0;
+  logic [15:0] dec_last_data = '0;
+
+  always @(negedge clk_core) begin
+    int channel;
+    int index;
+    dec_lfsr = lfsr_step(dec_lfsr);
+    dec_ready = dec_mode == 1 || (dec_mode == 2 && dec_lfsr[0]);
+
+    if (dec_last_valid && !dec_last_ready && !core_in_reset
+        && (!dec_valid || dec_data !== dec_last_data)) begin
+      fail($sformatf("dec_valid or dec_data changed before the byte %04h was taken", dec_last_data));
+    end
+    dec_last_valid = dec_valid;
+    dec_last_ready = dec_ready;
+    dec_last_data = dec_data;
+
+    if (dec_valid === 1'b1 && dec_ready) begin
+      channel = int'(dec_data[12:8]);
+      if (byte_queue[channel].size() == 0) begin
+        fail($sformatf("extra byte %04h for channel %0d after %0d bytes of phase %0d",
+                       dec_data, channel, bytes_in_phase[channel], check_phase));
+      end else begin
+        index = byte_queue[channel].pop_front();
+        if (dec_data !== byte_words[index]) begin
+          fail($sformatf("channel %0d phase %0d byte %0d: expected %04h, got %04h",
+                         channel, check_phase, bytes_in_phase[channel], byte_words[index], dec_data));
+        end
+        bytes_checked++;
+      end
+      bytes_in_phase[channel]++;
+    end
+  end
+
+  // ports held quiet while the logic behind them is in reset
+  always @(negedge clk_fe) begin
+    if (core_in_reset) begin
+      core_reset_fe_edges++;
+    end
+    if (fe_in_reset) begin
+      fe_reset_fe_edges++;
+    end
+    if ((core_in_reset && core_reset_fe_edges > 3) || (fe_in_reset && fe_reset_fe_edges > 1)) begin
+      if (sym_ready !== 1'b0 || tap_ready !== 1'b0 || err_valid !== 1'b0) begin
+        fail($sformatf("sym_ready %b, tap_ready %b, err_valid %b during a reset", sym_ready, tap_ready, err_valid));
+      end
+    end
+    if (ready_watch && !core_in_reset && !fe_in_reset && sym_ready === 1'b1) begin
+      ready_watch = 1'b0;
+      note($sformatf("sym_ready rises %0.1f ns after the reset ends", $realtime - ready_expected_from));
+      if ($realtime - ready_expected_from > 256.0 * core_period + 12.0 * fe_period) begin
+        fail("sym_ready rose later than 256 clk_core cycles after the reset");
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (core_in_reset) begin
+      core_reset_core_edges++;
+      if (core_reset_core_edges > 1 && dec_valid !== 1'b0) begin
+        fail("dec_valid high during the core reset");
+      end
+    end
+  end
+
+  // register requester
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          quiet;
+  } request_t;
+
+  request_t reg_queue [$];
+  request_t reg_current;
+  int reg_state = 0;
+  int reg_done = 0;
+  int reg_issued = 0;
+  logic [31:0] reg_last_data = '0;
+  realtime reg_started = 0;
+
+  function automatic void reg_enqueue(bit write, logic [15:0] address, logic [31:0] data,
+                                      logic [31:0] expected, logic [31:0] mask, bit quiet);
+    request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.expected = expected;
+    request.mask = mask;
+    request.quiet = quiet;
+    reg_queue.push_back(request);
+    reg_issued++;
+  endfunction
+
+  always @(negedge clk_reg) begin
+    if (reg_in_reset) begin
+      reg_reset_reg_edges++;
+      if (reg_reset_reg_edges > 1 && reg_ack !== 1'b0) begin
+        fail("reg_ack high during the register reset");
+      end
+    end else begin
+      case (reg_state)
+        0: begin
+          if (reg_queue.size() != 0) begin
+            reg_current = reg_queue.pop_front();
+            reg_req = 1'b1;
+            reg_write = reg_current.write;
+            reg_addr = reg_current.address;
+            reg_wdata = reg_current.data;
+            reg_started = $realtime;
+            reg_state = 1;
+          end
+        end
+        1: begin
+          if (reg_ack === 1'b1) begin
+            reg_last_data = reg_rdata;
+            if (!reg_current.write) begin
+              if (!reg_current.quiet) begin
+                note($sformatf("register %04h reads %08h", reg_current.address, reg_rdata));
+              end
+              if ((reg_rdata & reg_current.mask) !== (reg_current.expected & reg_current.mask)) begin
+                fail($sformatf("register %04h reads %08h, expected %08h", reg_current.address, reg_rdata,
+                               reg_current.expected));
+              end
+            end
+            reg_req = 1'b0;
+            reg_state = 2;
+          end else if ($realtime - reg_started > 20000.0) begin
+            fail($sformatf("no reg_ack for the request to %04h", reg_current.address));
+            reg_req = 1'b0;
+            reg_state = 2;
+          end
+        end
+        default: begin
+          if (reg_ack === 1'b0) begin
+            reg_state = 0;
+            reg_done++;
+          end
+        end
+      endcase
+    end
+  end
+
+  task automatic reg_wait_all(int timeout_ns);
+    realtime limit = $realtime + timeout_ns;
+    while ((reg_done != reg_issued) && $realtime < limit) begin
+      @(negedge clk_reg);
+    end
+    if (reg_done != reg_issued) begin
+      fail("register accesses did not complete");
+    end
+  endtask
+
+  task automatic reg_read_now(logic [15:0] address, output logic [31:0] value);
+    reg_enqueue(1'b0, address, '0, '0, '0, 1'b1);
+    reg_wait_all(30000);
+    value = reg_last_data;
+  endtask
+
+  // resets
+  task automatic assert_reset(int domain, int drop_senders);
+    case (domain)
+      CORE: begin
+        @(posedge clk_core);
+        #(core_period / 4.0);
+        rst_core_n = 1'b0;
+        core_in_reset = 1'b1;
+        core_reset_fe_edges = 0;
+        core_reset_core_edges = 0;
+      end
+      FE: begin
+        @(posedge clk_fe);
+        #(fe_period / 4.0);
+        rst_fe_n = 1'b0;
+        fe_in_reset = 1'b1;
+        fe_reset_fe_edges = 0;
+      end
+      default: begin
+        @(posedge clk_reg);
+        #(reg_period / 4.0);
+        rst_reg_n = 1'b0;
+        reg_in_reset = 1'b1;
+        reg_reset_reg_edges = 0;
+        if (reg_state == 1) begin
+          note($sformatf("register request to %04h abandoned by the reset", reg_current.address));
+          reg_done++;
+        end else if (reg_state == 2) begin
+          reg_done++;
+        end
+        reg_req = 1'b0;
+        reg_state = 0;
+      end
+    endcase
+
+    // senders in the reset domain start over, those outside it hold their word
+    if (domain != REG) begin
+      check_cut = 1'b1;
+      if (drop_senders != 0) begin
+        sym_valid = 1'b0;
+        symbol_active = 1'b0;
+        tap_valid = 1'b0;
+        tap_active = 1'b0;
+      end else if (symbol_active) begin
+        symbol_stop = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic release_reset(int domain);
+    case (domain)
+      CORE: begin
+        @(posedge clk_core);
+        #(core_period / 4.0);
+        rst_core_n = 1'b1;
+        core_in_reset = 1'b0;
+        sets_sent = 0;
+      end
+      FE: begin
+        @(posedge clk_fe);
+        #(fe_period / 4.0);
+        rst_fe_n = 1'b1;
+        fe_in_reset = 1'b0;
+      end
+      default: begin
+        @(posedge clk_reg);
+        #(reg_period / 4.0);
+        rst_reg_n = 1'b1;
+        reg_in_reset = 1'b0;
+      end
+    endcase
+    if (domain != REG) begin
+      ready_watch = 1'b1;
+      ready_expected_from = $realtime;
+    end
+  endtask
+
+  // waits
+  task automatic wait_sent(int port, logic [31:0] count, int timeout_ns);
+    realtime limit = $realtime + timeout_ns;
+    bit done;
+    forever begin
+      @(negedge clk_fe);
+      if (port == 0) begin
+        done = (count == ALL) ? (!symbol_active && symbol_queued < 0) : (symbol_sent >= int'(count));
+      end else begin
+        done = (count == ALL) ? (!tap_active && tap_queued < 0) : (tap_sent >= int'(count));
+      end
+      if (done) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("%s sender: %0d words taken after %0d ns, waiting for %0d", port == 0 ? "symbol" : "tap",
+                       port == 0 ? symbol_sent : tap_sent, timeout_ns, count == ALL ? -1 : int'(count)));
+        break;
+      end
+    end
+  endtask
+
+  task automatic drain(int timeout_ns);
+    realtime limit = $realtime + timeout_ns;
+    forever begin
+      @(negedge clk_core);
+      if (queues_empty() && !symbol_active && symbol_queued < 0 && !tap_active && tap_queued < 0) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        report_missing("drain");
+        if (symbol_active || tap_active) begin
+          fail($sformatf("senders still busy: %0d symbol words and %0d tap words taken", symbol_sent, tap_sent));
+        end
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_sets(int dropped);
+    logic [31:0] committed;
+    logic [31:0] replaced;
+    logic [31:0] dropped_read;
+    logic [31:0] commits;
+    int sum;
+    reg_read_now(16'h0008, committed);
+    reg_read_now(16'h000C, dropped_read);
+    reg_read_now(16'h0010, replaced);
+    sum = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read_now(16'h0400 + 16'(4 * c), commits);
+      sum += int'(commits);
+    end
+    note($sformatf("%0d sets sent: %0d committed, %0d replaced, %0d dropped, channel commits add up to %0d",
+                   sets_sent, committed, replaced, dropped_read, sum));
+    if (int'(dropped_read) != dropped) begin
+      fail($sformatf("SETS_DROPPED %0d, expected %0d", dropped_read, dropped));
+    end
+    if (int'(committed) + int'(replaced) + dropped != sets_sent) begin
+      fail($sformatf("committed and replaced sets %0d + %0d, expected %0d", committed, replaced, sets_sent - dropped));
+    end
+    if (sum != int'(committed)) begin
+      fail($sformatf("CH_COMMITS add up to %0d, SETS_COMMITTED is %0d", sum, committed));
+    end
+  endtask
+
+  task automatic poll(logic [15:0] address, logic [31:0] expected, int timeout_ns);
+    realtime limit = $realtime + timeout_ns;
+    logic [31:0] value;
+    forever begin
+      reg_read_now(address, value);
+      if (value === expected) begin
+        note($sformatf("register %04h reaches %08h", address, value));
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("register %04h reads %08h after %0d ns, expected %08h", address, value, timeout_ns, expected));
+        break;
+      end
+      #100;
+    end
+  endtask
+
+  // case files
+  task automatic load_case();
+    int word;
+    int symbols;
+    int taps;
+    int records;
+    int bytes;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    folder = {"tests/cases/", test_name, "/"};
+    $readmemh({folder, "case.hex"}, case_words);
+    phase_count = int'(case_words[0]);
+    symbols = 0;
+    taps = 0;
+    records = 0;
+    bytes = 0;
+    for (int p = 0; p < phase_count; p++) begin
+      symbol_first[p] = symbols;
+      symbol_count[p] = int'(case_words[2 + 4 * p]);
+      tap_first[p] = taps;
+      tap_count[p] = int'(case_words[3 + 4 * p]);
+      error_first[p] = records;
+      error_count[p] = int'(case_words[4 + 4 * p]);
+      byte_first[p] = bytes;
+      byte_count[p] = int'(case_words[5 + 4 * p]);
+      if (symbol_count[p] > 0) begin
+        $readmemh($sformatf("%ssymbols_%0d.hex", folder, p), symbol_words, symbols, symbols + symbol_count[p] - 1);
+      end
+      if (tap_count[p] > 0) begin
+        $readmemh($sformatf("%staps_%0d.hex", folder, p), tap_words, taps, taps + tap_count[p] - 1);
+      end
+      if (error_count[p] > 0) begin
+        $readmemh($sformatf("%sexpect_err_%0d.hex", folder, p), error_words, records, records + error_count[p] - 1);
+      end
+      if (byte_count[p] > 0) begin
+        $readmemh($sformatf("%sexpect_dec_%0d.hex", folder, p), byte_words, bytes, bytes + byte_count[p] - 1);
+      end
+      symbols += symbol_count[p];
+      taps += tap_count[p];
+      records += error_count[p];
+      bytes += byte_count[p];
+    end
+    note($sformatf("case %s: %0d phases, %0d symbols, %0d tap words, %0d records, %0d bytes",
+                   test_name, phase_count, symbols, taps, records, bytes));
+  endtask
+
+  // watchdog
+  initial begin
+    #1;
+    wait (phase_count > 0);
+    #(real'(case_words[1]) * 1000.0);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // command interpreter
+  initial begin
+    int position;
+    int code;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    real rate;
+    real lowest;
+    realtime window;
+
+    load_case();
+
+    // power-up reset of every domain
+    #30;
+    release_reset(REG);
+    release_reset(FE);
+    release_reset(CORE);
+
+    position = 2 + 4 * phase_count;
+    forever begin
+      code = int'(case_words[position]);
+      a = case_words[position + 1];
+      b = case_words[position + 2];
+      c = case_words[position + 3];
+      position += 4;
+      case (code)
+        END: break;
+        SEND_SYMBOLS: begin
+          note($sformatf("phase %0d: %0d symbols, expecting %0d records and %0d bytes", a, symbol_count[a],
+                         error_count[a], byte_count[a]));
+          expect_phase(int'(a));
+          symbol_queued = int'(a);
+        end
+        SEND_TAPS: begin
+          note($sformatf("phase %0d: %0d tap words%s", a, tap_count[a], b != 0 ? ", repeated while symbols go out" : ""));
+          tap_queued_repeat = b != 0;
+          tap_queued = int'(a);
+        end
+        WAIT_SENT: wait_sent(int'(a), b, int'(c));
+        DRAIN: begin
+          drain(int'(a));
+          note($sformatf("phase %0d drained: %0d records and %0d bytes checked so far", check_phase,
+                         records_checked, bytes_checked));
+        end
+        RESET_ASSERT: begin
+          assert_reset(int'(a), int'(b));
+          note($sformatf("%s reset asserted", a == CORE ? "core" : a == FE ? "front-end" : "register"));
+        end
+        RESET_RELEASE: begin
+          release_reset(int'(a));
+          note($sformatf("%s reset released", a == CORE ? "core" : a == FE ? "front-end" : "register"));
+        end
+        WAIT_NS: #(real'(a));
+        REG_READ: reg_enqueue(1'b0, a[15:0], '0, b, c, 1'b0);
+        REG_WRITE: begin
+          note($sformatf("register %04h written with %08h", a[15:0], b));
+          reg_enqueue(1'b1, a[15:0], b, '0, '0, 1'b0);
+        end
+        REG_WAIT: reg_wait_all(int'(a));
+        REG_POLL: poll(a[15:0], b, int'(c));
+        SET_READY: begin
+          err_mode = int'(a);
+          dec_mode = int'(b);
+          note($sformatf("err_ready mode %0d, dec_ready mode %0d", a, b));
+        end
+        MEASURE_START: begin
+          for (int e = 0; e < 4; e++) begin
+            measured[e] = 0;
+          end
+          measure_start = $realtime;
+          measuring = 1'b1;
+          note("throughput window opens");
+        end
+        MEASURE_STOP: begin
+          measuring = 1'b0;
+          window = $realtime - measure_start;
+          lowest = 1.0e9;
+          for (int e = 0; e < 4; e++) begin
+            rate = real'(measured[e]) * 1000.0 / window;
+            note($sformatf("engine %0d: %0d symbols in %0.1f ns, %0.2f Msym/s", e, measured[e], window, rate));
+            if (rate < lowest) begin
+              lowest = rate;
+            end
+          end
+          $display("FIGURE engine_msym_s %0.2f", lowest);
+          note($sformatf("longest wait for tap_ready: %0d clk_fe cycles", tap_longest_wait));
+        end
+        CHECK_SETS: check_sets(int'(a));
+        default: fail($sformatf("unknown command %0d", code));
+      endcase
+    end
+
+    // nothing more may arrive
+    reg_wait_all(20000);
+    #1000;
+    if (!check_cut) begin
+      report_missing("end");
+    end
+    note($sformatf("%0d records and %0d bytes checked, %0d symbols sent, %0d clk_core cycles",
+                   records_checked, bytes_checked, symbols_total, core_cycles));
+    $display("FIGURE cycles %0d", core_cycles);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
