@@ -1,0 +1,46 @@
+// Branch metrics of the four states
+
+module engine_branch_metric (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic [63:0] samples,
+  output logic [55:0] metrics,
+  output logic [7:0]  upper
+);
+
+  // branch 2s + b leaves state s with input b, lower level index 2b + u
+  for (genvar s = 0; s < 4; s++) begin : g_state
+    for (genvar b = 0; b < 2; b++) begin : g_bit
+      localparam int LOWER = 2 * (2 * b + s / 2) - 7;
+      localparam int UPPER = LOWER + 8;
+
+      logic signed [15:0] sample;
+      logic signed [16:0] offset_lower;
+      logic signed [16:0] offset_upper;
+      logic [16:0]        distance_lower;
+      logic [16:0]        distance_upper;
+      logic               choose_upper;
+      logic [16:0]        distance;
+      logic [11:0]        scaled;
+
+      assign sample = samples[16*s +: 16];
+      assign offset_lower = 17'(sample) - 17'(256 * LOWER);
+      assign offset_upper = 17'(sample) - 17'(256 * UPPER);
+      assign distance_lower = offset_lower[16] ? 17'(-offset_lower) : 17'(offset_lower);
+      assign distance_upper = offset_upper[16] ? 17'(-offset_upper) : 17'(offset_upper);
+
+      // the nearer level of the parallel pair, a tie takes the lower
+      assign choose_upper = distance_upper < distance_lower;
+      assign distance = choose_upper ? distance_upper : distance_lower;
+      assign scaled = distance[16:5];
+
+      always_ff @(posedge clk) begin
+        if (enable) begin
+          metrics[7*(2*s+b) +: 7] <= (scaled > 12'd127) ? 7'd127 : scaled[6:0];
+          upper[2*s+b] <= choose_upper;
+        end
+      end
+    end
+  end
+
+endmodule

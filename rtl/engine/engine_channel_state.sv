@@ -1,0 +1,218 @@
+// Per-channel position, segment and start state
+
+module engine_channel_state (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        classify,
+  input  logic [2:0]  classify_channel,
+  input  logic        classify_first,
+  input  logic [17:0] entry,
+  input  logic [7:0]  cfg_dec_en,
+  input  logic [7:0]  cfg_err_en,
+  input  logic [2:0]  tail_channel,
+  output logic [8:0]  tail_pointer,
+  output logic        tail_full,
+  input  logic [2:0]  row_channel,
+  output logic [8:0]  row_pointer,
+  output logic        symbol_process,
+  output logic        symbol_start,
+  output logic        symbol_data,
+  output logic [3:0]  symbol_decoder,
+  output logic [9:0]  symbol_position,
+  output logic        symbol_own12,
+  output logic        symbol_own24,
+  output logic        symbol_first_segment,
+  output logic        symbol_field_segment,
+  output logic [8:0]  symbol_pointer,
+  output logic        symbol_full,
+  output logic        symbol_fresh,
+  output logic        symbol_field_reset,
+  output logic [15:0] symbol_sample,
+  output logic        symbol_segment_mark,
+  output logic        symbol_field_mark,
+  output logic        symbol_dec_en,
+  output logic        symbol_err_en,
+  output logic        sts_symbol,
+  output logic [2:0]  sts_symbol_channel,
+  output logic        sts_restart,
+  output logic [2:0]  sts_restart_channel
+);
+
+  localparam logic [9:0] LAST_POSITION = 10'd831;
+  localparam logic [8:0] FULL_POINTER = 9'd279;
+
+  logic        running [8];
+  logic [9:0]  position [8];
+  logic        field_segment [8];
+  logic        previous_data [8];
+  logic        first_segment [8];
+  logic [1:0]  group [8];
+  logic [3:0]  decoder [8];
+  logic [8:0]  pointer [8];
+  logic        full [8];
+  logic [11:0] fresh [8];
+  logic [11:0] field_reset [8];
+  logic        burst_dec_en;
+  logic        burst_err_en;
+
+  logic        segment_mark;
+  logic        field_mark;
+  logic [9:0]  expected;
+  logic        lost;
+  logic        start;
+  logic        processed;
+  logic [9:0]  position_now;
+  logic        new_segment;
+  logic        field_now;
+  logic        previous_data_now;
+  logic        first_now;
+  logic [1:0]  group_now;
+  logic        data;
+  logic [3:0]  decoder_now;
+  logic [3:0]  decoder_next;
+  logic [8:0]  pointer_now;
+  logic        full_now;
+  logic        dec_en_now;
+  logic        err_en_now;
+
+  assign segment_mark = entry[16];
+  assign field_mark = entry[17];
+
+  // position check
+  always_comb begin
+    expected = (position[classify_channel] == LAST_POSITION) ? 10'd0 : position[classify_channel] + 10'd1;
+    lost = running[classify_channel] && (segment_mark ? (expected != 10'd0) : (expected == 10'd0));
+    start = (!running[classify_channel] || lost) && segment_mark && field_mark;
+    processed = (running[classify_channel] && !lost) || start;
+    position_now = start ? 10'd0 : expected;
+    new_segment = processed && position_now == 10'd0;
+  end
+
+  // segment kind and data segment number modulo 3
+  always_comb begin
+    field_now = field_segment[classify_channel];
+    previous_data_now = previous_data[classify_channel];
+    first_now = first_segment[classify_channel];
+    group_now = group[classify_channel];
+    if (start) begin
+      field_now = 1'b1;
+      previous_data_now = 1'b0;
+      first_now = 1'b1;
+      group_now = 2'd2;
+    end else if (new_segment) begin
+      field_now = field_mark;
+      previous_data_now = !field_segment[classify_channel];
+      first_now = 1'b0;
+      if (field_mark) begin
+        group_now = 2'd2;
+      end else begin
+        group_now = (group[classify_channel] == 2'd2) ? 2'd0 : group[classify_channel] + 2'd1;
+      end
+    end
+  end
+
+  // decoder of a data symbol, 4g for the first of a segment
+  always_comb begin
+    data = processed && !field_now && position_now >= 10'd4;
+    decoder_now = (position_now == 10'd4) ? {group_now, 2'b00} : decoder[classify_channel];
+    decoder_next = (decoder_now == 4'd11) ? 4'd0 : decoder_now + 4'd1;
+    pointer_now = start ? 9'd0 : pointer[classify_channel] + 9'd1;
+    full_now = !start && (full[classify_channel] || pointer[classify_channel] == FULL_POINTER);
+    dec_en_now = classify_first ? cfg_dec_en[classify_channel] : burst_dec_en;
+    err_en_now = classify_first ? cfg_err_en[classify_channel] : burst_err_en;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int c = 0; c < 8; c++) begin
+        running[c] <= 1'b0;
+        position[c] <= '0;
+        field_segment[c] <= 1'b0;
+        previous_data[c] <= 1'b0;
+        first_segment[c] <= 1'b0;
+        group[c] <= '0;
+        decoder[c] <= '0;
+        pointer[c] <= '0;
+        full[c] <= 1'b0;
+        fresh[c] <= '0;
+        field_reset[c] <= '0;
+      end
+      burst_dec_en <= 1'b1;
+      burst_err_en <= 1'b1;
+    end else if (classify) begin
+      running[classify_channel] <= processed;
+      burst_dec_en <= dec_en_now;
+      burst_err_en <= err_en_now;
+      if (processed) begin
+        position[classify_channel] <= position_now;
+        field_segment[classify_channel] <= field_now;
+        previous_data[classify_channel] <= previous_data_now;
+        first_segment[classify_channel] <= first_now;
+        group[classify_channel] <= group_now;
+        pointer[classify_channel] <= pointer_now;
+        full[classify_channel] <= full_now;
+        if (data) begin
+          decoder[classify_channel] <= decoder_next;
+        end
+      end
+      if (start) begin
+        fresh[classify_channel] <= '1;
+      end else if (data) begin
+        fresh[classify_channel][decoder_now] <= 1'b0;
+      end
+      if (start || (new_segment && field_mark)) begin
+        field_reset[classify_channel] <= '1;
+      end else if (data) begin
+        field_reset[classify_channel][decoder_now] <= 1'b0;
+      end
+    end
+  end
+
+  // symbol description for the datapath
+  always_ff @(posedge clk) begin
+    if (classify) begin
+      symbol_process <= processed;
+      symbol_start <= start;
+      symbol_data <= data;
+      symbol_decoder <= decoder_now;
+      symbol_position <= position_now;
+      symbol_own12 <= data && (position_now >= 10'd16 || (position_now < 10'd12 && previous_data_now));
+      symbol_own24 <= data && (position_now >= 10'd28 || (position_now < 10'd24 && previous_data_now));
+      symbol_first_segment <= first_now;
+      symbol_field_segment <= field_now;
+      symbol_pointer <= pointer_now;
+      symbol_full <= full_now;
+      symbol_fresh <= fresh[classify_channel][decoder_now];
+      symbol_field_reset <= field_reset[classify_channel][decoder_now];
+      symbol_sample <= entry[15:0];
+      symbol_segment_mark <= segment_mark;
+      symbol_field_mark <= field_mark;
+      symbol_dec_en <= dec_en_now;
+      symbol_err_en <= err_en_now;
+    end
+  end
+
+  // status pulses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sts_symbol <= 1'b0;
+      sts_restart <= 1'b0;
+    end else begin
+      sts_symbol <= classify;
+      sts_restart <= classify && lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (classify) begin
+      sts_symbol_channel <= classify_channel;
+      sts_restart_channel <= classify_channel;
+    end
+  end
+
+  // pointers of the next symbol's tail and of the newest history rows
+  assign tail_pointer = pointer[tail_channel] + 9'd1;
+  assign tail_full = full[tail_channel] || pointer[tail_channel] == FULL_POINTER;
+  assign row_pointer = pointer[row_channel];
+
+endmodule

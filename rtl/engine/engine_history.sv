@@ -1,0 +1,208 @@
+// History decisions of the tail
+
+module engine_history (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        clear_enable,
+  input  logic [6:0]  clear_address,
+  input  logic        tail_read,
+  input  logic [2:0]  tail_step,
+  input  logic [2:0]  tail_channel,
+  input  logic [8:0]  tail_pointer,
+  input  logic        tail_full,
+  input  logic        row_read,
+  input  logic        row_second,
+  input  logic [2:0]  row_channel,
+  input  logic [8:0]  row_pointer,
+  input  logic        write_enable,
+  input  logic [2:0]  write_channel,
+  input  logic [8:0]  write_pointer,
+  input  logic [2:0]  write_decision,
+  output logic [95:0] window,
+  output logic [31:0] window_active
+);
+
+  logic [95:0] newest_rows [2];
+  logic        owner_valid;
+  logic [2:0]  owner;
+  logic        row_load;
+  logic [8:0]  tail_start;
+  logic [8:0]  row_newest;
+  logic [3:0]  read_row;
+  logic [6:0]  read_address;
+  logic        read_enable;
+  logic [63:0] read_data [2];
+  logic [8:0]  write_position;
+  logic [4:0]  write_lane;
+  logic [6:0]  write_address;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+  logic [1:0]  write_select;
+
+  // read tags follow the macro and capture registers
+  logic        read_tail_tag;
+  logic        read_row_tag;
+  logic [2:0]  read_step_tag;
+  logic [4:0]  read_offset_tag;
+  logic        read_parity_tag;
+  logic [8:0]  read_pointer_tag;
+  logic        read_full_tag;
+  logic        capture_tail;
+  logic        capture_row;
+  logic [2:0]  capture_step;
+  logic [4:0]  capture_offset;
+  logic        capture_parity;
+  logic [8:0]  capture_pointer;
+  logic        capture_full;
+  logic [95:0] capture;
+  logic [95:0] capture_previous;
+
+  // row loads are skipped when the flops already hold the channel
+  assign row_load = row_read && !(owner_valid && owner == row_channel);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owner_valid <= 1'b0;
+      owner <= '0;
+    end else if (row_load) begin
+      owner_valid <= 1'b1;
+      owner <= row_channel;
+    end
+  end
+
+  // addresses: the window of cycle c ends at row R0 - c
+  assign tail_start = tail_pointer - 9'd25;
+  assign row_newest = row_pointer - 9'd12;
+
+  always_comb begin
+    if (row_load) begin
+      read_row = row_newest[8:5] - {3'd0, row_second};
+      read_address = {row_channel, read_row};
+    end else begin
+      read_row = tail_start[8:5] - 4'd1 - {1'b0, tail_step};
+      read_address = {tail_channel, read_row};
+    end
+  end
+
+  assign read_enable = tail_read || row_load;
+
+  // write position is twelve symbols back
+  assign write_position = write_pointer - 9'd12;
+  assign write_lane = write_position[4:0];
+
+  always_comb begin
+    if (clear_enable) begin
+      write_address = clear_address;
+      write_data = '0;
+      write_mask = '1;
+      write_select = 2'b11;
+    end else begin
+      write_address = {write_channel, write_position[8:5]};
+      write_data = 64'(write_decision) << (3 * write_lane[3:0]);
+      write_mask = 64'(3'b111) << (3 * write_lane[3:0]);
+      write_select = write_enable ? (write_lane[4] ? 2'b10 : 2'b01) : 2'b00;
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    tdfe_regfile_128x64 u_regfile (
+      .write_clk     (clk),
+      .write_enable  (write_select[m]),
+      .write_address (write_address),
+      .write_data    (write_data),
+      .write_mask    (write_mask),
+      .read_clk      (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .read_data     (read_data[m])
+    );
+  end
+
+  // tags of the read in flight
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_tail_tag <= 1'b0;
+      read_row_tag <= 1'b0;
+      capture_tail <= 1'b0;
+      capture_row <= 1'b0;
+    end else begin
+      read_tail_tag <= tail_read && !row_load;
+      read_row_tag <= row_load;
+      capture_tail <= read_tail_tag;
+      capture_row <= read_row_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      read_step_tag <= tail_step;
+      read_offset_tag <= tail_start[4:0];
+      read_parity_tag <= row_load ? read_row[0] : tail_start[5];
+      read_pointer_tag <= tail_pointer;
+      read_full_tag <= tail_full;
+    end
+  end
+
+  // capture the row
+  always_ff @(posedge clk) begin
+    if (read_tail_tag || read_row_tag) begin
+      capture <= {read_data[1][47:0], read_data[0][47:0]};
+      capture_step <= read_step_tag;
+      capture_offset <= read_offset_tag;
+      capture_parity <= read_parity_tag;
+      capture_pointer <= read_pointer_tag;
+      capture_full <= read_full_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_tail_tag) begin
+      capture_previous <= capture;
+    end
+  end
+
+  // two newest rows of the loaded channel
+  always_ff @(posedge clk) begin
+    if (capture_row) begin
+      newest_rows[capture_parity] <= capture;
+    end else if (write_enable && !clear_enable && owner_valid && owner == write_channel) begin
+      newest_rows[write_position[5]][3*write_lane +: 3] <= write_decision;
+    end
+  end
+
+  // window: decision u of cycle c is at position p - 25 - 32c - u
+  logic [191:0] span;
+  logic [191:0] span_shifted;
+  logic [95:0]  window_next;
+  logic signed [10:0] active_limit;
+  logic [31:0]  active_next;
+
+  always_comb begin
+    if (capture_step == 3'd0) begin
+      span = {newest_rows[capture_parity], capture};
+    end else begin
+      span = {capture_previous, capture};
+    end
+    span_shifted = span >> (3 * (capture_offset + 6'd1));
+    for (int u = 0; u < 32; u++) begin
+      window_next[3*u +: 3] = span_shifted[3*(31-u) +: 3];
+    end
+  end
+
+  // decisions before the start are inactive
+  assign active_limit = signed'({2'b00, capture_pointer}) - 11'sd25 - signed'({3'b000, capture_step, 5'b00000});
+
+  always_comb begin
+    for (int u = 0; u < 32; u++) begin
+      active_next[u] = capture_full || (active_limit >= 11'(u));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_tail) begin
+      window <= window_next;
+      window_active <= active_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,103 @@
+// Error record and decoded byte queues
+
+module engine_output (
+  input  logic        clk,
+  input  logic        reset_link,
+  input  logic        reset_core,
+  input  logic        issue,
+  input  logic        retire,
+  input  logic        error_push,
+  input  logic [24:0] error_record,
+  input  logic        byte_push,
+  input  logic [11:0] byte_word,
+  output logic        space,
+  output logic        err_valid,
+  input  logic        err_ready,
+  output logic [31:0] err_data,
+  output logic        dec_valid,
+  input  logic        dec_ready,
+  output logic [15:0] dec_data
+);
+
+  localparam int DEPTH = 4;
+
+  logic [24:0] error_entry [DEPTH];
+  logic [2:0]  error_count;
+  logic [11:0] byte_entry [DEPTH];
+  logic [2:0]  byte_count;
+  logic [1:0]  pending;
+  logic        error_pop;
+  logic        byte_pop;
+  logic [2:0]  error_count_next;
+  logic [2:0]  byte_count_next;
+
+  // symbols issued but not yet decided, each may add one entry to each queue
+  always_ff @(posedge clk) begin
+    if (reset_link) begin
+      pending <= '0;
+    end else begin
+      pending <= pending + 2'(issue) - 2'(retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_link) begin
+      space <= 1'b0;
+    end else begin
+      space <= 3'(error_count_next) + 3'(pending) < 3'(DEPTH) && 3'(byte_count_next) + 3'(pending) < 3'(DEPTH);
+    end
+  end
+
+  // error queue, head entry drives the port
+  assign error_pop = err_valid && err_ready;
+  assign error_count_next = error_count + 3'(error_push) - 3'(error_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset_link) begin
+      error_count <= '0;
+      err_valid <= 1'b0;
+    end else begin
+      error_count <= error_count_next;
+      err_valid <= error_count_next != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (error_push && 3'(i) == error_count - 3'(error_pop)) begin
+        error_entry[i] <= error_record;
+      end else if (error_pop && i < DEPTH - 1) begin
+        error_entry[i] <= error_entry[i+1];
+      end
+    end
+  end
+
+  assign err_data = {5'd0, 2'd0, error_entry[0]};
+
+  // byte queue, kept over a reset of the front-end domain
+  assign byte_pop = dec_valid && dec_ready;
+  assign byte_count_next = byte_count + 3'(byte_push) - 3'(byte_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset_core) begin
+      byte_count <= '0;
+      dec_valid <= 1'b0;
+    end else begin
+      byte_count <= byte_count_next;
+      dec_valid <= byte_count_next != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (byte_push && 3'(i) == byte_count - 3'(byte_pop)) begin
+        byte_entry[i] <= byte_word;
+      end else if (byte_pop && i < DEPTH - 1) begin
+        byte_entry[i] <= byte_entry[i+1];
+      end
+    end
+  end
+
+  assign dec_data = {2'd0, byte_entry[0][11], 2'd0, byte_entry[0][10:0]};
+
+endmodule

@@ -1,0 +1,36 @@
+// Register-exchange survivors
+
+module engine_survivor (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic [191:0] survivors_old,
+  input  logic [3:0]   select,
+  input  logic [11:0]  entry,
+  input  logic [1:0]   best,
+  output logic [191:0] survivors_new,
+  output logic [2:0]   decision,
+  output logic [2:0]   previous,
+  output logic [2:0]   oldest
+);
+
+  // the winner's path with the new entry at depth 0
+  for (genvar s = 0; s < 4; s++) begin : g_state
+    localparam int P0 = 2 * (s % 2);
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        if (select[s]) begin
+          survivors_new[48*s +: 48] <= {survivors_old[48*(P0+1) +: 45], entry[3*s +: 3]};
+        end else begin
+          survivors_new[48*s +: 48] <= {survivors_old[48*P0 +: 45], entry[3*s +: 3]};
+        end
+      end
+    end
+  end
+
+  // best state's entries
+  assign decision = survivors_new[48*best +: 3];
+  assign previous = survivors_new[48*best + 3 +: 3];
+  assign oldest = survivors_new[48*best + 45 +: 3];
+
+endmodule

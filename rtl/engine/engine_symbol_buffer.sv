@@ -1,0 +1,174 @@
+// Two-clock symbol FIFOs of the eight channels
+
+module engine_symbol_buffer (
+  input  logic        clk_fe,
+  input  logic        rst_link_fe_n,
+  input  logic        sym_valid,
+  input  logic [20:0] sym_data,
+  output logic [7:0]  sym_space,
+  input  logic        clk_core,
+  input  logic        rst_link_core_n,
+  input  logic        ready,
+  input  logic        read,
+  input  logic [2:0]  read_channel,
+  output logic [17:0] entry,
+  output logic [55:0] occupancy
+);
+
+  // room for eight more of the 96 entries
+  localparam logic [6:0] SPACE_LIMIT = 7'd88;
+
+  function automatic logic [6:0] to_gray(input logic [6:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [6:0] from_gray(input logic [6:0] value);
+    logic [6:0] result;
+    result[6] = value[6];
+    for (int i = 5; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  logic [4:0]  read_word [8];
+  logic [1:0]  read_lane [8];
+  logic [6:0]  read_count [8];
+  logic [55:0] read_gray;
+
+  // write side
+  logic [2:0]  write_channel;
+  logic [4:0]  write_word [8];
+  logic [1:0]  write_lane [8];
+  logic [6:0]  write_count [8];
+  logic [55:0] write_gray;
+  logic [55:0] read_gray_fe;
+  logic        ready_fe;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+
+  assign write_channel = sym_data[18:16];
+  assign write_data = 64'({sym_data[20:19], sym_data[15:0]}) << (18 * write_lane[write_channel]);
+  assign write_mask = 64'(18'h3ffff) << (18 * write_lane[write_channel]);
+
+  always_ff @(posedge clk_fe) begin
+    if (!rst_link_fe_n) begin
+      for (int c = 0; c < 8; c++) begin
+        write_word[c] <= '0;
+        write_lane[c] <= '0;
+        write_count[c] <= '0;
+      end
+      write_gray <= '0;
+    end else if (sym_valid) begin
+      if (write_lane[write_channel] == 2'd2) begin
+        write_lane[write_channel] <= 2'd0;
+        write_word[write_channel] <= write_word[write_channel] + 5'd1;
+      end else begin
+        write_lane[write_channel] <= write_lane[write_channel] + 2'd1;
+      end
+      write_count[write_channel] <= write_count[write_channel] + 7'd1;
+      write_gray[7*write_channel +: 7] <= to_gray(write_count[write_channel] + 7'd1);
+    end
+  end
+
+  tdfe_sync #(.WIDTH(57)) u_sync_fe (
+    .clk      (clk_fe),
+    .data_in  ({ready, read_gray}),
+    .data_out ({ready_fe, read_gray_fe})
+  );
+
+  always_ff @(posedge clk_fe) begin
+    if (!rst_link_fe_n) begin
+      sym_space <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        sym_space[c] <= ready_fe && (write_count[c] - from_gray(read_gray_fe[7*c +: 7])) <= SPACE_LIMIT;
+      end
+    end
+  end
+
+  // storage, channels 0 to 3 in the first macro
+  logic [63:0] read_data [2];
+  logic [6:0]  read_address;
+
+  assign read_address = {read_channel[1:0], read_word[read_channel]};
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    tdfe_regfile_128x64 u_regfile (
+      .write_clk     (clk_fe),
+      .write_enable  (sym_valid && write_channel[2] == m[0]),
+      .write_address ({write_channel[1:0], write_word[write_channel]}),
+      .write_data    (write_data),
+      .write_mask    (write_mask),
+      .read_clk      (clk_core),
+      .read_enable   (read && read_channel[2] == m[0]),
+      .read_address  (read_address),
+      .read_data     (read_data[m])
+    );
+  end
+
+  // read side
+  logic [55:0] write_gray_core;
+  logic        read_tag;
+  logic        read_macro_tag;
+  logic [1:0]  read_lane_tag;
+  logic [63:0] read_word_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_link_core_n) begin
+      for (int c = 0; c < 8; c++) begin
+        read_word[c] <= '0;
+        read_lane[c] <= '0;
+        read_count[c] <= '0;
+      end
+      read_gray <= '0;
+      read_tag <= 1'b0;
+    end else begin
+      read_tag <= read;
+      if (read) begin
+        if (read_lane[read_channel] == 2'd2) begin
+          read_lane[read_channel] <= 2'd0;
+          read_word[read_channel] <= read_word[read_channel] + 5'd1;
+        end else begin
+          read_lane[read_channel] <= read_lane[read_channel] + 2'd1;
+        end
+        read_count[read_channel] <= read_count[read_channel] + 7'd1;
+        read_gray[7*read_channel +: 7] <= to_gray(read_count[read_channel] + 7'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (read) begin
+      read_macro_tag <= read_channel[2];
+      read_lane_tag <= read_lane[read_channel];
+    end
+  end
+
+  // capture the entry after the read
+  assign read_word_data = read_data[read_macro_tag] >> (18 * read_lane_tag);
+
+  always_ff @(posedge clk_core) begin
+    if (read_tag) begin
+      entry <= read_word_data[17:0];
+    end
+  end
+
+  tdfe_sync #(.WIDTH(56)) u_sync_core (
+    .clk      (clk_core),
+    .data_in  (write_gray),
+    .data_out (write_gray_core)
+  );
+
+  // occupancy in entries, modulo 128
+  always_ff @(posedge clk_core) begin
+    if (!rst_link_core_n) begin
+      occupancy <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        occupancy[7*c +: 7] <= from_gray(write_gray_core[7*c +: 7]) - read_count[c] - 7'(read && read_channel == 3'(c));
+      end
+    end
+  end
+
+endmodule

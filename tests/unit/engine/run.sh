@@ -1,0 +1,15 @@
+#!/bin/sh
+# Build the engine bench with Verilator and run it on one case folder
+set -e
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=${BUILD:-$ROOT/build/engine}
+mkdir -p "$BUILD"
+if [ ! -x "$BUILD/obj/Vtdfe_engine_tb" ] || [ -n "$REBUILD" ]; then
+  echo "building the engine bench in $BUILD/obj"
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tdfe_engine_tb \
+    -Mdir "$BUILD/obj" -o Vtdfe_engine_tb \
+    "$ROOT"/rtl/common/*.sv "$ROOT"/rtl/macros/*.sv "$ROOT"/rtl/engine/*.sv \
+    "$ROOT"/tests/unit/engine/tdfe_engine_tb.sv > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
+fi
+cd "$ROOT"
+"$BUILD/obj/Vtdfe_engine_tb" "$@"
