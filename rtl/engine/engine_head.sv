@@ -54,13 +54,13 @@ module engine_head (
     end
   end
 
-  // eight multiples of a_1 for the loop
+  // eight multiples of -a_1 for the loop, since L(7 - x) = -L(x)
   for (genvar x = 0; x < 8; x++) begin : g_multiple
     engine_tap_unit u_multiple (
       .clk      (clk),
       .enable   (1'b1),
       .tap      (head_tap[1]),
-      .decision (3'(x)),
+      .decision (3'(7 - x)),
       .active   (1'b1),
       .product  (multiple[x])
     );
@@ -189,7 +189,7 @@ module engine_head (
     end
   end
 
-  // loop cycle 1: the a_1 term
+  // loop cycle 1: the a_1 term, subtracted like the rest of the head
   always_ff @(posedge clk) begin
     if (stage1) begin
       feedback <= base + (first_active ? 28'(signed'(multiple[ring[2:0]])) : 28'sd0);

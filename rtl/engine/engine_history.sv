@@ -64,7 +64,7 @@ module engine_history (
     if (reset) begin
       owner_valid <= 1'b0;
       owner <= '0;
-    end else if (row_load) begin
+    end else if (row_load && row_second) begin
       owner_valid <= 1'b1;
       owner <= row_channel;
     end

@@ -81,6 +81,8 @@ def main():
         tail = [0] * 256
         for _ in range(6):
             head[rng.randrange(24)] = rng.randint(-2500, 2500)
+        for j in (0, 11, 23):
+            head[j] = rng.choice((-1, 1)) * rng.randint(300, 2500)
         for _ in range(10):
             tail[rng.randrange(256)] = rng.randint(-1500, 1500)
         for j in range(256):

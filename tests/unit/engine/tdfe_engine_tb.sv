@@ -85,6 +85,7 @@ module tdfe_engine_tb;
   int           expected_errors = 0;
   int           expected_bytes = 0;
   int           commits = 0;
+  int           channel_errors [8] = '{default: 0};
   int           symbols_sent = 0;
   longint       cycles = 0;
 
@@ -179,12 +180,13 @@ module tdfe_engine_tb;
       end else begin
         if (err_data != errors[c][0]) begin
           if (failures < 20) begin
-            $display("mismatch channel %0d record %0d: got %08h expected %08h", c, error_count, err_data, errors[c][0]);
+            $display("mismatch channel %0d record %0d: got %08h expected %08h", c, channel_errors[c], err_data, errors[c][0]);
           end
           failures++;
         end
         void'(errors[c].pop_front());
       end
+      channel_errors[c]++;
       error_count++;
       if (error_count % 1000 == 0) begin
         $display("%0d error records, %0d bytes checked at cycle %0d", error_count, byte_count, cycles);
