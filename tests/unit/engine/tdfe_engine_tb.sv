@@ -57,8 +57,8 @@ module tdfe_engine_tb;
     .dec_valid           (dec_valid),
     .dec_ready           (dec_ready),
     .dec_data            (dec_data),
-    .cfg_dec_en          (8'hff),
-    .cfg_err_en          (8'hff),
+    .cfg_dec_en          (dec_enable),
+    .cfg_err_en          (err_enable),
     .sts_ready           (sts_ready),
     .sts_symbol          (sts_symbol),
     .sts_symbol_channel  (sts_symbol_channel),
@@ -88,6 +88,14 @@ module tdfe_engine_tb;
   int           channel_errors [8] = '{default: 0};
   int           symbols_sent = 0;
   longint       cycles = 0;
+  string        log_name;
+  int           log_file = 0;
+  longint       reset_link_at = -1;
+  longint       reset_core_at = -1;
+  logic [7:0]   dec_enable = 8'hff;
+  logic [7:0]   err_enable = 8'hff;
+  logic [31:0]  in_flight [8][$];
+  int           taken = 0;
 
   task automatic read_words(input string name, input int kind);
     int          handle;
@@ -119,12 +127,13 @@ module tdfe_engine_tb;
 
   always @(posedge clk_fe) begin
     sym_valid <= 1'b0;
-    if (rst_link_fe_n && commits * 35 == tap_words.size()) begin
+    if (rst_link_fe_n && (log_file != 0 || commits * 35 == tap_words.size())) begin
       for (int i = 0; i < 8; i++) begin
         automatic int c = (next_channel + i) % 8;
         if (sym_space[c] && symbols[c].size() != 0 && !(sym_valid && sym_data[18:16] == 3'(c))) begin
           sym_valid <= 1'b1;
           sym_data <= {symbols[c][0][22:21], 3'(c), symbols[c][0][15:0]};
+          in_flight[c].push_back(symbols[c][0]);
           void'(symbols[c].pop_front());
           symbols_sent++;
           next_channel = (c + 1) % 8;
@@ -140,7 +149,13 @@ module tdfe_engine_tb;
 
   always @(posedge clk_core) begin
     tap_wvalid <= 1'b0;
-    if (sts_ready && set_index * 35 < tap_words.size()) begin
+    if (!rst_core_n) begin
+      tap_avail <= '0;
+      if (word_index >= 0) begin
+        word_index = -1;
+        set_index++;
+      end
+    end else if (sts_ready && set_index * 35 < tap_words.size()) begin
       if (word_index < 0) begin
         tap_avail <= 8'(1) << tap_words[set_index*35][131:128];
         if (tap_take) begin
@@ -164,15 +179,65 @@ module tdfe_engine_tb;
     if (sts_commit) begin
       commits++;
       $display("commit of channel %0d at cycle %0d", sts_commit_channel, cycles);
+      if (log_file != 0) begin
+        $fdisplay(log_file, "C %0d %0d", sts_commit_channel, set_index - 1);
+      end
+    end
+  end
+
+  // taken symbols and restarts for the logged mode
+  always @(posedge clk_core) begin
+    if (sts_symbol) begin
+      taken++;
+      if (log_file != 0) begin
+        $fdisplay(log_file, "S %0d %08h", sts_symbol_channel, in_flight[sts_symbol_channel][0]);
+      end
+      void'(in_flight[sts_symbol_channel].pop_front());
+    end
+    if (sts_restart && log_file != 0) begin
+      $fdisplay(log_file, "L %0d", sts_restart_channel);
+    end
+  end
+
+  // resets in mid traffic, symbols in the FIFOs are lost
+  always @(posedge clk_core) begin
+    if (cycles == reset_link_at || cycles == reset_core_at) begin
+      if (log_file != 0) begin
+        $fdisplay(log_file, "R %s", (cycles == reset_core_at) ? "core" : "link");
+      end
+      $display("reset of the %s at cycle %0d", (cycles == reset_core_at) ? "core" : "link", cycles);
+      for (int c = 0; c < 8; c++) begin
+        in_flight[c].delete();
+      end
+      if (cycles == reset_core_at) begin
+        rst_core_n <= 1'b0;
+      end
+      rst_link_core_n <= 1'b0;
+      rst_link_fe_n <= 1'b0;
+      rst_fe_n <= 1'b0;
+    end
+    if (cycles == reset_link_at + 20 || cycles == reset_core_at + 20) begin
+      rst_core_n <= 1'b1;
+      rst_link_core_n <= 1'b1;
+      rst_link_fe_n <= 1'b1;
+      rst_fe_n <= 1'b1;
     end
   end
 
   // outputs against the model
   always @(posedge clk_core) begin
     cycles++;
+    if (log_file != 0) begin
+      if (err_valid && err_ready) begin
+        $fdisplay(log_file, "E %08h", err_data);
+      end
+      if (dec_valid && dec_ready) begin
+        $fdisplay(log_file, "B %04h", dec_data);
+      end
+    end
     err_ready <= $urandom_range(99) >= stall_percent;
     dec_ready <= $urandom_range(99) >= stall_percent;
-    if (err_valid && err_ready) begin
+    if (err_valid && err_ready && log_file == 0) begin
       automatic int c = int'(err_data[24:22]);
       if (errors[c].size() == 0) begin
         $display("BENCH FAIL extra error record %08h", err_data);
@@ -192,7 +257,7 @@ module tdfe_engine_tb;
         $display("%0d error records, %0d bytes checked at cycle %0d", error_count, byte_count, cycles);
       end
     end
-    if (dec_valid && dec_ready) begin
+    if (dec_valid && dec_ready && log_file == 0) begin
       automatic int c = int'(dec_data[10:8]);
       if (bytes[c].size() == 0) begin
         $display("BENCH FAIL extra byte %04h", dec_data);
@@ -224,6 +289,14 @@ module tdfe_engine_tb;
     read_words("errors.hex", 1);
     read_words("bytes.hex", 2);
     read_words("engine_taps.hex", 3);
+    void'($value$plusargs("reset_link=%d", reset_link_at));
+    void'($value$plusargs("reset_core=%d", reset_core_at));
+    void'($value$plusargs("dec_enable=%h", dec_enable));
+    void'($value$plusargs("err_enable=%h", err_enable));
+    if ($value$plusargs("log=%s", log_name)) begin
+      log_file = $fopen(log_name, "w");
+      $fdisplay(log_file, "G %02h %02h", dec_enable, err_enable);
+    end
     $display("case %s: %0d error records, %0d bytes, %0d tap sets expected", folder, expected_errors, expected_bytes, tap_words.size() / 35);
 
     repeat (10) @(posedge clk_core);
@@ -234,6 +307,25 @@ module tdfe_engine_tb;
     rst_link_fe_n <= 1'b1;
     wait (sts_ready);
     $display("engine ready at cycle %0d", cycles);
+
+    // logged mode: run until every symbol is taken and the outputs drain
+    if (log_file != 0) begin
+      automatic longint last_progress = cycles;
+      automatic int last_taken = 0;
+      forever begin
+        @(posedge clk_core);
+        if (taken != last_taken || tap_wvalid) begin
+          last_taken = taken;
+          last_progress = cycles;
+        end
+        if (cycles - last_progress > 3000) begin
+          break;
+        end
+      end
+      $display("logged mode: %0d symbols sent, %0d taken, %0d commits in %0d cycles", symbols_sent, taken, commits, cycles);
+      $fclose(log_file);
+      $finish;
+    end
 
     // run until every expected output has come, or nothing moves for long
     begin
