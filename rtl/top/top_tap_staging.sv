@@ -32,7 +32,8 @@ module top_tap_staging (
   logic                   last;
 
   logic                   receiving;
-  logic                   owed;
+  logic                   discarding;
+  logic                   cut;
   logic [6:0]             expected;
   logic [4:0]             set_channel;
   logic                   index_zero;
@@ -40,11 +41,14 @@ module top_tap_staging (
   logic                   word_fits;
   logic                   start;
   logic                   extend;
+  logic                   stray;
   logic                   fault;
   logic                   accept;
   logic                   complete;
   logic                   cut_drop;
+  logic                   restart_drop;
   logic                   start_drop;
+  logic                   word_drop;
 
   logic [8:0]             position;
   logic [2:0]             first_lane;
@@ -135,28 +139,39 @@ module top_tap_staging (
   assign word_take = word_valid & !(index_zero & !receive_valid);
   assign start = word_take & index_zero;
   assign extend = word_take & !index_zero & word_fits;
+  assign stray = word_take & !index_zero & !cut & !discarding & !receiving;
   assign fault = word_take & !index_zero & receiving & !word_fits;
   assign accept = (start & !last) | extend;
   assign complete = extend & last_index;
-  assign cut_drop = start & (receiving | owed);
-  assign start_drop = start & last;
 
-  // A cut set is counted when the next set begins.
+  // count each dropped set once
+  // A set cut by a reset is counted with the next word, and a word outside any set counts as a set of its own.
+  assign cut_drop = word_take & cut;
+  assign restart_drop = start & receiving;
+  assign start_drop = start & last;
+  assign word_drop = stray | fault;
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       receiving <= 1'b0;
-      owed <= 1'b0;
+      discarding <= 1'b0;
+      cut <= 1'b0;
       expected <= '0;
       set_channel <= '0;
     end else if (!link_core_reset_n) begin
       receiving <= 1'b0;
-      owed <= owed | receiving;
+      cut <= cut | receiving;
     end else if (start) begin
       receiving <= !last;
-      owed <= 1'b0;
+      discarding <= last;
+      cut <= 1'b0;
       expected <= 7'd1;
       set_channel <= channel;
-    end else if (fault | complete) begin
+    end else if (cut_drop | word_drop) begin
+      receiving <= 1'b0;
+      discarding <= 1'b1;
+      cut <= 1'b0;
+    end else if (complete) begin
       receiving <= 1'b0;
     end else if (extend) begin
       expected <= expected + 7'd1;
@@ -168,7 +183,7 @@ module top_tap_staging (
     if (!core_reset_n) begin
       sets_dropped <= '0;
     end else begin
-      sets_dropped <= {1'b0, cut_drop} + {1'b0, start_drop} + {1'b0, fault};
+      sets_dropped <= {1'b0, cut_drop | restart_drop} + {1'b0, start_drop | word_drop};
     end
   end
 

@@ -341,6 +341,11 @@ module top_tap_staging_tb;
     send_set(3, SKIP, 1);
     send_word(tap_word(next_set, 3, 5, 1'b0));
     send_set(3, WHOLE, 0);
+    send_word(tap_word(next_set, 3, 7, 1'b0));
+    send_word(tap_word(next_set, 3, 8, 1'b0));
+    next_set++;
+    expected_dropped++;
+    send_set(3, WHOLE, 0);
     drain();
     check_counts("framing faults");
 
@@ -393,15 +398,20 @@ module top_tap_staging_tb;
     link_core_reset_n = 1'b1;
     @(negedge clk_fe);
     link_fe_reset_n = 1'b1;
+    repeat (40) @(negedge clk_core);
+    if (dropped_total != expected_dropped) begin
+      fail("the cut set was counted before the next word");
+    end
+    @(negedge clk_fe);
     for (int index = 30; index < SET_WORDS; index++) begin
       send_word(tap_word(next_set, 12, index, index == SET_WORDS - 1));
     end
     next_set++;
+    expected_dropped++;
     repeat (40) @(negedge clk_core);
     if (dropped_total != expected_dropped) begin
-      fail("the cut set was counted before the next set began");
+      fail("the cut set was not counted once with the next word");
     end
-    expected_dropped++;
     send_set(12, WHOLE, 0);
     drain();
     check_counts("link reset");
