@@ -25,8 +25,7 @@ module top_distributor (
   logic [2:0]            count_next;
   logic [22:0]           head_data;
   logic [1:0]            head_engine;
-  logic [2:0]            head_channel;
-  logic [3:0][7:0]       space;
+  logic [31:0]           space;
   logic                  dispatch;
 
   // capture the port
@@ -58,8 +57,7 @@ module top_distributor (
   // send the head when its channel has room
   assign head_data = queue[head];
   assign head_engine = head_data[20:19];
-  assign head_channel = head_data[18:16];
-  assign dispatch = (count != 3'd0) & space[head_engine][head_channel];
+  assign dispatch = (count != 3'd0) & space[head_data[20:16]];
 
   // store arriving symbols
   always_ff @(posedge clk_fe) begin

@@ -74,11 +74,12 @@ module top_tap_staging (
   logic [4:0]             slot_channel [SLOTS];
   logic [3:0]             take_request;
   logic [3:0][2:0]        take_request_channel;
-  logic [3:0][SLOTS-1:0]  hit;
+  logic [4*SLOTS-1:0]     hit;
   logic [SLOTS-1:0]       take_hit;
   logic [SLOTS-1:0]       replace_hit;
   logic [3:0]             take_wait;
   logic [3:0][2:0]        take_slot;
+  logic [31:0]            waiting;
 
   logic                   service_active;
   logic [1:0]             service_engine;
@@ -280,9 +281,9 @@ module top_tap_staging (
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int e = 0; e < 4; e++) begin
-        hit[e][s] = take_request[e] & pending[s] & (slot_channel[s] == {2'(e), take_request_channel[e]});
+        hit[SLOTS * e + s] = take_request[e] & pending[s] & (slot_channel[s] == {2'(e), take_request_channel[e]});
       end
-      take_hit[s] = hit[0][s] | hit[1][s] | hit[2][s] | hit[3][s];
+      take_hit[s] = hit[s] | hit[SLOTS + s] | hit[2 * SLOTS + s] | hit[3 * SLOTS + s];
       replace_hit[s] = complete & pending[s] & !take_hit[s] & (slot_channel[s] == set_channel);
     end
   end
@@ -318,10 +319,10 @@ module top_tap_staging (
       take_slot <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (|hit[e]) begin
+        if (|hit[SLOTS * e +: SLOTS]) begin
           take_wait[e] <= 1'b1;
           for (int s = 0; s < SLOTS; s++) begin
-            if (hit[e][s]) begin
+            if (hit[SLOTS * e + s]) begin
               take_slot[e] <= 3'(s);
             end
           end
@@ -419,20 +420,20 @@ module top_tap_staging (
   end
 
   // show waiting sets to each engine
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      waiting[c] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        waiting[c] = waiting[c] | (pending[s] & (slot_channel[s] == 5'(c)));
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       engine_avail <= '0;
     end else begin
-      for (int e = 0; e < 4; e++) begin
-        for (int c = 0; c < 8; c++) begin
-          logic waiting;
-          waiting = 1'b0;
-          for (int s = 0; s < SLOTS; s++) begin
-            waiting = waiting | (pending[s] & (slot_channel[s] == {2'(e), 3'(c)}));
-          end
-          engine_avail[e][c] <= waiting;
-        end
-      end
+      engine_avail <= waiting;
     end
   end
 
