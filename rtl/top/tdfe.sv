@@ -68,7 +68,7 @@ module tdfe (
   logic [3:0][2:0]   sts_commit_channel;
   logic [3:0][1:0]   engine_scan_out;
 
-  // resets
+  // synchronize the resets
   top_reset u_reset (
     .clk_core                 (clk_core),
     .clk_fe                   (clk_fe),
@@ -89,7 +89,7 @@ module tdfe (
     .engine_link_fe_reset_n   (engine_link_fe_reset_n)
   );
 
-  // symbols
+  // distribute symbols
   top_distributor u_distributor (
     .clk_fe          (clk_fe),
     .link_fe_reset_n (link_fe_reset_n),
@@ -102,7 +102,7 @@ module tdfe (
     .engine_data     (sym_engine_data)
   );
 
-  // tap sets
+  // stage tap sets
   top_tap_staging u_tap_staging (
     .clk_fe              (clk_fe),
     .link_fe_reset_n     (link_fe_reset_n),
@@ -122,7 +122,7 @@ module tdfe (
     .sets_replaced       (sets_replaced)
   );
 
-  // error records
+  // return error records
   top_error_return u_error_return (
     .clk_core          (clk_core),
     .link_core_reset_n (link_core_reset_n),
@@ -136,7 +136,7 @@ module tdfe (
     .err_data          (err_data)
   );
 
-  // decoded bytes
+  // merge decoded bytes
   top_output_merge u_output_merge (
     .clk_core     (clk_core),
     .core_reset_n (core_reset_n),
@@ -148,7 +148,7 @@ module tdfe (
     .dec_data     (dec_data)
   );
 
-  // registers
+  // serve the registers
   top_register_port u_register_port (
     .clk_reg                (clk_reg),
     .reg_reset_n            (reg_reset_n),
@@ -173,7 +173,7 @@ module tdfe (
     .engine_err_en          (cfg_err_en)
   );
 
-  // engines, west to east
+  // place the engines west to east
   // Their scan chains are stitched at scan insertion, so the RTL leaves them open.
   tdfe_engine u_engine0 (
     .clk_core            (clk_core),

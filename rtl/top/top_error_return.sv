@@ -25,7 +25,7 @@ module top_error_return (
   logic [31:0]      spare_data;
   logic             port_free;
 
-  // one FIFO beside each engine
+  // keep one FIFO per engine
   for (genvar e = 0; e < 4; e++) begin : g_fifo
     top_error_fifo u_fifo (
       .clk_core          (clk_core),
