@@ -1,0 +1,30 @@
+# Kitalpha-TDFE build
+
+include flow/flow.mk
+
+# stages of both levels
+.PHONY: synth floorplan place cts route finish
+synth: engine-synth top-synth
+floorplan: engine-floorplan top-floorplan
+place: engine-place top-place
+cts: engine-cts top-cts
+route: engine-route top-route
+finish: engine-finish top-finish
+
+# engine flow through global placement, with its checks
+.PHONY: ci-flow
+ci-flow: engine-gplace
+	$(MAKE) engine-check
+	$(MAKE) engine-check-floorplan
+
+# checks of every landing
+.PHONY: ci
+ci:
+	flow/ci.sh
+
+# every level from RTL to GDS, then sign-off at each
+.PHONY: signoff
+signoff:
+	$(MAKE) engine-finish engine-views top-finish
+	signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine
+	signoff run signoff/tdfe.toml --out build/signoff/tdfe

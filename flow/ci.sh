@@ -1,0 +1,42 @@
+#!/bin/bash
+# Continuous-integration steps
+
+set -uo pipefail
+mkdir -p build/ci
+passed=0
+failed=0
+results=build/flow/tdfe_engine/results/asap7/tdfe_engine/base
+top_results=build/flow/tdfe/results/asap7/tdfe/base
+
+# Run one named step, keep its log, and count it.
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  local start=$SECONDS
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    echo "ci: $name passed in $((SECONDS - start)) s"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# lock, design and bench at each level
+step engine-function signoff run signoff/tdfe_engine.toml --only lock,design,bench --out build/ci/engine-function
+step top-function signoff run signoff/tdfe.toml --only lock,design,bench --out build/ci/top-function
+
+# engine flow through global placement, with its checks
+step engine-gplace make engine-gplace
+step engine-check make engine-check
+step engine-floorplan-targets make engine-check-floorplan
+step engine-early signoff run signoff/tdfe_engine.toml --early $results/3_3_place_gp.odb --out build/ci/engine-early
+
+# top constraints on its synthesized netlist
+step top-netlist make top-netlist
+step top-early signoff run signoff/tdfe.toml --early $top_results/1_2_yosys.v --out build/ci/top-early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

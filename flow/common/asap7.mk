@@ -1,0 +1,43 @@
+# asap7 settings for both levels
+
+export PLATFORM = asap7
+export TDFE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Leave full adders to abc: the kit's FAx1 and HAxp5 chains were too slow for a 1111 ps clock.
+export ADDER_MAP_FILE =
+
+# timing corners, each with the macros' typical views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(TDFE_ROOT)/flow/common/wire_rc.tcl
+
+# floorplan
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TIE_SEPARATION = 5
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# clock tree, repaired in each level's own hook after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,72 @@
+# Macro clock pins on the register tree
+
+# Disconnect the clock pins of the macros whose masters match, and remember their nets, so that the tree
+# builder sees registers and partitions only.
+proc detach_macro_clocks {masters} {
+  set ::macro_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    set matched 0
+    foreach pattern $masters {
+      if {[string match $pattern [[$inst getMaster] getName]]} { set matched 1 }
+    }
+    if {!$matched} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+  puts "Detached [llength $::macro_clock_pins] macro clock pins"
+}
+
+# Nets below root that feed register clock pins, through the tree's buffers and inverters only.
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# Connect each macro clock pin to the leaf of its old tree whose driver is nearest.
+proc attach_macro_clocks {} {
+  set block [ord::get_db_block]
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf [tree_leaves [$block findNet $net_name]] {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        set distance 1e12
+      } else {
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    puts "Clock of $inst_name/$pin_name on [$best getName]"
+  }
+}

@@ -1,0 +1,119 @@
+# Flow stages of each level, run through the ORFS makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME
+
+WORK ?= build/flow
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ENGINE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+TOP_RTL ?= $(ENGINE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# ORFS make command for a level
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK)/$(1) TDFE_ROOT=$(CURDIR) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(2))"
+results = $(WORK)/$(1)/results/asap7/$(1)/base
+
+# result, ORFS targets and ORFS stage names of each stage
+netlist_result = 1_2_yosys.v
+netlist_targets = do-yosys-canonicalize do-yosys
+netlist_stages = synth
+synth_result = 1_synth.odb
+synth_targets = do-1_synth
+synth_stages = synth
+floorplan_result = 2_floorplan.odb
+floorplan_targets = do-floorplan
+floorplan_stages = floorplan
+gplace_result = 3_3_place_gp.odb
+gplace_targets = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+gplace_stages = place
+place_result = 3_place.odb
+place_targets = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+place_stages = place
+cts_result = 4_cts.odb
+cts_targets = do-cts
+cts_stages = cts
+route_result = 5_route.odb
+route_targets = do-route
+route_stages = grt,route
+finish_result = 6_final.gds
+finish_targets = do-finish do-gds
+finish_stages = final
+
+# stage LEVEL STAGE PREVIOUS RTL FILES NEEDS
+# A stage runs again when its key, the content of its settings, scripts and input database, changes.
+define stage
+$(WORK)/$(1)/$(2).key: FORCE $(if $(3),$(WORK)/$(1)/$(3).done) $(6)
+	@ORFS_MAKE='$(call orfs,$(1),$(4))' flow/key.py $$@ $($(2)_stages) $(5) $(if $(3),$(call results,$(1))/$($(3)_result))
+
+$(WORK)/$(1)/$(2).done: $(WORK)/$(1)/$(2).key
+	$(call orfs,$(1),$(4)) $($(2)_targets)
+	test -s $(call results,$(1))/$($(2)_result)
+	touch $$@
+endef
+
+# level LEVEL SHORT RTL VIEWS-BELOW
+define level
+$(call stage,$(1),netlist,,$(3),$(3) flow/$(1)/func.sdc $(wildcard flow/$(1)/synth_*.tcl))
+$(call stage,$(1),synth,netlist,$(3),,$(4))
+$(call stage,$(1),floorplan,synth,$(3),flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl)
+$(call stage,$(1),gplace,floorplan,$(3),)
+$(call stage,$(1),place,gplace,$(3),)
+$(call stage,$(1),cts,place,$(3),flow/common/macro_clocks.tcl flow/$(1)/func.sdc)
+$(call stage,$(1),route,cts,$(3),)
+$(call stage,$(1),finish,route,$(3),)
+
+.PHONY: $(2)-netlist $(2)-synth $(2)-floorplan $(2)-gplace $(2)-place $(2)-cts $(2)-route $(2)-finish
+$(2)-netlist: $(WORK)/$(1)/netlist.done
+$(2)-synth: $(WORK)/$(1)/synth.done
+$(2)-floorplan: $(WORK)/$(1)/floorplan.done
+$(2)-gplace: $(WORK)/$(1)/gplace.done
+$(2)-place: $(WORK)/$(1)/place.done
+$(2)-cts: $(WORK)/$(1)/cts.done
+$(2)-route: $(WORK)/$(1)/route.done
+$(2)-finish: $(WORK)/$(1)/finish.done
+
+# flow checks and floorplan targets, on the globally placed database unless CHECK_STAGE names another
+.PHONY: $(2)-check $(2)-check-floorplan
+$(2)-check: $(WORK)/$(1)/gplace.done
+	$(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	  TDFE_ODB=$(CURDIR)/$(call results,$(1))/$(CHECK_STAGE).odb
+$(2)-check-floorplan: $(WORK)/$(1)/gplace.done
+	TDFE_LEVEL=$(1) TDFE_CONFIG=flow/$(1)/config.mk TDFE_LIMITS=signoff/$(1).limits.toml \
+	  TDFE_ODB=$(call results,$(1))/$(CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+CHECK_STAGE ?= 3_3_place_gp
+
+# Views of a level for the one above, from the database of VIEW_STAGE, one corner per session.
+VIEW_STAGE ?= 6_final
+view_source = $(if $(filter 3_place,$(1)),place,$(if $(filter 4_cts,$(1)),cts,finish))
+
+define views
+$(WORK)/$(1)/views.key: FORCE $(WORK)/$(1)/$(call view_source,$(VIEW_STAGE)).done
+	@ORFS_MAKE='$(call orfs,$(1),$(2))' flow/key.py $$@ generate_abstract flow/common/views.tcl flow/$(1)/func.sdc \
+	  $(call results,$(1))/$(VIEW_STAGE).odb
+
+$(WORK)/$(1)/views.done: $(WORK)/$(1)/views.key
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  TDFE_CORNER=slow TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  TDFE_CORNER=typical TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  TDFE_CORNER=fast TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
+	test -s $(WORK)/$(1)/views/$(1).lef
+	touch $$@
+endef
+
+$(eval $(call level,tdfe_engine,engine,$(ENGINE_RTL)))
+$(eval $(call views,tdfe_engine,$(ENGINE_RTL)))
+$(eval $(call level,tdfe,top,$(TOP_RTL),$(WORK)/tdfe_engine/views.done))
+
+.PHONY: engine-views
+engine-views: $(WORK)/tdfe_engine/views.done
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,48 @@
+# tdfe flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+TOP = $(TDFE_ROOT)/flow/tdfe
+ENGINE_VIEWS = $(TDFE_ROOT)/build/flow/tdfe_engine/views
+
+export DESIGN_NAME = tdfe
+export DESIGN_NICKNAME = tdfe
+export TDFE_SDC = $(TOP)/func.sdc
+export SDC_FILE = $(TDFE_SDC)
+
+# synthesis
+# The engine is a hardened partition: synthesis leaves it a black box, and later stages read its views.
+export VERILOG_FILES ?= $(sort $(wildcard $(TDFE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(TDFE_ROOT)/rtl/engine/*.sv)) \
+  $(sort $(wildcard $(TDFE_ROOT)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = tdfe_engine
+export SYNTH_CANONICALIZE_TCL = $(TOP)/synth_blackbox.tcl
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram_256x64.lef $(MACRO_VIEWS)/lef/fakeregfile_128x64.lef \
+  $(ENGINE_VIEWS)/tdfe_engine.lef
+# The engine's memory wrappers stand among the sources, so synthesis reads their macro's view as well.
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram_256x64.lib $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib \
+  $(MACRO_VIEWS)/lib/NLDM/fakeram7_64x256.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/tdfe_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/tdfe_engine_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/tdfe_engine_typical.lib
+
+# floorplan
+# Four engines and three 10 um channels wide, and high enough for 54% utilization (run record top-synth-1).
+export DIE_AREA = 0 0 1019.712 261.36
+export CORE_AREA = 1.08 1.08 1018.632 260.28
+export MACRO_PLACEMENT_TCL = $(TOP)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(TOP)/pdn.tcl
+export IO_CONSTRAINTS = $(TOP)/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP)/clock_pre.tcl
+export POST_CTS_TCL = $(TOP)/clock_post.tcl
+
+# routing
+export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP)/final_pre.tcl

@@ -1,0 +1,14 @@
+# Engine clock tree, after the tree is built
+
+attach_macro_clocks
+
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TDFE_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

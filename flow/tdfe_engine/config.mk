@@ -1,0 +1,34 @@
+# tdfe_engine flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+ENGINE = $(TDFE_ROOT)/flow/tdfe_engine
+
+export DESIGN_NAME = tdfe_engine
+export DESIGN_NICKNAME = tdfe_engine
+export TDFE_SDC = $(ENGINE)/func.sdc
+export SDC_FILE = $(TDFE_SDC)
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(TDFE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(TDFE_ROOT)/rtl/engine/*.sv))
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram7_64x256.lef $(MACRO_VIEWS)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram7_64x256.lib $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
+
+# floorplan
+# A 1.8:1 outline for 52% utilization, sized from the first synthesis (run record engine-synth-1).
+export DIE_AREA = 0 0 246.888 137.16
+export CORE_AREA = 1.08 1.08 245.808 136.08
+export MACRO_PLACEMENT_TCL = $(ENGINE)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(ENGINE)/pdn.tcl
+export IO_CONSTRAINTS = $(ENGINE)/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(ENGINE)/clock_pre.tcl
+export POST_CTS_TCL = $(ENGINE)/clock_post.tcl
+
+# routing
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,176 @@
+# Floorplan targets of a placed level
+
+# Reads TDFE_ODB, the flow settings in TDFE_CONFIG and the limits in TDFE_LIMITS for the level TDFE_LEVEL.
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  global passed failed
+  if {$ok} {
+    puts "check_floorplan: pass $name ($detail)"
+    incr passed
+  } else {
+    puts "check_floorplan: FAIL $name ($detail)"
+    incr failed
+  }
+}
+
+# Return the value of a setting of the form 'NAME = value' in a file; stop if it is missing.
+proc setting {file name} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*\"?(\[^\"\\n\]*?)\"?\\s*$" $text -> value]} {
+    error "$file sets no $name"
+  }
+  return $value
+}
+
+set level $::env(TDFE_LEVEL)
+set config $::env(TDFE_CONFIG)
+read_db $::env(TDFE_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# targets of each level
+if {$level eq "tdfe_engine"} {
+  set target_utilization 52.0
+  set aspect 1.8
+  set keepout {}
+  set pin_sides {* top}
+  set orientations {*tap* {MY R0} *history* {MY R0} *symbol* {MY R0} *context* {R0 R0}}
+} elseif {$level eq "tdfe"} {
+  set target_utilization 54.0
+  set aspect {}
+  set keepout {0 -40 40 0}
+  set pin_sides {sym_* left tap_* left clk_fe left dec_* right reg_* bottom clk_reg bottom clk_core bottom scan_* bottom}
+  set orientations {u_engine* {R0 R0 R0 R0}}
+} else {
+  error "unknown level $level"
+}
+
+# routing layers: the flow's top layer is the specification's
+set top_layer [setting $::env(TDFE_LIMITS) top_layer]
+set flow_layer [setting $config MAX_ROUTING_LAYER]
+check routing_layer [expr {$flow_layer eq $top_layer}] "flow routes to $flow_layer, limit $top_layer"
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr high_pins }
+    }
+  }
+}
+check pin_layers [expr {$high_pins == 0}] "$high_pins signal pin shapes above $top_layer"
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+if {$aspect ne ""} {
+  set ratio [expr {$width / $height}]
+  check aspect [expr {abs($ratio - $aspect) <= 0.02 * $aspect}] "[format %.3f $ratio]:1 for $aspect:1"
+}
+
+# keep-out in the northwest corner: no cells, a placement blockage and routing blockages on M1 to M7
+set keepout_area 0.0
+if {[llength $keepout]} {
+  lassign $keepout x0 y0 x1 y1
+  set kx0 [expr {[$die xMin] + round($x0 * $dbu)}]
+  set ky0 [expr {[$die yMax] + round($y0 * $dbu)}]
+  set kx1 [expr {[$die xMin] + round($x1 * $dbu)}]
+  set ky1 [expr {[$die yMax] + round($y1 * $dbu)}]
+  set keepout_area [expr {[um [expr {$kx1 - $kx0}]] * [um [expr {$ky1 - $ky0}]]}]
+  set inside 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0} { incr inside }
+  }
+  check keepout_cells [expr {$inside == 0}] "$inside instances in the keep-out"
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} { set covered 1 }
+  }
+  check keepout_placement $covered "placement blockage over the keep-out"
+  set layers {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  set missing {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {$layer ni $layers} { lappend missing $layer }
+  }
+  check keepout_routing [expr {![llength $missing]}] "routing blockages missing on {$missing}"
+  set crossing {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M8 M9}} continue
+        if {[$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0} { lappend crossing $layer }
+      }
+    }
+  }
+  check keepout_grid [expr {![llength $crossing]}] "grid shapes in the keep-out on {[lsort -unique $crossing]}"
+}
+
+# utilization: cells without fill, macros and partitions, over the core less the keep-out
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]] - $keepout_area}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+check utilization [expr {abs($utilization - $target_utilization) <= 5.0}] \
+  "[format %.1f $utilization]% for $target_utilization% within 5 points"
+
+# pin sides
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side ""
+  foreach {pattern wanted} $pin_sides {
+    if {[string match $pattern $name]} {
+      set side $wanted
+      break
+    }
+  }
+  if {$side eq ""} continue
+  set box [$bterm getBBox]
+  switch $side {
+    top { set ok [expr {[$box yMax] == [$die yMax]}] }
+    bottom { set ok [expr {[$box yMin] == [$die yMin]}] }
+    left { set ok [expr {[$box xMin] == [$die xMin]}] }
+    right { set ok [expr {[$box xMax] == [$die xMax]}] }
+  }
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER} || !$ok} { lappend misplaced $name }
+}
+check pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
+
+# macro orientation, west to east for each group
+foreach {pattern wanted} $orientations {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [list [lindex [$inst getLocation] 0] [$inst getOrient]]
+    }
+  }
+  set got [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
+  check "orientation $pattern" [expr {$got eq $wanted}] "$got for $wanted"
+}
+
+puts "$passed passed, $failed failed"
+if {$failed} { exit 1 }

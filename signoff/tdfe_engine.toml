@@ -1,0 +1,86 @@
+# tdfe_engine sign-off
+
+include = "signoff/tdfe_engine.limits.toml"
+design = "designs/tdfe_engine.json"
+
+[files]
+synth = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/1_2_yosys.v"
+odb = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.odb"
+gds = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/tdfe_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/tdfe_engine/shift.sdc"]
+
+# macros, by their own simulation models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# the top's staging macro, for the bench that tests the engine in place
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# port budgets, half of each period on either side of the boundary
+# The top registers every engine port next to its own pin, one stage above the engine, so half of the
+# period covers that register's clock-to-output and the wire down to the engine's north edge.
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.833]
+output_ns = [0.0, 0.833]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "err_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan flops and chains come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are added after synthesis"
