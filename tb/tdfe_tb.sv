@@ -136,6 +136,15 @@ module tdfe_tb;
     end
   endfunction
 
+  function automatic string domain_name(logic [31:0] domain);
+    string name;
+    name = domain == CORE ? "core" : "front-end";
+    if (domain == REG) begin
+      name = "register";
+    end
+    return name;
+  endfunction
+
   function automatic void note(string message);
     $display("[%9.3f us] %s", now_us(), message);
   endfunction
@@ -661,10 +670,20 @@ module tdfe_tb;
     logic [31:0] replaced;
     logic [31:0] dropped_read;
     logic [31:0] commits;
+    realtime limit;
     int sum;
-    reg_read_now(16'h0008, committed);
-    reg_read_now(16'h000C, dropped_read);
-    reg_read_now(16'h0010, replaced);
+
+    // a set that waited for a burst may commit after the traffic ends
+    limit = $realtime + 20000.0;
+    forever begin
+      reg_read_now(16'h0008, committed);
+      reg_read_now(16'h000C, dropped_read);
+      reg_read_now(16'h0010, replaced);
+      if (int'(committed) + int'(replaced) + int'(dropped_read) == sets_sent || $realtime > limit) begin
+        break;
+      end
+    end
+
     sum = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       reg_read_now(16'h0400 + 16'(4 * c), commits);
@@ -713,6 +732,10 @@ module tdfe_tb;
     folder = {"tests/cases/", test_name, "/"};
     $readmemh({folder, "case.hex"}, case_words);
     phase_count = int'(case_words[0]);
+    if (phase_count <= 0 || phase_count > MAX_PHASES) begin
+      $display("BENCH FAIL no usable case in %s", folder);
+      $finish;
+    end
     symbols = 0;
     taps = 0;
     records = 0;
@@ -792,7 +815,11 @@ module tdfe_tb;
           symbol_queued = int'(a);
         end
         SEND_TAPS: begin
-          note($sformatf("phase %0d: %0d tap words%s", a, tap_count[a], b != 0 ? ", repeated while symbols go out" : ""));
+          if (b != 0) begin
+            note($sformatf("phase %0d: %0d tap words, repeated while symbols go out", a, tap_count[a]));
+          end else begin
+            note($sformatf("phase %0d: %0d tap words", a, tap_count[a]));
+          end
           tap_queued_repeat = b != 0;
           tap_queued = int'(a);
         end
@@ -804,11 +831,11 @@ module tdfe_tb;
         end
         RESET_ASSERT: begin
           assert_reset(int'(a), int'(b));
-          note($sformatf("%s reset asserted", a == CORE ? "core" : a == FE ? "front-end" : "register"));
+          note($sformatf("%s reset asserted", domain_name(a)));
         end
         RESET_RELEASE: begin
           release_reset(int'(a));
-          note($sformatf("%s reset released", a == CORE ? "core" : a == FE ? "front-end" : "register"));
+          note($sformatf("%s reset released", domain_name(a)));
         end
         WAIT_NS: #(real'(a));
         REG_READ: reg_enqueue(1'b0, a[15:0], '0, b, c, 1'b0);

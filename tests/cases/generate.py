@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Generates the test cases beside this file
 
+import argparse
 import os
 import sys
 
@@ -259,6 +260,8 @@ class Phase:
 class Case:
     """A bench run: phases of words, the model's expectations and the command script."""
 
+    trace_request = None
+
     def __init__(self, name, watchdog_us):
         self.name = name
         self.watchdog_us = watchdog_us
@@ -266,6 +269,9 @@ class Case:
         self.phases = []
         self.commands = []
         self.streams = {}
+        self.registers_pending = False
+        if Case.trace_request and Case.trace_request[0] == name:
+            self.trace(Case.trace_request[1])
 
     def phase(self):
         phase = Phase(len(self.phases))
@@ -276,6 +282,17 @@ class Case:
         rng = np.random.default_rng(SEED + 101 * channel + len(self.name))
         self.streams[channel] = Stream(channel, echoes, noise, rng)
         return self.streams[channel]
+
+    def trace(self, channel):
+        """Print the model's steps for one channel, numbered as the bench reports records."""
+        self.traced = channel
+
+        def show(line):
+            phase = self.phases[-1]
+            count = sum(1 for r in phase.errors if (r >> 22) & 0x1F == channel)
+            print("phase %d record %d: %s" % (phase.number, count, line))
+
+        self.block.channels[channel].trace = show
 
     def symbols(self, phase, words):
         """Send words through the model and keep its records and bytes."""
@@ -291,7 +308,15 @@ class Case:
             self.block.tap_word(word)
             phase.taps.append(word)
 
-    def op(self, code, a=0, b=0, c=0):
+    def op(self, code, a=0, b=0, c=0, overlap=False):
+        """Add a command; queued register accesses finish before the next change of state."""
+        if code in (SEND_SYMBOLS, SEND_TAPS, SET_READY, RESET_ASSERT) and self.registers_pending and not overlap:
+            self.commands.append((REG_WAIT, 30000, 0, 0))
+            self.registers_pending = False
+        if code in (REG_READ, REG_WRITE):
+            self.registers_pending = True
+        if code in (REG_WAIT, REG_POLL, CHECK_SETS):
+            self.registers_pending = False
         self.commands.append((code, a, b, c))
 
     def read(self, address, expect=None):
@@ -459,7 +484,7 @@ def reset_core(rng):
     case.op(WAIT_SENT, 1, 40, 5000)
     case.read(ID, 0x54444645)
     case.op(WAIT_NS, 12)
-    case.op(RESET_ASSERT, CORE, 0)
+    case.op(RESET_ASSERT, CORE, 0, overlap=True)
     case.op(WAIT_NS, 150)
     case.op(RESET_RELEASE, CORE)
     case.block.reset_core()
@@ -523,8 +548,8 @@ def reset_fe(rng):
     case.taps(after, model.tap_words(5, taps[5]))
     words = [cut_to_field_sync(case.streams[c], 40) + case.streams[c].take(SEGMENT + 250) for c in channels]
     case.symbols(after, interleave(words))
-    case.op(SEND_SYMBOLS, after.number)
-    case.op(SEND_TAPS, after.number, 0)
+    case.op(SEND_SYMBOLS, after.number, overlap=True)
+    case.op(SEND_TAPS, after.number, 0, overlap=True)
     case.op(DRAIN, 100000)
     case.block.commit(5)
     case.sets_committed()
@@ -563,7 +588,7 @@ def reset_reg(rng):
     case.op(WAIT_SENT, 0, len(channels) * (SEGMENT + 400), 100000)
     case.read(STATUS, 0xF)
     case.op(WAIT_NS, 15)
-    case.op(RESET_ASSERT, REG, 0)
+    case.op(RESET_ASSERT, REG, 0, overlap=True)
     case.op(WAIT_NS, 60)
     case.op(RESET_RELEASE, REG)
     case.read(ID, 0x54444645)
@@ -670,6 +695,10 @@ def commit_registers(rng):
     case.read(0x0014, 0)
     case.read(0x0500, 0)
     case.read(0x0180, 0)
+    case.read(ID + 3, 0x54444645)
+    case.write_register(ch_config(20) + 2, 1)
+    case.read(ch_config(20) + 1, 1)
+    case.write_register(ch_config(20), 3)
     case.op(DRAIN, 100000)
     for c in channels:
         case.read_model(ch_symbols(c))
@@ -732,9 +761,11 @@ def directed(rng):
     s.add_field_sync()
     words[10] = s.take(SEGMENT + 300)
     words[10][SEGMENT + 290] |= 1 << 21
+    words[10][SEGMENT + 295] |= 1 << 22
     s.cut()
     s.add_field_sync()
     words[10] += s.take(SEGMENT + 250)
+    words[10][-100] |= 1 << 22
 
     # 21: a symbol missing just before a field sync, which starts the channel at once
     s = streams[21]
@@ -816,10 +847,16 @@ def sanity(rng):
     return byte_errors(stream, channel), len(words)
 
 
-WORKLOAD_DATA = 400
+WORKLOAD_DATA = SEGMENT + 400
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Write the bench cases beside this script.")
+    parser.add_argument("--trace", metavar="CASE:CHANNEL", help="print the model's steps for one channel of a case")
+    arguments = parser.parse_args()
+    traced_case, traced_channel = (arguments.trace.split(":") + [None])[:2] if arguments.trace else (None, None)
+    Case.trace_request = (traced_case, int(traced_channel)) if traced_case else None
+
     rng = np.random.default_rng(SEED)
     (wrong, compared), count = sanity(rng)
     print("long channel: %d symbols, %d of %d bits wrong" % (count, wrong, compared))
