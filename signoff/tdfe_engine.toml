@@ -32,46 +32,61 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 
 # port budgets, half of each period on either side of the boundary
 # The top registers every engine port next to its own pin, one stage above the engine, so half of the
-# period covers that register's clock-to-output and the wire down to the engine's north edge.
+# period covers that register's clock-to-output and the wire down to the engine's north edge. In shift
+# the tester holds these ports, and the SDC gives them half of the shift period.
 [[timing.port]]
 name = "sym_*"
-modes = ["func"]
 input_ns = [0.0, 0.833]
 output_ns = [0.0, 0.833]
 
 [[timing.port]]
 name = "tap_*"
-modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
 input_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "sts_*"
-modes = ["func"]
 output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "err_*"
-modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "dec_*"
-modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 
+# synchronized resets from the top, the front-end pair at the front-end period
+[[timing.port]]
+name = "rst_fe_n"
+input_ns = [0.0, 0.833]
+
+[[timing.port]]
+name = "rst_link_fe_n"
+input_ns = [0.0, 0.833]
+
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 0.555]
+
+# scan, idle in functional mode
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "*"

@@ -22,7 +22,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# shifting
+# scan enable held high
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
