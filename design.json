@@ -16,7 +16,9 @@
     "top": "tdfe_tb",
     "files": ["tb/tdfe_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_fe", "+test=reset_reg",
+                 "+test=stall", "+test=commit_registers", "+test=directed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tdfe_model.py",
