@@ -4,6 +4,7 @@ module top_distributor (
   input  logic             clk_fe,
   input  logic             link_fe_reset_n,
   input  logic             engines_ready,
+  input  logic             scan_en,
   input  logic             sym_valid,
   output logic             sym_ready,
   input  logic [22:0]      sym_data,
@@ -101,10 +102,23 @@ module top_distributor (
     end
   end
 
-  always_ff @(posedge clk_fe) begin
-    for (int e = 0; e < 4; e++) begin
-      engine_data[e] <= {head_data[22:21], head_data[18:0]};
+  // Each engine's data register is clocked only for its own symbols, which also keeps the four copies apart.
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    logic        gated_clk;
+    logic [20:0] data;
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk_fe),
+      .enable      (dispatch & (head_engine == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data <= {head_data[22:21], head_data[18:0]};
     end
+
+    assign engine_data[e] = data;
   end
 
 endmodule

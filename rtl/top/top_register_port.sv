@@ -11,6 +11,7 @@ module top_register_port (
   output logic [31:0]     reg_rdata,
   input  logic            clk_core,
   input  logic            core_reset_n,
+  input  logic            scan_en,
   input  logic [3:0]      engine_ready,
   input  logic [1:0]      sets_dropped,
   input  logic            sets_replaced,
@@ -57,9 +58,9 @@ module top_register_port (
   logic [3:0][2:0] restart_channel;
   logic [3:0]      commit;
   logic [3:0][2:0] commit_channel;
-  logic [31:0]     symbols [32];
-  logic [15:0]     restarts [32];
-  logic [15:0]     commits [32];
+  logic [1023:0]   symbols;
+  logic [511:0]    restarts;
+  logic [511:0]    commits;
   logic [31:0]     committed_total;
   logic [31:0]     dropped_total;
   logic [31:0]     replaced_total;
@@ -164,9 +165,9 @@ module top_register_port (
         5'd4:    read_base <= replaced_total;
         default: read_base <= '0;
       endcase
-      read_symbols <= symbols[entry];
-      read_restarts <= restarts[entry];
-      read_commits <= commits[entry];
+      read_symbols <= symbols[32 * entry +: 32];
+      read_restarts <= restarts[16 * entry +: 16];
+      read_commits <= commits[16 * entry +: 16];
       read_config <= {err_en[entry], dec_en[entry]};
     end
   end
@@ -228,18 +229,39 @@ module top_register_port (
   end
 
   // count per channel
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < 32; c++) begin
-      if (!core_reset_n) begin
-        symbols[c] <= '0;
-        restarts[c] <= '0;
-        commits[c] <= '0;
-      end else begin
-        symbols[c] <= symbols[c] + {31'd0, symbol[c / 8] & (symbol_channel[c / 8] == 3'(c % 8))};
-        restarts[c] <= restarts[c] + {15'd0, restart[c / 8] & (restart_channel[c / 8] == 3'(c % 8))};
-        commits[c] <= commits[c] + {15'd0, commit[c / 8] & (commit_channel[c / 8] == 3'(c % 8))};
-      end
-    end
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    top_channel_counters #(
+      .WIDTH (32)
+    ) u_symbols (
+      .clk_core      (clk_core),
+      .core_reset_n  (core_reset_n),
+      .scan_en       (scan_en),
+      .event_valid   (symbol[e]),
+      .event_channel (symbol_channel[e]),
+      .counts        (symbols[256 * e +: 256])
+    );
+
+    top_channel_counters #(
+      .WIDTH (16)
+    ) u_restarts (
+      .clk_core      (clk_core),
+      .core_reset_n  (core_reset_n),
+      .scan_en       (scan_en),
+      .event_valid   (restart[e]),
+      .event_channel (restart_channel[e]),
+      .counts        (restarts[128 * e +: 128])
+    );
+
+    top_channel_counters #(
+      .WIDTH (16)
+    ) u_commits (
+      .clk_core      (clk_core),
+      .core_reset_n  (core_reset_n),
+      .scan_en       (scan_en),
+      .event_valid   (commit[e]),
+      .event_channel (commit_channel[e]),
+      .counts        (commits[128 * e +: 128])
+    );
   end
 
   // count tap sets

@@ -4,6 +4,7 @@ module top_tap_fifo (
   input  logic        clk_fe,
   input  logic        link_fe_reset_n,
   input  logic        engines_ready,
+  input  logic        scan_en,
   input  logic        tap_valid,
   output logic        tap_ready,
   input  logic [60:0] tap_data,
@@ -20,7 +21,7 @@ module top_tap_fifo (
   logic [60:0] input_data;
   logic        ready_seen;
   logic        write;
-  logic [60:0] entries [DEPTH];
+  logic [61*DEPTH-1:0] entries;
   logic [3:0]  write_pointer;
   logic [3:0]  write_pointer_next;
   logic [3:0]  write_gray;
@@ -64,11 +65,23 @@ module top_tap_fifo (
 
   assign write = input_valid & ready_seen;
 
-  // write the entry
-  always_ff @(posedge clk_fe) begin
-    if (write) begin
-      entries[write_pointer[2:0]] <= input_data;
+  // write the entry through its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        gated_clk;
+    logic [60:0] entry;
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk_fe),
+      .enable      (write & (write_pointer[2:0] == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry <= input_data;
     end
+
+    assign entries[61 * i +: 61] = entry;
   end
 
   assign write_pointer_next = write_pointer + {3'b000, write};
@@ -132,7 +145,7 @@ module top_tap_fifo (
 
   always_ff @(posedge clk_core) begin
     if (load) begin
-      word_data <= entries[read_pointer[2:0]];
+      word_data <= entries[61 * read_pointer[2:0] +: 61];
     end
   end
 

@@ -4,6 +4,7 @@ module top_tap_staging (
   input  logic              clk_fe,
   input  logic              link_fe_reset_n,
   input  logic              engines_ready,
+  input  logic              scan_en,
   input  logic              tap_valid,
   output logic              tap_ready,
   input  logic [60:0]       tap_data,
@@ -116,6 +117,7 @@ module top_tap_staging (
     .clk_fe            (clk_fe),
     .link_fe_reset_n   (link_fe_reset_n),
     .engines_ready     (engines_ready),
+    .scan_en           (scan_en),
     .tap_valid         (tap_valid),
     .tap_ready         (tap_ready),
     .tap_data          (tap_data),
@@ -413,10 +415,23 @@ module top_tap_staging (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int e = 0; e < 4; e++) begin
-      engine_wdata[e] <= {high_read, low_read};
+  // Each engine's word register is clocked only for its own words, which also keeps the four copies apart.
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    logic         gated_clk;
+    logic [127:0] data;
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (read_valid & (read_engine == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data <= {high_read, low_read};
     end
+
+    assign engine_wdata[e] = data;
   end
 
   // show waiting sets to each engine

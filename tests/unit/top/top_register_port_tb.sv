@@ -49,6 +49,7 @@ module top_register_port_tb;
     .reg_rdata              (reg_rdata),
     .clk_core               (clk_core),
     .core_reset_n           (core_reset_n),
+    .scan_en                (1'b0),
     .engine_ready           (engine_ready),
     .sets_dropped           (sets_dropped),
     .sets_replaced          (sets_replaced),

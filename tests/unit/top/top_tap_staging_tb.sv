@@ -62,6 +62,7 @@ module top_tap_staging_tb;
     .clk_fe              (clk_fe),
     .link_fe_reset_n     (link_fe_reset_n),
     .engines_ready       (engines_ready),
+    .scan_en             (1'b0),
     .tap_valid           (tap_valid),
     .tap_ready           (tap_ready),
     .tap_data            (tap_data),
