@@ -735,11 +735,13 @@ def commit_registers(rng):
 
 
 def directed(rng):
-    """Lost symbols of four kinds, faulty tap words, and streams that begin mid-segment."""
+    """Lost symbols of four kinds, saturation, faulty tap words, and streams that begin mid-segment."""
     case = Case("directed", 400)
-    channels = [1, 10, 21, 27]
-    taps = {c: case.stream(c, echo_set(rng, 2, 3)).taps() for c in channels}
-    case.op(SET_READY, 1, 1)
+    channels = [1, 10, 21, 27, 29]
+    taps = {c: case.stream(c, echo_set(rng, 2, 3)).taps() for c in channels[:4]}
+    case.stream(29, {})
+    taps[29] = [int(v) for v in rng.choice([-32768, 32767], model.HEAD_TAPS + model.TAIL_TAPS)]
+    case.op(SET_READY, 2, 2)
     load_taps(case, case.phase(), channels, taps)
 
     # 1: a symbol missing in a data segment; the next segment start shows it
@@ -786,6 +788,14 @@ def directed(rng):
     s.cut()
     s.add_field_sync()
     words[27] += s.take(SEGMENT + 250)
+
+    # 29: full-scale taps and samples, so z, branch metrics and errors saturate
+    s = streams[29]
+    s.add_field_sync()
+    words[29] = []
+    for word in s.take(SEGMENT + 400):
+        sample = int(rng.integers(-32768, 32768)) if rng.random() < 0.5 else int(rng.choice([-32768, 32767]))
+        words[29].append((word & ~0xFFFF) | (sample & 0xFFFF))
 
     traffic = case.phase()
     case.symbols(traffic, interleave([words[c] for c in channels]))
