@@ -83,17 +83,16 @@ class Transmitter:
         self.previous = [s[0] for s in symbols] + self.previous[length:]
         return symbols
 
-    def field_sync_symbols(self, reserved_rng=None):
+    def field_sync_symbols(self):
         """A field-sync segment; every encoder starts a whole byte after it."""
         self.field += 1
         self.source[self.field] = [[] for _ in range(12)]
         self.pending = [[] for _ in range(12)]
         self.data_segment = 0
-        rng = reserved_rng or self.rng
         middle = PN63 if self.field % 2 == 0 else [1 - b for b in PN63]
         bits = PN511 + PN63 + middle + PN63 + MODE
         indices = list(model.SEGMENT_SYNC) + [binary_index(b) for b in bits]
-        indices += [binary_index(int(b)) for b in rng.integers(0, 2, 92)]
+        indices += [binary_index(int(b)) for b in self.rng.integers(0, 2, 92)]
         indices += self.previous[SEGMENT - 12:]
         assert len(indices) == SEGMENT
         symbols = [(index, position == 0, position == 0) for position, index in enumerate(indices)]
