@@ -3,42 +3,55 @@
 module engine_adder_tree #(
   parameter int UNITS = 32
 ) (
-  input  logic                    clk,
-  input  logic                    reset,
-  input  logic                    product_valid,
-  input  logic                    product_first,
-  input  logic                    product_last,
-  input  logic [UNITS*19-1:0]     products,
-  output logic signed [26:0]      tail
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                product_valid,
+  input  logic                product_first,
+  input  logic                product_last,
+  input  logic [UNITS*48-1:0] partials,
+  input  logic [UNITS*3-1:0]  offsets,
+  output logic signed [26:0]  tail
 );
 
-  localparam int GROUPS = UNITS / 8;
+  localparam int WIDTH = 27;
+  localparam int ROWS = 4 * UNITS;
+  localparam int STAGE_ROWS = 8;
 
-  logic signed [21:0] group_sum [GROUPS];
-  logic signed [21:0] partial [GROUPS];
-  logic               partial_valid;
-  logic               partial_first;
-  logic               partial_last;
-  logic signed [26:0] partial_total;
-  logic signed [26:0] accumulator;
-  logic signed [26:0] accumulator_next;
+  // every row carries a bias of 2^15 at its own weight, removed once a cycle
+  localparam logic [WIDTH-1:0] BIAS = WIDTH'(7 * UNITS * 32768);
 
-  // first stage, eight products a group
+  logic [ROWS*WIDTH-1:0]       rows;
+  logic [STAGE_ROWS*WIDTH-1:0] reduced;
+  logic [STAGE_ROWS*WIDTH-1:0] partial_rows;
+  logic                        partial_valid;
+  logic                        partial_first;
+  logic                        partial_last;
+  logic [2*WIDTH-1:0]          final_rows;
+  logic [WIDTH-1:0]            accumulator;
+  logic [WIDTH-1:0]            accumulator_next;
+
+  // rows of weight 1, 2 and 4 from each unit, and its offset
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_sum[g] = '0;
-      for (int i = 0; i < 8; i++) begin
-        group_sum[g] = group_sum[g] + 22'(signed'(products[(8*g+i)*19 +: 19]));
+    for (int u = 0; u < UNITS; u++) begin
+      for (int i = 0; i < 3; i++) begin
+        rows[(4*u+i)*WIDTH +: WIDTH] = WIDTH'(partials[48*u+16*i +: 16]) << i;
       end
+      rows[(4*u+3)*WIDTH +: WIDTH] = WIDTH'(offsets[3*u +: 3]);
     end
   end
 
+  // first stage, down to eight rows
+  engine_carry_save #(
+    .ROWS  (ROWS),
+    .WIDTH (WIDTH),
+    .LIMIT (STAGE_ROWS)
+  ) u_first (
+    .rows    (rows),
+    .reduced (reduced)
+  );
+
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        partial[g] <= group_sum[g];
-      end
-    end
+    partial_rows <= reduced;
   end
 
   always_ff @(posedge clk) begin
@@ -56,15 +69,17 @@ module engine_adder_tree #(
     end
   end
 
-  // second stage and accumulation over the slot
-  always_comb begin
-    partial_total = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      partial_total = partial_total + 27'(partial[g]);
-    end
-  end
+  // second stage with the bias and the running sum, then one carry chain
+  engine_carry_save #(
+    .ROWS  (STAGE_ROWS + 2),
+    .WIDTH (WIDTH),
+    .LIMIT (2)
+  ) u_second (
+    .rows    ({partial_rows, -BIAS, partial_first ? {WIDTH{1'b0}} : accumulator}),
+    .reduced (final_rows)
+  );
 
-  assign accumulator_next = partial_first ? partial_total : (accumulator + partial_total);
+  assign accumulator_next = final_rows[WIDTH +: WIDTH] + final_rows[0 +: WIDTH];
 
   always_ff @(posedge clk) begin
     if (partial_valid) begin

@@ -2,7 +2,6 @@
 
 module engine_head (
   input  logic               clk,
-  input  logic               reset,
   input  logic               head_load,
   input  logic [383:0]       head_data,
   input  logic               ring_load,
@@ -18,7 +17,6 @@ module engine_head (
   input  logic               sum_own12,
   input  logic               sum_own24,
   input  logic               correction_step,
-  input  logic               correction_sum,
   input  logic [191:0]       survivors,
   input  logic               own12,
   input  logic               own24,
@@ -32,39 +30,54 @@ module engine_head (
   output logic [63:0]        samples
 );
 
-  logic signed [15:0] head_tap [1:24];
-  logic [18:0]        multiple [8];
-  logic signed [18:0] shared_product [5];
-  logic               shared_valid;
-  logic               shared_first;
-  logic signed [23:0] shared_sum;
-  logic signed [23:0] shared_total;
-  logic signed [18:0] near_product [4];
-  logic signed [18:0] far_product [4];
-  logic signed [19:0] correction [4];
-  logic signed [27:0] base;
-  logic signed [27:0] feedback;
+  localparam int WIDTH = 28;
 
-  // head taps, loaded when a burst starts
+  // taps a_2 to a_24 turn five places a step, so each lane reads a fixed place
+  logic [15:0] turning [25];
+  logic [15:0] tap1;
+  logic [15:0] tap12;
+  logic [15:0] tap24;
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      for (int j = 1; j <= 24; j++) begin
-        head_tap[j] <= head_data[16*(j-1) +: 16];
+      for (int k = 0; k < 25; k++) begin
+        turning[k] <= (k < 23) ? head_data[16*(k+1) +: 16] : 16'd0;
+      end
+      tap1 <= head_data[15:0];
+      tap12 <= head_data[16*11 +: 16];
+      tap24 <= head_data[16*23 +: 16];
+    end else if (sum_step) begin
+      for (int k = 0; k < 25; k++) begin
+        turning[k] <= turning[(k + 5) % 25];
       end
     end
   end
 
-  // eight multiples of -a_1 for the loop, since L(7 - x) = -L(x)
-  for (genvar x = 0; x < 8; x++) begin : g_multiple
-    engine_tap_unit u_multiple (
-      .clk      (clk),
-      .enable   (1'b1),
-      .tap      (head_tap[1]),
-      .decision (3'(7 - x)),
-      .active   (1'b1),
-      .product  (multiple[x])
-    );
+  // odd multiples 3a, 5a and 7a of a_1, a_12 and a_24
+  function automatic logic [56:0] odd_multiples(input logic [15:0] tap);
+    logic signed [18:0] single;
+    single = 19'(signed'(tap));
+    return {(single <<< 3) - single, (single <<< 2) + single, (single <<< 1) + single};
+  endfunction
+
+  logic [18:0] multiple1 [4];
+  logic [18:0] multiple12 [4];
+  logic [18:0] multiple24 [4];
+
+  always_ff @(posedge clk) begin
+    {multiple1[3], multiple1[2], multiple1[1]} <= odd_multiples(tap1);
+    {multiple12[3], multiple12[2], multiple12[1]} <= odd_multiples(tap12);
+    {multiple24[3], multiple24[2], multiple24[1]} <= odd_multiples(tap24);
   end
+
+  assign multiple1[0] = 19'(signed'(tap1));
+  assign multiple12[0] = 19'(signed'(tap12));
+  assign multiple24[0] = 19'(signed'(tap24));
+
+  // level 2x - 7 as a negation flag and the magnitude index
+  function automatic logic [2:0] magnitude_of(input logic [2:0] decision);
+    return {~decision[2], decision[2] ? decision[1:0] : ~decision[1:0]};
+  endfunction
 
   // tentative decisions, newest first
   always_ff @(posedge clk) begin
@@ -75,17 +88,17 @@ module engine_head (
     end
   end
 
-  // shared head sum, five taps a cycle
-  logic               latched_follows;
-  logic [8:0]         latched_pointer;
-  logic               latched_full;
-  logic               latched_own12;
-  logic               latched_own24;
-  logic               use_follows;
-  logic [8:0]         use_pointer;
-  logic               use_full;
-  logic               use_own12;
-  logic               use_own24;
+  // shared head sum, five taps a cycle, kept in carry-save form
+  logic       latched_follows;
+  logic [8:0] latched_pointer;
+  logic       latched_full;
+  logic       latched_own12;
+  logic       latched_own24;
+  logic       use_follows;
+  logic [8:0] use_pointer;
+  logic       use_full;
+  logic       use_own12;
+  logic       use_own24;
 
   always_ff @(posedge clk) begin
     if (sum_step && sum_cycle == 3'd0) begin
@@ -103,96 +116,141 @@ module engine_head (
   assign use_own12 = (sum_cycle == 3'd0) ? sum_own12 : latched_own12;
   assign use_own24 = (sum_cycle == 3'd0) ? sum_own24 : latched_own24;
 
+  localparam logic [WIDTH-1:0] SHARED_BIAS = WIDTH'(5 * 7 * 32768);
+
+  logic [22*WIDTH-1:0] shared_rows;
+  logic [2*WIDTH-1:0]  shared_reduced;
+  logic [WIDTH-1:0]    shared_sum;
+  logic [WIDTH-1:0]    shared_carry;
+
   // the ring already holds d~[n-1] unless the symbol before is still in the loop
   for (genvar i = 0; i < 5; i++) begin : g_shared
-    logic [4:0]         distance;
-    logic [4:0]         ring_index;
-    logic signed [15:0] tap;
-    logic               active;
+    logic [2:0]  newer;
+    logic [2:0]  older;
+    logic [4:0]  distance;
+    logic        active;
+    logic [47:0] partial;
+    logic [2:0]  offset;
+
+    always_comb begin
+      newer = ring[3*i +: 3];
+      older = ring[3*(i+1) +: 3];
+      for (int q = 1; q < 5; q++) begin
+        if (sum_cycle == 3'(q)) begin
+          newer = ring[3*((5*q+i) % 24) +: 3];
+          older = ring[3*((5*q+i+1) % 24) +: 3];
+        end
+      end
+    end
 
     assign distance = 5'd2 + 5'(5 * sum_cycle) + 5'(i);
-    assign ring_index = (distance <= 5'd24) ? distance - (use_follows ? 5'd2 : 5'd1) : 5'd0;
-    assign tap = (distance <= 5'd24) ? head_tap[distance] : 16'sd0;
     assign active = distance <= 5'd24
                     && (use_full || {4'd0, distance} <= use_pointer)
                     && !(distance == 5'd12 && use_own12)
                     && !(distance == 5'd24 && use_own24);
 
     engine_tap_unit u_shared (
-      .clk      (clk),
-      .enable   (sum_step),
-      .tap      (tap),
-      .decision (ring[3*ring_index +: 3]),
+      .tap      (turning[i]),
+      .decision (use_follows ? newer : older),
       .active   (active),
-      .product  (shared_product[i])
+      .partial  (partial),
+      .offset   (offset)
     );
+
+    for (genvar r = 0; r < 3; r++) begin : g_row
+      assign shared_rows[(4*i+r)*WIDTH +: WIDTH] = WIDTH'(partial[16*r +: 16]) << r;
+    end
+    assign shared_rows[(4*i+3)*WIDTH +: WIDTH] = WIDTH'(offset);
   end
+
+  assign shared_rows[20*WIDTH +: WIDTH] = -SHARED_BIAS;
+  assign shared_rows[21*WIDTH +: WIDTH] = (sum_cycle == 3'd0) ? '0 : shared_sum;
+
+  engine_carry_save #(
+    .ROWS  (23),
+    .WIDTH (WIDTH),
+    .LIMIT (2)
+  ) u_shared_sum (
+    .rows    ({(sum_cycle == 3'd0) ? {WIDTH{1'b0}} : shared_carry, shared_rows}),
+    .reduced (shared_reduced)
+  );
 
   always_ff @(posedge clk) begin
     if (sum_step) begin
-      shared_first <= sum_cycle == 3'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      shared_valid <= 1'b0;
-    end else begin
-      shared_valid <= sum_step;
-    end
-  end
-
-  always_comb begin
-    shared_total = shared_first ? 24'sd0 : shared_sum;
-    for (int i = 0; i < 5; i++) begin
-      shared_total = shared_total + 24'(shared_product[i]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (shared_valid) begin
-      shared_sum <= shared_total;
+      {shared_carry, shared_sum} <= shared_reduced;
     end
   end
 
   // per-state terms from each state's own survivor
-  for (genvar s = 0; s < 4; s++) begin : g_state
-    engine_tap_unit u_near (
-      .clk      (clk),
-      .enable   (correction_step),
-      .tap      (own12 ? head_tap[12] : head_tap[24]),
-      .decision (survivors[48*s +: 3]),
-      .active   (own12 || own24),
-      .product  (near_product[s])
-    );
+  logic signed [19:0] correction [4];
 
-    engine_tap_unit u_far (
-      .clk      (clk),
-      .enable   (correction_step),
-      .tap      (head_tap[24]),
-      .decision (survivors[48*s+3 +: 3]),
-      .active   (own12 && own24),
-      .product  (far_product[s])
-    );
+  for (genvar s = 0; s < 4; s++) begin : g_state
+    logic [2:0]  near_code;
+    logic [2:0]  far_code;
+    logic [18:0] near_magnitude;
+    logic [18:0] far_magnitude;
+    logic        near_negative;
+    logic        far_negative;
+    logic [19:0] near_row;
+    logic [19:0] far_row;
+    logic [19:0] sign_row;
+
+    assign near_code = magnitude_of(survivors[48*s +: 3]);
+    assign far_code = magnitude_of(survivors[48*s+3 +: 3]);
+    assign near_magnitude = own12 ? multiple12[near_code[1:0]] : multiple24[near_code[1:0]];
+    assign far_magnitude = multiple24[far_code[1:0]];
+    assign near_negative = (own12 || own24) && near_code[2];
+    assign far_negative = own12 && own24 && far_code[2];
+
+    // a negative term is its complement plus one
+    assign near_row = (own12 || own24) ? (20'(signed'(near_magnitude)) ^ {20{near_negative}}) : 20'd0;
+    assign far_row = (own12 && own24) ? (20'(signed'(far_magnitude)) ^ {20{far_negative}}) : 20'd0;
+    assign sign_row = {18'd0, near_negative && far_negative, near_negative ^ far_negative};
 
     always_ff @(posedge clk) begin
-      if (correction_sum) begin
-        correction[s] <= 20'(near_product[s]) + 20'(far_product[s]);
+      if (correction_step) begin
+        correction[s] <= (near_row ^ far_row ^ sign_row)
+                         + (((near_row & far_row) | (near_row & sign_row) | (far_row & sign_row)) << 1);
       end
     end
   end
 
   // 64 y - T - H, with T and H zero at the start symbol
+  logic [WIDTH-1:0]   base;
+  logic [WIDTH-1:0]   feedback;
+  logic [WIDTH-1:0]   base_tail;
+  logic [2*WIDTH-1:0] base_reduced;
+
+  assign base_tail = start ? '0 : WIDTH'(tail);
+
+  // subtrahends enter as complements, their three ones as a constant
+  engine_carry_save #(
+    .ROWS  (5),
+    .WIDTH (WIDTH),
+    .LIMIT (2)
+  ) u_base (
+    .rows    ({WIDTH'(sample) <<< 6, ~base_tail, ~shared_sum, ~shared_carry, WIDTH'(3)}),
+    .reduced (base_reduced)
+  );
+
   always_ff @(posedge clk) begin
     if (base_load) begin
-      base <= (28'(sample) <<< 6) - (start ? 28'sd0 : 28'(tail)) - 28'(shared_sum);
+      base <= base_reduced[WIDTH +: WIDTH] + base_reduced[0 +: WIDTH];
     end
   end
 
   // loop cycle 1: the a_1 term, subtracted like the rest of the head
+  logic [2:0]       first_code;
+  logic [WIDTH-1:0] first_term;
+  logic             first_negative;
+
+  assign first_code = magnitude_of(ring[2:0]);
+  assign first_negative = first_active && !first_code[2];
+  assign first_term = first_active ? (WIDTH'(signed'(multiple1[first_code[1:0]])) ^ {WIDTH{first_negative}}) : '0;
+
   always_ff @(posedge clk) begin
     if (stage1) begin
-      feedback <= base + (first_active ? 28'(signed'(multiple[ring[2:0]])) : 28'sd0);
+      feedback <= base + first_term + WIDTH'(first_negative);
     end
   end
 
@@ -201,7 +259,7 @@ module engine_head (
     logic signed [28:0] difference;
     logic signed [22:0] shifted;
 
-    assign difference = 29'(feedback) - 29'(correction[s]);
+    assign difference = 29'(signed'(feedback)) - 29'(correction[s]);
     assign shifted = 23'(difference >>> 6);
 
     always_ff @(posedge clk) begin

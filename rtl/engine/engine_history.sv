@@ -98,8 +98,12 @@ module engine_history (
       write_select = 2'b11;
     end else begin
       write_address = {write_channel, write_position[8:5]};
-      write_data = 64'(write_decision) << (3 * write_lane[3:0]);
-      write_mask = 64'(3'b111) << (3 * write_lane[3:0]);
+      for (int k = 0; k < 16; k++) begin
+        write_mask[3*k +: 3] = {3{write_lane[3:0] == 4'(k)}};
+        write_data[3*k +: 3] = write_decision;
+      end
+      write_mask[63:48] = '0;
+      write_data[63:48] = '0;
       write_select = write_enable ? (write_lane[4] ? 2'b10 : 2'b01) : 2'b00;
     end
   end
@@ -143,10 +147,13 @@ module engine_history (
     end
   end
 
-  // capture the row
+  // capture the row, the macro holds its output between reads
+  always_ff @(posedge clk) begin
+    capture <= {read_data[1][47:0], read_data[0][47:0]};
+  end
+
   always_ff @(posedge clk) begin
     if (read_tail_tag || read_row_tag) begin
-      capture <= {read_data[1][47:0], read_data[0][47:0]};
       capture_step <= read_step_tag;
       capture_offset <= read_offset_tag;
       capture_parity <= read_parity_tag;
@@ -163,29 +170,43 @@ module engine_history (
 
   // two newest rows of the loaded channel
   always_ff @(posedge clk) begin
-    if (capture_row) begin
-      newest_rows[capture_parity] <= capture;
-    end else if (write_enable && !clear_enable && owner_valid && owner == write_channel) begin
-      newest_rows[write_position[5]][3*write_lane +: 3] <= write_decision;
+    for (int r = 0; r < 2; r++) begin
+      for (int k = 0; k < 32; k++) begin
+        if (capture_row && capture_parity == r[0]) begin
+          newest_rows[r][3*k +: 3] <= capture[3*k +: 3];
+        end else if (write_enable && !clear_enable && owner_valid && owner == write_channel
+                     && write_position[5] == r[0] && write_lane == 5'(k)) begin
+          newest_rows[r][3*k +: 3] <= write_decision;
+        end
+      end
     end
   end
 
   // window: decision u of cycle c is at position p - 25 - 32c - u
-  logic [191:0] span;
-  logic [191:0] span_shifted;
-  logic [95:0]  window_next;
+  logic [191:0]       span;
+  logic [188:0]       shift32;
+  logic [140:0]       shift16;
+  logic [116:0]       shift8;
+  logic [104:0]       shift4;
+  logic [98:0]        shift2;
+  logic [95:0]        shift1;
+  logic [95:0]        window_next;
   logic signed [10:0] active_limit;
-  logic [31:0]  active_next;
+  logic [31:0]        active_next;
+
+  assign span = (capture_step == 3'd0) ? {newest_rows[capture_parity], capture} : {capture_previous, capture};
+
+  // lanes o + 1 to o + 32 of the two rows, shifted by lanes
+  assign shift32 = span[191:3];
+  assign shift16 = capture_offset[4] ? shift32[48 +: 141] : shift32[0 +: 141];
+  assign shift8 = capture_offset[3] ? shift16[24 +: 117] : shift16[0 +: 117];
+  assign shift4 = capture_offset[2] ? shift8[12 +: 105] : shift8[0 +: 105];
+  assign shift2 = capture_offset[1] ? shift4[6 +: 99] : shift4[0 +: 99];
+  assign shift1 = capture_offset[0] ? shift2[3 +: 96] : shift2[0 +: 96];
 
   always_comb begin
-    if (capture_step == 3'd0) begin
-      span = {newest_rows[capture_parity], capture};
-    end else begin
-      span = {capture_previous, capture};
-    end
-    span_shifted = span >> (3 * (capture_offset + 6'd1));
     for (int u = 0; u < 32; u++) begin
-      window_next[3*u +: 3] = span_shifted[3*(31-u) +: 3];
+      window_next[3*u +: 3] = shift1[3*(31-u) +: 3];
     end
   end
 
@@ -194,7 +215,13 @@ module engine_history (
 
   always_comb begin
     for (int u = 0; u < 32; u++) begin
-      active_next[u] = capture_full || (active_limit >= 11'(u));
+      if (capture_full || active_limit > 11'sd30) begin
+        active_next[u] = 1'b1;
+      end else if (active_limit[10]) begin
+        active_next[u] = 1'b0;
+      end else begin
+        active_next[u] = active_limit[4:0] >= 5'(u);
+      end
     end
   end
 

@@ -48,8 +48,15 @@ module engine_symbol_buffer (
   logic [63:0] write_mask;
 
   assign write_channel = sym_data[18:16];
-  assign write_data = 64'({sym_data[20:19], sym_data[15:0]}) << (18 * write_lane[write_channel]);
-  assign write_mask = 64'(18'h3ffff) << (18 * write_lane[write_channel]);
+  // entry lanes at bits 0, 18 and 36
+  assign write_data = {10'd0, {3{sym_data[20:19], sym_data[15:0]}}};
+
+  always_comb begin
+    write_mask = '0;
+    for (int l = 0; l < 3; l++) begin
+      write_mask[18*l +: 18] = {18{write_lane[write_channel] == 2'(l)}};
+    end
+  end
 
   always_ff @(posedge clk_fe) begin
     if (!rst_link_fe_n) begin
@@ -146,11 +153,15 @@ module engine_symbol_buffer (
   end
 
   // capture the entry after the read
-  assign read_word_data = read_data[read_macro_tag] >> (18 * read_lane_tag);
+  assign read_word_data = read_data[read_macro_tag];
 
   always_ff @(posedge clk_core) begin
     if (read_tag) begin
-      entry <= read_word_data[17:0];
+      case (read_lane_tag)
+        2'd0:    entry <= read_word_data[17:0];
+        2'd1:    entry <= read_word_data[35:18];
+        default: entry <= read_word_data[53:36];
+      endcase
     end
   end
 

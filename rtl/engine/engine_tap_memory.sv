@@ -129,9 +129,13 @@ module engine_tap_memory (
     end
   end
 
+  // the macro holds its output, so the capture needs no enable
+  always_ff @(posedge clk) begin
+    taps <= {read_data[1], read_data[0]};
+  end
+
   always_ff @(posedge clk) begin
     if (read_tag) begin
-      taps <= {read_data[1], read_data[0]};
       taps_first <= read_first_tag;
       taps_last <= read_last_tag;
     end

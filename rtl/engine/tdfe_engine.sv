@@ -383,36 +383,18 @@ module tdfe_engine #(
   );
 
   // tap units and adder tree
-  logic [UNITS*19-1:0] products;
-  logic                products_valid;
-  logic                products_first;
-  logic                products_last;
+  logic [UNITS*48-1:0] partials;
+  logic [UNITS*3-1:0]  offsets;
   logic signed [26:0]  tail;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     engine_tap_unit u_tap_unit (
-      .clk      (clk_core),
-      .enable   (taps_valid),
       .tap      (taps[16*u +: 16]),
       .decision (window[3*u +: 3]),
       .active   (window_active[u]),
-      .product  (products[19*u +: 19])
+      .partial  (partials[48*u +: 48]),
+      .offset   (offsets[3*u +: 3])
     );
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (reset_link) begin
-      products_valid <= 1'b0;
-    end else begin
-      products_valid <= taps_valid;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (taps_valid) begin
-      products_first <= taps_first;
-      products_last <= taps_last;
-    end
   end
 
   engine_adder_tree #(
@@ -420,10 +402,11 @@ module tdfe_engine #(
   ) u_adder_tree (
     .clk           (clk_core),
     .reset         (reset_link),
-    .product_valid (products_valid),
-    .product_first (products_first),
-    .product_last  (products_last),
-    .products      (products),
+    .product_valid (taps_valid),
+    .product_first (taps_first),
+    .product_last  (taps_last),
+    .partials      (partials),
+    .offsets       (offsets),
     .tail          (tail)
   );
 
@@ -476,7 +459,6 @@ module tdfe_engine #(
 
   engine_head u_head (
     .clk             (clk_core),
-    .reset           (reset_link),
     .head_load       (head_load),
     .head_data       (head_data),
     .ring_load       (ring_load),
@@ -492,7 +474,6 @@ module tdfe_engine #(
     .sum_own12       (symbol_own12),
     .sum_own24       (symbol_own24),
     .correction_step (at[3] && loop_valid),
-    .correction_sum  (at[4] && loop_valid),
     .survivors       (decoder_context[231:40]),
     .own12           (loop_own12),
     .own24           (loop_own24),
