@@ -28,7 +28,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TIE_SEPARATION = 5
 
-# placement
+# placement, with the supply pins of repair buffers joined after each step
+export POST_GLOBAL_PLACE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
+export POST_RESIZE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

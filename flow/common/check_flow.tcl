@@ -71,8 +71,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$open_supplies} { fail "$open_supplies supply pins are not on a supply net" }
+# Cells are not on rows before legalization, so the grid is checked without them.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} { fail "grid of $net: $message" }
+  if {[catch {check_power_grid -net $net -floorplanning} message]} { fail "grid of $net: $message" }
 }
 
 if {$failures} {

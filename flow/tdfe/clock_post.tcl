@@ -10,5 +10,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect
 report_worst_slack -max
 report_worst_slack -min

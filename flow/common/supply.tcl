@@ -1,0 +1,3 @@
+# Supply pins of cells added by this step
+
+global_connect
