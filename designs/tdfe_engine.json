@@ -21,7 +21,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tdfe_model.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": ["fakeram7_64x256", "fakeregfile_128x64", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/tdfe_engine/config.mk", "sdc": ["flow/tdfe_engine/func.sdc"]},
   "goal": {"figure": "bench_engine_msym_s", "claimed": null},

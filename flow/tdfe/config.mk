@@ -25,9 +25,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/tdfe_engine_typical.lib
 
 # floorplan
-# Four engines and three 10 um channels wide, and high enough for 54% utilization (run record top-synth-1).
-export DIE_AREA = 0 0 1019.712 261.36
-export CORE_AREA = 1.08 1.08 1018.632 260.28
+# Four engines and three 10 um channels wide, and high enough for 54% utilization (run record top-synth).
+export DIE_AREA = 0 0 961.392 247.32
+export CORE_AREA = 1.08 1.08 960.312 246.24
 export MACRO_PLACEMENT_TCL = $(TOP)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TOP)/pdn.tcl

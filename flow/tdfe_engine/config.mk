@@ -14,9 +14,9 @@ export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram7_64x256.lef $(MACRO_VIEWS)/l
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram7_64x256.lib $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
 
 # floorplan
-# A 1.8:1 outline for 52% utilization, sized from the first synthesis (run record engine-synth-1).
-export DIE_AREA = 0 0 246.888 137.16
-export CORE_AREA = 1.08 1.08 245.808 136.08
+# A 1.8:1 outline for 52% utilization, sized from synthesis (run record engine-synth).
+export DIE_AREA = 0 0 232.308 129.06
+export CORE_AREA = 1.08 1.08 231.228 127.98
 export MACRO_PLACEMENT_TCL = $(ENGINE)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(ENGINE)/pdn.tcl
