@@ -74,7 +74,11 @@ module engine_symbol_buffer (
         write_lane[write_channel] <= write_lane[write_channel] + 2'd1;
       end
       write_count[write_channel] <= write_count[write_channel] + 7'd1;
-      write_gray[7*write_channel +: 7] <= to_gray(write_count[write_channel] + 7'd1);
+      for (int c = 0; c < 8; c++) begin
+        if (write_channel == 3'(c)) begin
+          write_gray[7*c +: 7] <= to_gray(write_count[c] + 7'd1);
+        end
+      end
     end
   end
 
@@ -140,7 +144,11 @@ module engine_symbol_buffer (
           read_lane[read_channel] <= read_lane[read_channel] + 2'd1;
         end
         read_count[read_channel] <= read_count[read_channel] + 7'd1;
-        read_gray[7*read_channel +: 7] <= to_gray(read_count[read_channel] + 7'd1);
+        for (int c = 0; c < 8; c++) begin
+          if (read_channel == 3'(c)) begin
+            read_gray[7*c +: 7] <= to_gray(read_count[c] + 7'd1);
+          end
+        end
       end
     end
   end
