@@ -31,7 +31,8 @@ not rely on that count: a field sync is taken wherever it is marked.
 
 The symbol word marks the first symbol of every segment (segment start) and
 the first symbol of each field-sync segment (field sync, always together with
-segment start). A field-sync mark without a segment-start mark is ignored.
+segment start). A field-sync mark without a segment-start mark is ignored,
+although the error record still shows it as received.
 
 Channel start and lost symbols
 ------------------------------
@@ -271,7 +272,11 @@ channel, with the last flag on word 93 alone.
 * A word with any other fault (an index that is not the next one, another
   channel, a wrong last flag) drops the set, and later words are discarded up
   to the next word with index 0.
-* A reset of either domain drops a set that is being received.
+* A word with an index other than 0 that arrives while no set is being
+  received counts as one dropped set, and it and the words after it are
+  discarded up to the next word with index 0.
+* A reset of either domain drops a set that is being received. A set cut by
+  a reset of ``clk_fe`` is counted when the next tap word arrives.
 
 Each dropped set is counted once in ``SETS_DROPPED``. A complete set waits in
 one of seven set slots until it is committed.
@@ -366,13 +371,15 @@ empty while either of its domains is in reset.
        in flight, tap sets in staging and bytes not yet sent are lost.
        Configuration and counters return to their reset values.
        ``sym_ready`` and ``tap_ready`` stay low until the engines have
-       cleared their memories, within 256 ``clk_core`` cycles.
+       cleared their memories, within 256 ``clk_core`` cycles of the reset's
+       release plus the synchronizers' latency.
        Register requests are not acknowledged until the core is out of
        reset, and are then served.
    * - ``rst_fe_n``
      - Symbols in the FIFOs, error records not yet sent and a tap set being
        received are lost. Every channel waits for a field sync. Taps,
-       complete sets in staging, configuration and counters are kept.
+       complete sets in staging, configuration and counters are kept, and
+       bytes already decoded in ``clk_core`` are still sent.
    * - ``rst_reg_n``
      - The register handshake returns to idle with ``reg_ack`` low. A write
        whose request had already reached ``clk_core`` is performed, any
