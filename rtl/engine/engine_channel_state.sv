@@ -204,7 +204,10 @@ module engine_channel_state (
   end
 
   always_ff @(posedge clk) begin
-    if (classify) begin
+    if (reset) begin
+      sts_symbol_channel <= '0;
+      sts_restart_channel <= '0;
+    end else if (classify) begin
       sts_symbol_channel <= classify_channel;
       sts_restart_channel <= classify_channel;
     end

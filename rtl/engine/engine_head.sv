@@ -124,13 +124,16 @@ module engine_head (
   logic [WIDTH-1:0]    shared_carry;
 
   // the ring already holds d~[n-1] unless the symbol before is still in the loop
-  for (genvar i = 0; i < 5; i++) begin : g_shared
-    logic [2:0]  newer;
-    logic [2:0]  older;
-    logic [4:0]  distance;
-    logic        active;
-    logic [47:0] partial;
-    logic [2:0]  offset;
+  logic [15:0] lane_tap [5];
+  logic [2:0]  lane_decision [5];
+  logic        add_step;
+  logic        add_first;
+
+  for (genvar i = 0; i < 5; i++) begin : g_lane
+    logic [2:0] newer;
+    logic [2:0] older;
+    logic [4:0] distance;
+    logic       active;
 
     always_comb begin
       newer = ring[3*i +: 3];
@@ -149,10 +152,30 @@ module engine_head (
                     && !(distance == 5'd12 && use_own12)
                     && !(distance == 5'd24 && use_own24);
 
+    // select the lane's tap and decision one cycle ahead of the sum
+    always_ff @(posedge clk) begin
+      if (sum_step) begin
+        lane_tap[i] <= active ? turning[i] : 16'd0;
+        lane_decision[i] <= use_follows ? newer : older;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_step <= sum_step;
+    if (sum_step) begin
+      add_first <= sum_cycle == 3'd0;
+    end
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_shared
+    logic [47:0] partial;
+    logic [2:0]  offset;
+
     engine_tap_unit u_shared (
-      .tap      (turning[i]),
-      .decision (use_follows ? newer : older),
-      .active   (active),
+      .tap      (lane_tap[i]),
+      .decision (lane_decision[i]),
+      .active   (1'b1),
       .partial  (partial),
       .offset   (offset)
     );
@@ -164,19 +187,19 @@ module engine_head (
   end
 
   assign shared_rows[20*WIDTH +: WIDTH] = -SHARED_BIAS;
-  assign shared_rows[21*WIDTH +: WIDTH] = (sum_cycle == 3'd0) ? '0 : shared_sum;
+  assign shared_rows[21*WIDTH +: WIDTH] = add_first ? '0 : shared_sum;
 
   engine_carry_save #(
     .ROWS  (23),
     .WIDTH (WIDTH),
     .LIMIT (2)
   ) u_shared_sum (
-    .rows    ({(sum_cycle == 3'd0) ? {WIDTH{1'b0}} : shared_carry, shared_rows}),
+    .rows    ({add_first ? {WIDTH{1'b0}} : shared_carry, shared_rows}),
     .reduced (shared_reduced)
   );
 
   always_ff @(posedge clk) begin
-    if (sum_step) begin
+    if (add_step) begin
       {shared_carry, shared_sum} <= shared_reduced;
     end
   end
