@@ -118,6 +118,17 @@ module engine_sequencer (
     end
   end
 
+  // tap sets waiting, registered at the port
+  logic [7:0] waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= tap_avail;
+    end
+  end
+
   // channels that may start a burst: no tap set waiting or being written
   logic [7:0] occupied;
   logic [7:0] filled;
@@ -127,7 +138,7 @@ module engine_sequencer (
   logic [2:0] chosen;
 
   always_comb begin
-    excluded = tap_avail;
+    excluded = waiting;
     if (commit_busy) begin
       excluded[commit_channel] = 1'b1;
     end
@@ -261,7 +272,7 @@ module engine_sequencer (
     if (next_valid) begin
       protected_channels[next_channel] = 1'b1;
     end
-    takeable = tap_avail & ~protected_channels;
+    takeable = waiting & ~protected_channels;
     take_found = 1'b0;
     take_channel = '0;
     for (int c = 7; c >= 0; c--) begin
