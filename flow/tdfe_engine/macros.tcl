@@ -54,7 +54,8 @@ put [lindex $histories 0] [expr {$tap_east - $column - $file_width}] $history_bo
 put [lindex $histories 1] $tap_east $history_bottom R0
 
 # symbol files in the northwest corner, pins facing each other across the symbol buffer logic
-set symbol_bottom [expr {$top - $file_height}]
+# place_macro snaps upward to the track grid, so the files stand a row clear of the core's top edge.
+set symbol_bottom [expr {$top - $file_height - 0.27}]
 put [lindex $symbols 0] $left $symbol_bottom MY
 put [lindex $symbols 1] [expr {$left + $file_width + 12.96}] $symbol_bottom R0
 
