@@ -17,6 +17,7 @@ module engine_head (
   input  logic               sum_own12,
   input  logic               sum_own24,
   input  logic               correction_step,
+  input  logic [1:0]         correction_state,
   input  logic [191:0]       survivors,
   input  logic               own12,
   input  logic               own24,
@@ -204,37 +205,34 @@ module engine_head (
     end
   end
 
-  // per-state terms from each state's own survivor
+  // per-state terms from each state's own survivor, one state a cycle
   logic signed [19:0] correction [4];
+  logic [2:0]         near_code;
+  logic [2:0]         far_code;
+  logic [18:0]        near_magnitude;
+  logic [18:0]        far_magnitude;
+  logic               near_negative;
+  logic               far_negative;
+  logic [19:0]        near_row;
+  logic [19:0]        far_row;
+  logic [19:0]        sign_row;
 
-  for (genvar s = 0; s < 4; s++) begin : g_state
-    logic [2:0]  near_code;
-    logic [2:0]  far_code;
-    logic [18:0] near_magnitude;
-    logic [18:0] far_magnitude;
-    logic        near_negative;
-    logic        far_negative;
-    logic [19:0] near_row;
-    logic [19:0] far_row;
-    logic [19:0] sign_row;
+  assign near_code = magnitude_of(survivors[48*correction_state +: 3]);
+  assign far_code = magnitude_of(survivors[48*correction_state+3 +: 3]);
+  assign near_magnitude = own12 ? multiple12[near_code[1:0]] : multiple24[near_code[1:0]];
+  assign far_magnitude = multiple24[far_code[1:0]];
+  assign near_negative = (own12 || own24) && near_code[2];
+  assign far_negative = own12 && own24 && far_code[2];
 
-    assign near_code = magnitude_of(survivors[48*s +: 3]);
-    assign far_code = magnitude_of(survivors[48*s+3 +: 3]);
-    assign near_magnitude = own12 ? multiple12[near_code[1:0]] : multiple24[near_code[1:0]];
-    assign far_magnitude = multiple24[far_code[1:0]];
-    assign near_negative = (own12 || own24) && near_code[2];
-    assign far_negative = own12 && own24 && far_code[2];
+  // a negative term is its complement plus one
+  assign near_row = (own12 || own24) ? (20'(signed'(near_magnitude)) ^ {20{near_negative}}) : 20'd0;
+  assign far_row = (own12 && own24) ? (20'(signed'(far_magnitude)) ^ {20{far_negative}}) : 20'd0;
+  assign sign_row = {18'd0, near_negative && far_negative, near_negative ^ far_negative};
 
-    // a negative term is its complement plus one
-    assign near_row = (own12 || own24) ? (20'(signed'(near_magnitude)) ^ {20{near_negative}}) : 20'd0;
-    assign far_row = (own12 && own24) ? (20'(signed'(far_magnitude)) ^ {20{far_negative}}) : 20'd0;
-    assign sign_row = {18'd0, near_negative && far_negative, near_negative ^ far_negative};
-
-    always_ff @(posedge clk) begin
-      if (correction_step) begin
-        correction[s] <= (near_row ^ far_row ^ sign_row)
-                         + (((near_row & far_row) | (near_row & sign_row) | (far_row & sign_row)) << 1);
-      end
+  always_ff @(posedge clk) begin
+    if (correction_step) begin
+      correction[correction_state] <= (near_row ^ far_row ^ sign_row)
+                                      + (((near_row & far_row) | (near_row & sign_row) | (far_row & sign_row)) << 1);
     end
   end
 

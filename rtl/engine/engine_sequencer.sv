@@ -97,7 +97,7 @@ module engine_sequencer (
     end
     if (head_write) begin
       case (phase)
-        3'd1:       stall = stall || loop_context;
+        3'd0:       stall = stall || loop_context;
         3'd2, 3'd3: stall = stall || slot_swap;
         3'd4:       stall = stall || slot_swap;
         3'd5:       stall = stall || retire_context;
