@@ -18,7 +18,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_fe", "+test=reset_reg",
-                 "+test=stall", "+test=commit_registers", "+test=directed"]
+                 "+test=stall", "+test=commit_registers", "+test=directed",
+                 "+test=counters", "+test=scheduling", "+test=queues", "+test=edges"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tdfe_model.py",

@@ -6,7 +6,7 @@ module tdfe_tb;
 
   localparam int CHANNELS = 32;
   localparam int MAX_PHASES = 16;
-  localparam int CASE_SPACE = 1024;
+  localparam int CASE_SPACE = 4096;
   localparam int SYMBOL_SPACE = 1 << 17;
   localparam int TAP_SPACE = 1 << 14;
   localparam int BYTE_SPACE = 1 << 14;
@@ -328,7 +328,7 @@ module tdfe_tb;
     check_cut = 1'b0;
   endfunction
 
-  // ready patterns: 0 low, 1 high, 2 pseudo-random
+  // ready patterns: 0 low, 1 high, 2 pseudo-random, 3 sparse (about one cycle in 16)
   int err_mode = 0;
   int dec_mode = 0;
   logic [15:0] err_lfsr = 16'hACE1;
@@ -336,6 +336,10 @@ module tdfe_tb;
 
   function automatic logic [15:0] lfsr_step(logic [15:0] value);
     return {value[14:0], value[15] ^ value[13] ^ value[12] ^ value[10]};
+  endfunction
+
+  function automatic logic ready_of(int mode, logic [15:0] value);
+    return mode == 1 || (mode == 2 && value[0]) || (mode == 3 && value[3:0] == 4'd0);
   endfunction
 
   // throughput window
@@ -352,7 +356,7 @@ module tdfe_tb;
     int channel;
     int index;
     err_lfsr = lfsr_step(err_lfsr);
-    err_ready = err_mode == 1 || (err_mode == 2 && err_lfsr[0]);
+    err_ready = ready_of(err_mode, err_lfsr);
 
     // output held until taken
     if (err_last_valid && !err_last_ready && !core_in_reset && !fe_in_reset
@@ -395,7 +399,7 @@ module tdfe_tb;
     int channel;
     int index;
     dec_lfsr = lfsr_step(dec_lfsr);
-    dec_ready = dec_mode == 1 || (dec_mode == 2 && dec_lfsr[0]);
+    dec_ready = ready_of(dec_mode, dec_lfsr);
 
     if (dec_last_valid && !dec_last_ready && !core_in_reset
         && (!dec_valid || dec_data !== dec_last_data)) begin
@@ -468,6 +472,7 @@ module tdfe_tb;
   int reg_state = 0;
   int reg_done = 0;
   int reg_issued = 0;
+  int reg_checked = 0;
   logic [31:0] reg_last_data = '0;
   realtime reg_started = 0;
 
@@ -507,8 +512,11 @@ module tdfe_tb;
           if (reg_ack === 1'b1) begin
             reg_last_data = reg_rdata;
             if (!reg_current.write) begin
-              if (!reg_current.quiet) begin
+              if (!reg_current.quiet && reg_current.mask == '0) begin
                 note($sformatf("register %04h reads %08h", reg_current.address, reg_rdata));
+              end
+              if (reg_current.mask != '0) begin
+                reg_checked++;
               end
               if ((reg_rdata & reg_current.mask) !== (reg_current.expected & reg_current.mask)) begin
                 fail($sformatf("register %04h reads %08h, expected %08h", reg_current.address, reg_rdata,
@@ -632,10 +640,11 @@ module tdfe_tb;
     bit done;
     forever begin
       @(negedge clk_fe);
+      // a count applies to the newest phase, so a phase still queued has sent nothing
       if (port == 0) begin
-        done = (count == ALL) ? (!symbol_active && symbol_queued < 0) : (symbol_sent >= int'(count));
+        done = symbol_queued < 0 && ((count == ALL) ? !symbol_active : symbol_sent >= int'(count));
       end else begin
-        done = (count == ALL) ? (!tap_active && tap_queued < 0) : (tap_sent >= int'(count));
+        done = tap_queued < 0 && ((count == ALL) ? !tap_active : tap_sent >= int'(count));
       end
       if (done) begin
         break;
@@ -843,7 +852,10 @@ module tdfe_tb;
           note($sformatf("register %04h written with %08h", a[15:0], b));
           reg_enqueue(1'b1, a[15:0], b, '0, '0, 1'b0);
         end
-        REG_WAIT: reg_wait_all(int'(a));
+        REG_WAIT: begin
+          reg_wait_all(int'(a));
+          note($sformatf("register accesses done, %0d reads checked so far", reg_checked));
+        end
         REG_POLL: poll(a[15:0], b, int'(c));
         SET_READY: begin
           err_mode = int'(a);
@@ -883,8 +895,8 @@ module tdfe_tb;
     if (!check_cut) begin
       report_missing("end");
     end
-    note($sformatf("%0d records and %0d bytes checked, %0d symbols sent, %0d clk_core cycles",
-                   records_checked, bytes_checked, symbols_total, core_cycles));
+    note($sformatf("%0d records, %0d bytes and %0d register reads checked, %0d symbols sent, %0d clk_core cycles",
+                   records_checked, bytes_checked, reg_checked, symbols_total, core_cycles));
     $display("FIGURE cycles %0d", core_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");

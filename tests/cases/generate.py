@@ -107,20 +107,20 @@ class Path:
         self.echoes = dict(echoes)
         self.noise = noise
         self.rng = rng
-        self.levels = []
+        self.kernel = np.zeros(model.HEAD_TAPS + model.TAIL_TAPS + 1)
+        self.kernel[0] = 1.0
+        for distance, gain in self.echoes.items():
+            self.kernel[distance] = gain
+        # levels before the stream count as zero
+        self.history = np.zeros(model.HEAD_TAPS + model.TAIL_TAPS)
 
     def samples(self, indices):
-        out = []
-        for index in indices:
-            self.levels.append(model.level(index))
-            n = len(self.levels) - 1
-            value = self.levels[n]
-            for distance, gain in self.echoes.items():
-                if n - distance >= 0:
-                    value += gain * self.levels[n - distance]
-            sample = int(round(256 * value + self.rng.normal(0, self.noise)))
-            out.append(max(-32768, min(32767, sample)))
-        return out
+        levels = np.array([model.level(index) for index in indices], dtype=float)
+        span = np.concatenate([self.history, levels])
+        values = np.convolve(span, self.kernel)[len(self.history):len(span)]
+        self.history = span[-len(self.history):]
+        noise = self.rng.normal(0, self.noise, len(levels)) if len(levels) else []
+        return [max(-32768, min(32767, int(round(256 * v + n)))) for v, n in zip(values, noise)]
 
     def taps(self):
         """The 280 taps that cancel the echoes, a_1..a_24 then t_25..t_280."""
@@ -213,7 +213,7 @@ COMMANDS = [
     "REG_WRITE",      # address, data, queued
     "REG_WAIT",       # timeout ns: every queued register access done
     "REG_POLL",       # address, expected value, timeout ns
-    "SET_READY",      # err_ready, dec_ready: 0 low, 1 high, 2 pseudo-random
+    "SET_READY",      # err_ready, dec_ready: 0 low, 1 high, 2 pseudo-random, 3 sparse
     "MEASURE_START",  # count error records per engine from now
     "MEASURE_STOP",   # print each engine's rate and FIGURE engine_msym_s
     "CHECK_SETS",     # dropped: set counters against the sets the bench sent
@@ -382,14 +382,25 @@ def random_taps(rng):
     return [int(v) for v in rng.integers(-2000, 2000, model.HEAD_TAPS + model.TAIL_TAPS)]
 
 
-def echo_set(rng, short, long, scale=0.13):
-    """A few post-cursor echoes, at distances 1..24 and 25..280."""
-    echoes = {}
-    for distance in rng.choice(np.arange(1, 25), short, replace=False):
-        echoes[int(distance)] = float(rng.uniform(-scale, scale))
-    for distance in rng.choice(np.arange(25, 281), long, replace=False):
-        echoes[int(distance)] = float(rng.uniform(-scale, scale))
-    return echoes
+def signed_steps(rng, count, low, high):
+    """Tap values of 1/16384 steps, none of them zero."""
+    magnitudes = rng.integers(low, high + 1, count)
+    signs = rng.choice([-1, 1], count)
+    return [int(m * g) for m, g in zip(magnitudes, signs)]
+
+
+def dense_echoes(rng, strong=2, scale=0.12):
+    """An echo at every distance 1..280, weak ones everywhere and a few strong ones.
+
+    Each gain is a whole number of tap steps, so the channel's own taps cancel
+    it exactly and every tap unit and tap word carries a value that matters.
+    """
+    values = signed_steps(rng, model.HEAD_TAPS, 64, 400) + signed_steps(rng, model.TAIL_TAPS, 32, 160)
+    for distance in rng.choice(np.arange(1, 25), strong, replace=False):
+        values[distance - 1] = int(rng.uniform(-scale, scale) * 16384)
+    for distance in rng.choice(np.arange(25, 281), strong, replace=False):
+        values[distance - 1] = int(rng.uniform(-scale, scale) * 16384)
+    return {distance: value / 16384 for distance, value in enumerate(values, start=1) if value != 0}
 
 
 def load_taps(case, phase, channels, taps_of):
@@ -401,6 +412,20 @@ def load_taps(case, phase, channels, taps_of):
     for c in channels:
         case.block.commit(c)
     case.sets_committed()
+
+
+def read_counters(case, channels=range(model.CHANNELS), symbols=True, commits=True):
+    """Read every counter of the given channels and the set counters, against the model."""
+    for c in channels:
+        if symbols:
+            case.read_model(ch_symbols(c))
+        case.read_model(ch_restarts(c))
+        if commits:
+            case.read_model(ch_commits(c))
+    if commits:
+        for address in (SETS_COMMITTED, SETS_DROPPED, SETS_REPLACED):
+            case.read_model(address)
+    case.op(REG_WAIT, 40000)
 
 
 def check_bit_errors(case, channels):
@@ -419,7 +444,7 @@ def workload(rng):
     """All 32 channels saturated, with tap sets at the full rate of the tap port."""
     case = Case("workload", 600)
     channels = list(range(model.CHANNELS))
-    taps = {c: case.stream(c, echo_set(rng, 3, 3)).taps() for c in channels}
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
     case.op(SET_READY, 1, 1)
     load_taps(case, case.phase(), channels, taps)
     case.read(ID, 0x54444645)
@@ -441,10 +466,9 @@ def workload(rng):
     case.op(DRAIN, 100000)
     case.block.commit_all()
     case.op(CHECK_SETS, 0)
-    for c in (0, 13, 31):
-        case.read_model(ch_symbols(c))
-        case.read_model(ch_restarts(c))
-    case.op(REG_WAIT, 20000)
+
+    # how the repeated sets split into commits and replacements depends on timing
+    read_counters(case, commits=False)
     return case, channels
 
 
@@ -462,7 +486,7 @@ def reset_core(rng):
     """rst_core_n alone in mid-traffic and in the middle of a tap set."""
     case = Case("reset_core", 400)
     channels = [4, 12, 19, 30]
-    taps = {c: case.stream(c, echo_set(rng, 2, 3)).taps() for c in channels}
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
     case.op(SET_READY, 1, 1)
     load_taps(case, case.phase(), channels, taps)
     case.write_register(ch_config(25), 0)
@@ -509,9 +533,9 @@ def reset_core(rng):
     case.symbols(reloaded, interleave([case.streams[c].take(250) for c in channels]))
     case.op(SEND_SYMBOLS, reloaded.number)
     case.op(DRAIN, 100000)
-    for c in channels:
-        case.read_model(ch_commits(c))
-    case.op(REG_WAIT, 20000)
+
+    # a word held over the reset may add one symbol to some channel's count
+    read_counters(case, symbols=False)
     return case, []
 
 
@@ -519,7 +543,7 @@ def reset_fe(rng):
     """rst_fe_n alone in mid-traffic and in the middle of a tap set."""
     case = Case("reset_fe", 400)
     channels = [5, 10, 23, 28]
-    taps = {c: case.stream(c, echo_set(rng, 2, 3)).taps() for c in channels}
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
     case.op(SET_READY, 1, 1)
     load_taps(case, case.phase(), channels, taps)
 
@@ -552,11 +576,9 @@ def reset_fe(rng):
     case.op(DRAIN, 100000)
     case.block.commit(5)
     case.sets_committed()
-    for address in (SETS_DROPPED, SETS_REPLACED, ch_commits(5), ch_commits(10)):
-        case.read_model(address)
-    for c in channels:
-        case.read_model(ch_restarts(c))
-    case.op(REG_WAIT, 20000)
+
+    # the symbols taken before the reset depend on when it fell, so their counts are not checked
+    read_counters(case, symbols=False)
     return case, []
 
 
@@ -594,10 +616,7 @@ def reset_reg(rng):
     case.read(ch_config(0), 2)
     case.read(SETS_COMMITTED, len(channels))
     case.op(DRAIN, 100000)
-    for c in channels:
-        case.read_model(ch_symbols(c))
-        case.read_model(ch_restarts(c))
-    case.op(REG_WAIT, 20000)
+    read_counters(case)
     return case, channels
 
 
@@ -607,7 +626,7 @@ def stall(rng):
     busy = 9
     other = 2
     channels = [other, busy]
-    taps = {c: case.stream(c, echo_set(rng, 2, 3)).taps() for c in channels}
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
     case.op(SET_READY, 1, 1)
     load_taps(case, case.phase(), channels, taps)
 
@@ -654,9 +673,7 @@ def stall(rng):
     case.op(SET_READY, 2, 2)
     case.op(SEND_SYMBOLS, more.number)
     case.op(DRAIN, 100000)
-    for c in channels:
-        case.read_model(ch_symbols(c))
-    case.op(REG_WAIT, 20000)
+    read_counters(case)
     return case, channels
 
 
@@ -666,7 +683,7 @@ def commit_registers(rng):
     paused = 3
     second = 17
     channels = [paused, second]
-    taps = {c: case.stream(c, echo_set(rng, 3, 3)).taps() for c in channels}
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
     case.op(SET_READY, 1, 1)
     load_taps(case, case.phase(), channels, taps)
 
@@ -727,9 +744,7 @@ def commit_registers(rng):
     case.symbols(after, interleave([case.streams[c].take(300) for c in channels]))
     case.op(SEND_SYMBOLS, after.number)
     case.op(DRAIN, 100000)
-    for address in (SETS_COMMITTED, ch_commits(paused), ch_symbols(paused), ch_symbols(second)):
-        case.read_model(address)
-    case.op(REG_WAIT, 20000)
+    read_counters(case)
     return case, [second]
 
 
@@ -737,7 +752,7 @@ def directed(rng):
     """Lost symbols of four kinds, saturation, faulty tap words, and streams that begin mid-segment."""
     case = Case("directed", 400)
     channels = [1, 10, 21, 27, 29]
-    taps = {c: case.stream(c, echo_set(rng, 2, 3)).taps() for c in channels[:4]}
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels[:4]}
     case.stream(29, {})
     taps[29] = [int(v) for v in rng.choice([-32768, 32767], model.HEAD_TAPS + model.TAIL_TAPS)]
     case.op(SET_READY, 2, 2)
@@ -826,13 +841,189 @@ def directed(rng):
         case.block.commit(c)
     case.sets_committed()
     case.op(DRAIN, 100000)
+    read_counters(case)
+    return case, []
+
+
+def lost_symbols(stream, channel):
+    """Words of one channel with restarts of several kinds, a different mix on each channel."""
+    words = []
+
+    # symbols before the first field sync are taken and discarded
+    words += stream.take(1 + channel % 5)
+    for restart in range(1 + channel % 4):
+        stream.cut()
+        stream.add_field_sync()
+        words += stream.take(20 + 3 * channel + 5 * restart)
+        kind = (channel + restart) % 3
+        if kind == 1:
+            # a segment start inside the segment, then a few waiting symbols
+            stream.cut()
+            words += stream.take(2 + restart)
+        elif kind == 2:
+            # a field-sync mark without a segment start is ignored
+            word = stream.take(1)[0]
+            words.append(word | 1 << 22)
+            words += stream.take(7)
+        # otherwise the next field sync itself arrives inside the segment
+    stream.cut()
+    stream.add_field_sync()
+    if channel % 8 == 7:
+        # a whole segment, then position 0 without its segment-start mark
+        words += stream.take(SEGMENT + 20)
+        words[-20] &= ~(1 << 21)
+    else:
+        words += stream.take(40 + channel)
+    return words
+
+
+def counters(rng):
+    """Lost symbols on all 32 channels, then every per-channel counter read back."""
+    case = Case("counters", 300)
+    channels = list(range(model.CHANNELS))
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
+    case.op(SET_READY, 1, 1)
+
+    # one, two or three sets per channel, each round committed before the next is sent
+    load_taps(case, case.phase(), channels, taps)
+    load_taps(case, case.phase(), [c for c in channels if c % 4 in (1, 2)], taps)
+    load_taps(case, case.phase(), [c for c in channels if c % 4 == 2], taps)
+
+    traffic = case.phase()
+    case.symbols(traffic, interleave([lost_symbols(case.streams[c], c) for c in channels]))
+    case.op(SEND_SYMBOLS, traffic.number)
+    case.op(DRAIN, 100000)
+    read_counters(case)
+    return case, []
+
+
+LIGHT = 10
+
+
+def scheduling(rng):
+    """Bursts chosen by fill level, and tap commits while the channel keeps its FIFO full."""
+    case = Case("scheduling", 300)
+    channels = list(range(model.CHANNELS))
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
     for c in channels:
-        case.read_model(ch_restarts(c))
-        case.read_model(ch_symbols(c))
-    for address in (SETS_DROPPED, SETS_REPLACED, ch_commits(2), ch_commits(3), ch_commits(7),
-                    ch_commits(11), ch_commits(16), ch_commits(18), ch_commits(24)):
-        case.read_model(address)
-    case.op(REG_WAIT, 20000)
+        case.streams[c].add_field_sync()
+    case.op(SET_READY, 1, 1)
+    load_taps(case, case.phase(), channels, taps)
+
+    # each channel number in turn is the one busy channel of every engine
+    for turn in range(8):
+        busy = [8 * e + turn for e in range(4)]
+        light = [8 * e + (turn + 3) % 8 for e in range(4)]
+        before = {c: case.block.channels[c].symbols for c in light}
+        traffic = case.phase()
+        first = interleave([case.streams[c].take(300) for c in busy])
+        few = interleave([case.streams[c].take(LIGHT) for c in light])
+        rest = interleave([case.streams[c].take(500) for c in busy])
+        case.symbols(traffic, first + few + rest)
+
+        # the busy channel keeps 24 or more buffered, so the light one waits
+        case.op(SEND_SYMBOLS, traffic.number)
+        case.op(WAIT_SENT, 0, len(first) + len(few) + 100 * len(busy), 50000)
+        case.op(WAIT_NS, 1000)
+        for c in light:
+            case.read(ch_symbols(c), before[c])
+
+        # sets equal to the taps in use, committed while the busy channels stay full
+        for c in busy:
+            case.taps(traffic, model.tap_words(c, taps[c]))
+            case.block.commit(c)
+        case.op(SEND_TAPS, traffic.number, 0)
+        case.op(WAIT_SENT, 1, ALL, 5000)
+        case.op(REG_POLL, SETS_COMMITTED, case.block.sets_committed, 1500)
+        case.op(DRAIN, 100000)
+    read_counters(case)
+    return case, []
+
+
+def queues(rng):
+    """Sparse dec_ready and err_ready, so the output queues of every engine fill up."""
+    case = Case("queues", 300)
+    channels = [3, 12, 21, 30]
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
+    case.op(SET_READY, 1, 1)
+    load_taps(case, case.phase(), channels, taps)
+
+    # a field sync, a data segment and a second field sync, so bytes complete on consecutive symbols
+    traffic = case.phase()
+    for c in channels:
+        case.streams[c].add_field_sync()
+        case.streams[c].add_data()
+        case.streams[c].add_field_sync()
+    words = interleave([case.streams[c].take(3 * SEGMENT + 400) for c in channels])
+    case.symbols(traffic, words)
+    case.op(SET_READY, 2, 3)
+    case.op(SEND_SYMBOLS, traffic.number)
+    case.op(WAIT_SENT, 0, len(words) - 1000, 100000)
+    case.op(SET_READY, 3, 2)
+    case.op(WAIT_NS, 3000)
+    case.op(SET_READY, 1, 3)
+    case.op(DRAIN, 100000)
+    read_counters(case, channels)
+    return case, channels
+
+
+MIDPOINTS = (-768, -256, 256, 768)
+
+
+def edge_sample(rng, spread):
+    """A sample near a decision boundary, a level, a metric step or full scale."""
+    kind = int(rng.integers(0, 6))
+    if kind == 0:
+        return int(rng.choice(MIDPOINTS)) + int(rng.integers(-spread, spread + 1))
+    if kind == 1:
+        return 256 * model.level(int(rng.integers(0, 8))) + int(rng.integers(-spread, spread + 1))
+    if kind == 2:
+        step = 32 * int(rng.integers(0, 131)) + int(rng.integers(-1, 2))
+        return 256 * model.level(int(rng.integers(0, 8))) + int(rng.choice([-1, 1])) * step
+    if kind == 3:
+        return int(rng.integers(-spread, spread + 1))
+    if kind == 4:
+        return int(rng.choice([-32768, -32767, 32766, 32767]))
+    return int(rng.integers(-2048, 2049))
+
+
+def whole_taps(rng):
+    """Taps that are multiples of 64, so each state's z is the sample moved by whole units."""
+    values = [0] * (model.HEAD_TAPS + model.TAIL_TAPS)
+    for distance in (1, 2, 7, 12, 24):
+        values[distance - 1] = 64 * int(rng.choice([-3, -2, -1, 1, 2, 3]))
+    for distance in rng.choice(np.arange(25, 281), 6, replace=False):
+        values[distance - 1] = 64 * int(rng.choice([-2, -1, 1, 2]))
+    return values
+
+
+def edges(rng):
+    """Samples at the midpoints between parallel levels, at the slicer threshold and at full scale."""
+    case = Case("edges", 300)
+    zero = [0, 9, 18, 27]
+    whole = [5, 14, 23, 28]
+    channels = zero + whole
+    taps = {c: whole_taps(rng) for c in whole}
+    for c in channels:
+        case.stream(c, {}, noise=0.0)
+    case.op(SET_READY, 1, 1)
+
+    # zero taps leave z equal to the sample; whole taps move it by a few units per state
+    load_taps(case, case.phase(), whole, taps)
+    traffic = case.phase()
+    words = {}
+    for c in channels:
+        spread = 3 if c in zero else 40
+        case.streams[c].add_field_sync()
+        words[c] = []
+        for position, word in enumerate(case.streams[c].take(SEGMENT + 700)):
+            sample = int(rng.integers(-3, 4)) if position < SEGMENT and rng.random() < 0.5 else edge_sample(rng, spread)
+            words[c].append((word & ~0xFFFF) | (sample & 0xFFFF))
+    case.symbols(traffic, interleave([words[c] for c in channels]))
+    case.op(SET_READY, 2, 2)
+    case.op(SEND_SYMBOLS, traffic.number)
+    case.op(DRAIN, 100000)
+    read_counters(case, channels)
     return case, []
 
 
@@ -871,7 +1062,8 @@ def main():
     print("long channel: %d symbols, %d of %d bits wrong" % (count, wrong, compared))
     total_wrong = wrong
     total_compared = compared
-    for build in (workload, reset_core, reset_fe, reset_reg, stall, commit_registers, directed):
+    for build in (workload, reset_core, reset_fe, reset_reg, stall, commit_registers, directed, counters, scheduling,
+                  queues, edges):
         case, clean = build(rng)
         case.write()
         wrong, compared = check_bit_errors(case, clean)
