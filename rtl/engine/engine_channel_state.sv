@@ -50,8 +50,8 @@ module engine_channel_state (
   logic [3:0]  decoder [8];
   logic [8:0]  pointer [8];
   logic        full [8];
-  logic [11:0] fresh [8];
-  logic [11:0] field_reset [8];
+  logic        data_seen [8];
+  logic        first_data [8];
   logic        burst_dec_en;
   logic        burst_err_en;
 
@@ -66,6 +66,9 @@ module engine_channel_state (
   logic        field_now;
   logic        previous_data_now;
   logic        first_now;
+  logic        data_seen_now;
+  logic        first_data_now;
+  logic        field_reset_now;
   logic [1:0]  group_now;
   logic        data;
   logic [3:0]  decoder_now;
@@ -94,19 +97,26 @@ module engine_channel_state (
     previous_data_now = previous_data[classify_channel];
     first_now = first_segment[classify_channel];
     group_now = group[classify_channel];
+    data_seen_now = data_seen[classify_channel];
+    first_data_now = first_data[classify_channel];
     if (start) begin
       field_now = 1'b1;
       previous_data_now = 1'b0;
       first_now = 1'b1;
       group_now = 2'd2;
+      data_seen_now = 1'b0;
+      first_data_now = 1'b0;
     end else if (new_segment) begin
       field_now = field_mark;
       previous_data_now = !field_segment[classify_channel];
       first_now = 1'b0;
       if (field_mark) begin
         group_now = 2'd2;
+        first_data_now = 1'b0;
       end else begin
         group_now = (group[classify_channel] == 2'd2) ? 2'd0 : group[classify_channel] + 2'd1;
+        first_data_now = !data_seen[classify_channel];
+        data_seen_now = 1'b1;
       end
     end
   end
@@ -114,6 +124,9 @@ module engine_channel_state (
   // decoder of a data symbol, 4g for the first of a segment
   always_comb begin
     data = processed && !field_now && position_now >= 10'd4;
+
+    // decoder k first steps at data index k of the first data segment after a field sync
+    field_reset_now = data && !previous_data_now && position_now < 10'd16;
     decoder_now = (position_now == 10'd4) ? {group_now, 2'b00} : decoder[classify_channel];
     decoder_next = (decoder_now == 4'd11) ? 4'd0 : decoder_now + 4'd1;
     pointer_now = start ? 9'd0 : pointer[classify_channel] + 9'd1;
@@ -134,8 +147,8 @@ module engine_channel_state (
         decoder[c] <= '0;
         pointer[c] <= '0;
         full[c] <= 1'b0;
-        fresh[c] <= '0;
-        field_reset[c] <= '0;
+        data_seen[c] <= 1'b0;
+        first_data[c] <= 1'b0;
       end
       burst_dec_en <= 1'b1;
       burst_err_en <= 1'b1;
@@ -151,19 +164,11 @@ module engine_channel_state (
         group[classify_channel] <= group_now;
         pointer[classify_channel] <= pointer_now;
         full[classify_channel] <= full_now;
+        data_seen[classify_channel] <= data_seen_now;
+        first_data[classify_channel] <= first_data_now;
         if (data) begin
           decoder[classify_channel] <= decoder_next;
         end
-      end
-      if (start) begin
-        fresh[classify_channel] <= '1;
-      end else if (data) begin
-        fresh[classify_channel][decoder_now] <= 1'b0;
-      end
-      if (start || (new_segment && field_mark)) begin
-        field_reset[classify_channel] <= '1;
-      end else if (data) begin
-        field_reset[classify_channel][decoder_now] <= 1'b0;
       end
     end
   end
@@ -182,8 +187,8 @@ module engine_channel_state (
       symbol_field_segment <= field_now;
       symbol_pointer <= pointer_now;
       symbol_full <= full_now;
-      symbol_fresh <= fresh[classify_channel][decoder_now];
-      symbol_field_reset <= field_reset[classify_channel][decoder_now];
+      symbol_fresh <= field_reset_now && first_data_now;
+      symbol_field_reset <= field_reset_now;
       symbol_sample <= entry[15:0];
       symbol_segment_mark <= segment_mark;
       symbol_field_mark <= field_mark;

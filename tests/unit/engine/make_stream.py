@@ -33,7 +33,7 @@ class Encoder:
         return 4 * z2 + 2 * x1 + z0
 
 
-def channel_levels(rng, segments, field_every):
+def channel_levels(rng, segments, field_every, field_list=None):
     """Level indices and marks of one channel, starting with a field-sync segment."""
     encoders = [Encoder() for _ in range(12)]
     indices = []
@@ -41,7 +41,7 @@ def channel_levels(rng, segments, field_every):
     previous_tail = [rng.choice((1, 6)) for _ in range(12)]
     group = -1
     for segment in range(segments):
-        field = segment % field_every == 0
+        field = (segment in field_list) if field_list else segment % field_every == 0
         symbols = [6, 1, 1, 6]
         if field:
             symbols += [rng.choice((1, 6)) for _ in range(816)] + previous_tail
@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--channels", default="0", help="comma-separated engine channels 0 to 7")
     parser.add_argument("--segments", type=int, default=3)
     parser.add_argument("--field-every", type=int, default=4)
+    parser.add_argument("--fields", help="comma-separated field-sync segments, instead of --field-every")
     parser.add_argument("--lead", type=int, default=5, help="symbols before the first field sync")
     parser.add_argument("--lose", type=int, default=0, help="drop the symbol at this index of each channel")
     parser.add_argument("--seed", type=int, default=1)
@@ -93,7 +94,8 @@ def main():
             taps = [0] * 280
 
         # samples carry the echoes, then noise
-        indices, marks = channel_levels(rng, arguments.segments, arguments.field_every)
+        field_list = [int(f) for f in arguments.fields.split(",")] if arguments.fields else None
+        indices, marks = channel_levels(rng, arguments.segments, arguments.field_every, field_list)
         samples = []
         for n, index in enumerate(indices):
             value = 256 * level(index) * 16384

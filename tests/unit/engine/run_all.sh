@@ -37,6 +37,7 @@ run_case one_channel --channels 0 --segments 3 --seed 1 -- +gap=30
 run_case eight_channels --channels 0,1,2,3,4,5,6,7 --segments 3 --seed 2 -- +gap=60
 run_case three_fields --channels 3 --segments 10 --field-every 4 --seed 3 -- +stall=50
 run_case four_channels --channels 0,2,5,7 --segments 6 --field-every 3 --seed 4 -- +stall=20
+run_case double_field_sync --channels 2,5 --segments 7 --fields 0,1,3,4 --seed 13 -- +stall=10
 run_case lost_symbol --channels 1,6 --segments 6 --field-every 3 --lose 1000 --seed 7 --
 run_case commits_in_traffic --channels 0,1,2,3,4,5,6,7 --segments 3 --seed 9 -- +log
 run_case link_reset --channels 0,3,6 --segments 5 --field-every 2 --seed 11 -- +log +reset_link=30000
