@@ -3,6 +3,7 @@
 module engine_tap_memory (
   input  logic         clk,
   input  logic         reset,
+  input  logic         clear_landing,
   input  logic         clear_enable,
   input  logic [5:0]   clear_address,
   input  logic         read_enable,
@@ -73,9 +74,12 @@ module engine_tap_memory (
     end
   end
 
+  // zeros land first when the taps are cleared, then go to every tap word
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      landing[landing_slot] <= word_data;
+    for (int k = 0; k < 4; k++) begin
+      if (clear_landing || (word_valid && landing_slot == 2'(k))) begin
+        landing[k] <= clear_landing ? 128'd0 : word_data;
+      end
     end
   end
 
@@ -90,8 +94,6 @@ module engine_tap_memory (
     if (clear_enable) begin
       write = 1'b1;
       address = clear_address;
-      write_data[0] = '0;
-      write_data[1] = '0;
     end else if (tail_write) begin
       write = 1'b1;
       address = {channel, tail_word};

@@ -318,7 +318,8 @@ module tdfe_engine #(
   engine_tap_memory u_tap_memory (
     .clk           (clk_core),
     .reset         (reset_core),
-    .clear_enable  (clear_enable && clear_taps && !clear_address[6]),
+    .clear_landing (clear_enable && clear_taps && !clear_address[6]),
+    .clear_enable  (clear_enable && clear_taps && clear_address[6]),
     .clear_address (clear_address[5:0]),
     .read_enable   (advance && slot_issue),
     .read_channel  (slot_channel),
