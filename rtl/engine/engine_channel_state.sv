@@ -10,7 +10,7 @@ module engine_channel_state (
   input  logic [7:0]  cfg_dec_en,
   input  logic [7:0]  cfg_err_en,
   input  logic [2:0]  tail_channel,
-  output logic [8:0]  tail_pointer,
+  output logic [9:0]  tail_start,
   output logic        tail_full,
   input  logic [2:0]  row_channel,
   output logic [8:0]  row_pointer,
@@ -50,6 +50,8 @@ module engine_channel_state (
   logic [3:0]  decoder [8];
   logic [8:0]  pointer [8];
   logic        full [8];
+  logic [9:0]  next_start [8];
+  logic        next_full [8];
   logic        data_seen [8];
   logic        first_data [8];
   logic        burst_dec_en;
@@ -147,6 +149,8 @@ module engine_channel_state (
         decoder[c] <= '0;
         pointer[c] <= '0;
         full[c] <= 1'b0;
+        next_start[c] <= '0;
+        next_full[c] <= 1'b0;
         data_seen[c] <= 1'b0;
         first_data[c] <= 1'b0;
       end
@@ -164,6 +168,8 @@ module engine_channel_state (
         group[classify_channel] <= group_now;
         pointer[classify_channel] <= pointer_now;
         full[classify_channel] <= full_now;
+        next_start[classify_channel] <= {1'b0, pointer_now} - 10'd24;
+        next_full[classify_channel] <= full_now || pointer_now == FULL_POINTER;
         data_seen[classify_channel] <= data_seen_now;
         first_data[classify_channel] <= first_data_now;
         if (data) begin
@@ -218,9 +224,9 @@ module engine_channel_state (
     end
   end
 
-  // pointers of the next symbol's tail and of the newest history rows
-  assign tail_pointer = pointer[tail_channel] + 9'd1;
-  assign tail_full = full[tail_channel] || pointer[tail_channel] == FULL_POINTER;
+  // tail start (next pointer less 25) and the newest history rows
+  assign tail_start = next_start[tail_channel];
+  assign tail_full = next_full[tail_channel];
   assign row_pointer = pointer[row_channel];
 
 endmodule

@@ -8,7 +8,7 @@ module engine_history (
   input  logic        tail_read,
   input  logic [2:0]  tail_step,
   input  logic [2:0]  tail_channel,
-  input  logic [8:0]  tail_pointer,
+  input  logic [9:0]  tail_start,
   input  logic        tail_full,
   input  logic        row_read,
   input  logic        row_second,
@@ -26,7 +26,6 @@ module engine_history (
   logic        owner_valid;
   logic [2:0]  owner;
   logic        row_load;
-  logic [8:0]  tail_start;
   logic [8:0]  row_newest;
   logic [3:0]  read_row;
   logic [6:0]  read_address;
@@ -45,14 +44,14 @@ module engine_history (
   logic [2:0]  read_step_tag;
   logic [4:0]  read_offset_tag;
   logic        read_parity_tag;
-  logic [8:0]  read_pointer_tag;
+  logic [9:0]  read_start_tag;
   logic        read_full_tag;
   logic        capture_tail;
   logic        capture_row;
   logic [2:0]  capture_step;
   logic [4:0]  capture_offset;
   logic        capture_parity;
-  logic [8:0]  capture_pointer;
+  logic [9:0]  capture_start;
   logic        capture_full;
   logic [95:0] capture;
   logic [95:0] capture_previous;
@@ -71,7 +70,6 @@ module engine_history (
   end
 
   // addresses: the window of cycle c ends at row R0 - c
-  assign tail_start = tail_pointer - 9'd25;
   assign row_newest = row_pointer - 9'd12;
 
   always_comb begin
@@ -142,7 +140,7 @@ module engine_history (
       read_step_tag <= tail_step;
       read_offset_tag <= tail_start[4:0];
       read_parity_tag <= row_load ? read_row[0] : tail_start[5];
-      read_pointer_tag <= tail_pointer;
+      read_start_tag <= tail_start;
       read_full_tag <= tail_full;
     end
   end
@@ -157,7 +155,7 @@ module engine_history (
       capture_step <= read_step_tag;
       capture_offset <= read_offset_tag;
       capture_parity <= read_parity_tag;
-      capture_pointer <= read_pointer_tag;
+      capture_start <= read_start_tag;
       capture_full <= read_full_tag;
     end
   end
@@ -211,7 +209,7 @@ module engine_history (
   end
 
   // decisions before the start are inactive
-  assign active_limit = signed'({2'b00, capture_pointer}) - 11'sd25 - signed'({3'b000, capture_step, 5'b00000});
+  assign active_limit = signed'({capture_start[9], capture_start}) - signed'({3'b000, capture_step, 5'b00000});
 
   always_comb begin
     for (int u = 0; u < 32; u++) begin

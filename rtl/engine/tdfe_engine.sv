@@ -40,11 +40,24 @@ module tdfe_engine #(
   // the tap macros give 32 taps a cycle, so units beyond 32 would have no work
   localparam int UNITS = (TAP_UNITS < 32) ? TAP_UNITS : 32;
 
+  // resets registered at the ports, ahead of their fanout
+  logic core_reset_n;
+  logic link_core_reset_n;
+  logic link_fe_reset_n;
   logic reset_link;
   logic reset_core;
 
-  assign reset_link = !rst_core_n || !rst_link_core_n;
-  assign reset_core = !rst_core_n;
+  always_ff @(posedge clk_core) begin
+    core_reset_n <= rst_core_n;
+    link_core_reset_n <= rst_core_n && rst_link_core_n;
+  end
+
+  always_ff @(posedge clk_fe) begin
+    link_fe_reset_n <= rst_fe_n && rst_link_fe_n;
+  end
+
+  assign reset_link = !link_core_reset_n;
+  assign reset_core = !core_reset_n;
 
   // scan chains are stitched in the flow
   assign scan_out = 2'b00;
@@ -78,8 +91,8 @@ module tdfe_engine #(
 
   engine_sequencer u_sequencer (
     .clk              (clk_core),
-    .rst_core_n       (rst_core_n),
-    .rst_link_core_n  (rst_link_core_n),
+    .rst_core_n       (core_reset_n),
+    .rst_link_core_n  (link_core_reset_n),
     .clear_enable     (clear_enable),
     .clear_address    (clear_address),
     .clear_taps       (clear_taps),
@@ -131,12 +144,12 @@ module tdfe_engine #(
 
   engine_symbol_buffer u_symbol_buffer (
     .clk_fe          (clk_fe),
-    .rst_link_fe_n   (rst_link_fe_n),
+    .rst_link_fe_n   (link_fe_reset_n),
     .sym_valid       (sym_valid),
     .sym_data        (sym_data),
     .sym_space       (sym_space),
     .clk_core        (clk_core),
-    .rst_link_core_n (rst_link_core_n),
+    .rst_link_core_n (link_core_reset_n),
     .ready           (ready),
     .read            (fifo_read),
     .read_channel    (slot_channel),
@@ -146,7 +159,7 @@ module tdfe_engine #(
 
   // channel state and the description of the issued symbol
   logic [2:0]  tail_query;
-  logic [8:0]  tail_pointer_now;
+  logic [9:0]  tail_start_now;
   logic        tail_full_now;
   logic [8:0]  row_pointer;
   logic        symbol_process;
@@ -180,7 +193,7 @@ module tdfe_engine #(
     .cfg_dec_en           (cfg_dec_en),
     .cfg_err_en           (cfg_err_en),
     .tail_channel         (tail_query),
-    .tail_pointer         (tail_pointer_now),
+    .tail_start           (tail_start_now),
     .tail_full            (tail_full_now),
     .row_channel          (switch_channel),
     .row_pointer          (row_pointer),
@@ -344,7 +357,7 @@ module tdfe_engine #(
   assign sts_commit_channel = commit_channel;
 
   // history decisions, pointer held over the slot's reads
-  logic [8:0]  tail_pointer_held;
+  logic [9:0]  tail_start_held;
   logic        tail_full_held;
   logic        history_read;
   logic        history_write;
@@ -354,7 +367,7 @@ module tdfe_engine #(
 
   always_ff @(posedge clk_core) begin
     if (at[7]) begin
-      tail_pointer_held <= tail_pointer_now;
+      tail_start_held <= tail_start_now;
       tail_full_held <= tail_full_now;
     end
   end
@@ -369,7 +382,7 @@ module tdfe_engine #(
     .tail_read      (history_read),
     .tail_step      (phase + 3'd1),
     .tail_channel   (tail_query),
-    .tail_pointer   ((phase == 3'd7) ? tail_pointer_now : tail_pointer_held),
+    .tail_start     ((phase == 3'd7) ? tail_start_now : tail_start_held),
     .tail_full      ((phase == 3'd7) ? tail_full_now : tail_full_held),
     .row_read       (slot_switch && (at[0] || at[1])),
     .row_second     (phase[0]),
