@@ -33,6 +33,7 @@ run_case() {
 
 mkdir -p "$BUILD/cases"
 REBUILD=1 "$HERE/run.sh" +case=none > "$BUILD/build_check.log" 2>&1
+TAP_UNITS=48 REBUILD=1 "$HERE/run.sh" +case=none > "$BUILD/build_check_48.log" 2>&1
 run_case one_channel --channels 0 --segments 3 --seed 1 -- +gap=30
 run_case eight_channels --channels 0,1,2,3,4,5,6,7 --segments 3 --seed 2 -- +gap=60
 run_case three_fields --channels 3 --segments 10 --field-every 4 --seed 3 -- +stall=50
@@ -44,6 +45,9 @@ run_case link_reset --channels 0,3,6 --segments 5 --field-every 2 --seed 11 -- +
 run_case core_reset --channels 0,3,6 --segments 5 --field-every 2 --seed 11 -- +log +reset_core=30000
 run_case reset_in_commit --channels 0,3,6 --segments 5 --field-every 2 --seed 11 -- +log +reset_core=700
 run_case disabled_outputs --channels 0,3,6 --segments 5 --field-every 2 --seed 12 -- +log +reset_link=25000 +stall=40 +dec_enable=bf +err_enable=f7
+
+# the legal larger engine, whose extra units have no tap words to work on
+TAP_UNITS=48 run_case forty_eight_units --channels 0,4,7 --segments 3 --seed 21 --
 
 echo "engine regression: $failed failed"
 [ "$failed" -eq 0 ]

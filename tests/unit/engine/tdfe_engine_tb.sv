@@ -2,7 +2,9 @@
 
 `timescale 1ps/1ps
 
-module tdfe_engine_tb;
+module tdfe_engine_tb #(
+  parameter int TAP_UNITS = 32
+);
 
   logic         clk_core = 1'b0;
   logic         clk_fe = 1'b0;
@@ -36,7 +38,9 @@ module tdfe_engine_tb;
   always #555 clk_core = !clk_core;
   always #833 clk_fe = !clk_fe;
 
-  tdfe_engine dut (
+  tdfe_engine #(
+    .TAP_UNITS (TAP_UNITS)
+  ) dut (
     .clk_core            (clk_core),
     .clk_fe              (clk_fe),
     .rst_core_n          (rst_core_n),
