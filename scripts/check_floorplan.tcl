@@ -172,5 +172,19 @@ foreach {pattern wanted} $orientations {
   check "orientation $pattern" [expr {$got eq $wanted}] "$got for $wanted"
 }
 
+# channels between engines at most 12 um
+if {$level eq "tdfe"} {
+  set edges [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tdfe_engine"} continue
+    list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }]]
+  set widest 0.0
+  for {set i 1} {$i < [llength $edges]} {incr i} {
+    set gap [um [expr {[lindex $edges $i 0] - [lindex $edges [expr {$i - 1}] 1]}]]
+    set widest [expr {max($widest, $gap)}]
+  }
+  check channels [expr {[llength $edges] == 4 && $widest <= 12.0}] "[llength $edges] engines, widest channel $widest um"
+}
+
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }
