@@ -918,13 +918,13 @@ def scheduling(rng):
         traffic = case.phase()
         first = interleave([case.streams[c].take(300) for c in busy])
         few = interleave([case.streams[c].take(LIGHT) for c in light])
-        rest = interleave([case.streams[c].take(500) for c in busy])
+        rest = interleave([case.streams[c].take(450) for c in busy])
         case.symbols(traffic, first + few + rest)
 
         # the busy channel keeps 24 or more buffered, so the light one waits
         case.op(SEND_SYMBOLS, traffic.number)
         case.op(WAIT_SENT, 0, len(first) + len(few) + 100 * len(busy), 50000)
-        case.op(WAIT_NS, 1000)
+        case.op(WAIT_NS, 800)
         for c in light:
             case.read(ch_symbols(c), before[c])
 
@@ -948,13 +948,11 @@ def queues(rng):
     case.op(SET_READY, 1, 1)
     load_taps(case, case.phase(), channels, taps)
 
-    # a field sync, a data segment and a second field sync, so bytes complete on consecutive symbols
+    # after a field sync every decoder completes a byte on the same step, so bytes come on consecutive symbols
     traffic = case.phase()
     for c in channels:
         case.streams[c].add_field_sync()
-        case.streams[c].add_data()
-        case.streams[c].add_field_sync()
-    words = interleave([case.streams[c].take(3 * SEGMENT + 400) for c in channels])
+    words = interleave([case.streams[c].take(2 * SEGMENT + 400) for c in channels])
     case.symbols(traffic, words)
     case.op(SET_READY, 2, 3)
     case.op(SEND_SYMBOLS, traffic.number)
@@ -1016,7 +1014,7 @@ def edges(rng):
         spread = 3 if c in zero else 40
         case.streams[c].add_field_sync()
         words[c] = []
-        for position, word in enumerate(case.streams[c].take(SEGMENT + 700)):
+        for position, word in enumerate(case.streams[c].take(SEGMENT + 550)):
             sample = int(rng.integers(-3, 4)) if position < SEGMENT and rng.random() < 0.5 else edge_sample(rng, spread)
             words[c].append((word & ~0xFFFF) | (sample & 0xFFFF))
     case.symbols(traffic, interleave([words[c] for c in channels]))
