@@ -33,26 +33,23 @@ module engine_head (
 
   localparam int WIDTH = 28;
 
-  // taps a_2 to a_24 turn five places a step, so each lane reads a fixed place
-  logic [15:0] turning [25];
+  // head taps, loaded when a burst starts
+  logic [15:0] head_tap [1:24];
   logic [15:0] tap1;
   logic [15:0] tap12;
   logic [15:0] tap24;
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      for (int k = 0; k < 25; k++) begin
-        turning[k] <= (k < 23) ? head_data[16*(k+1) +: 16] : 16'd0;
-      end
-      tap1 <= head_data[15:0];
-      tap12 <= head_data[16*11 +: 16];
-      tap24 <= head_data[16*23 +: 16];
-    end else if (sum_step) begin
-      for (int k = 0; k < 25; k++) begin
-        turning[k] <= turning[(k + 5) % 25];
+      for (int j = 1; j <= 24; j++) begin
+        head_tap[j] <= head_data[16*(j-1) +: 16];
       end
     end
   end
+
+  assign tap1 = head_tap[1];
+  assign tap12 = head_tap[12];
+  assign tap24 = head_tap[24];
 
   // odd multiples 3a, 5a and 7a of a_1, a_12 and a_24
   function automatic logic [56:0] odd_multiples(input logic [15:0] tap);
@@ -153,10 +150,22 @@ module engine_head (
                     && !(distance == 5'd12 && use_own12)
                     && !(distance == 5'd24 && use_own24);
 
+    logic [15:0] tap;
+
+    // tap a_(2 + 5q + i) in step q
+    always_comb begin
+      tap = head_tap[2 + i];
+      for (int q = 1; q < 5; q++) begin
+        if (sum_cycle == 3'(q) && 2 + 5 * q + i <= 24) begin
+          tap = head_tap[2 + 5 * q + i];
+        end
+      end
+    end
+
     // select the lane's tap and decision one cycle ahead of the sum
     always_ff @(posedge clk) begin
       if (sum_step) begin
-        lane_tap[i] <= active ? turning[i] : 16'd0;
+        lane_tap[i] <= active ? tap : 16'd0;
         lane_decision[i] <= use_follows ? newer : older;
       end
     end
