@@ -12,7 +12,7 @@ module engine_acs (
   output logic [3:0]  select_new
 );
 
-  // state 2u + v has predecessors 2v and 2v + 1, input bit u xor v
+  // add, compare and select
   for (genvar s = 0; s < 4; s++) begin : g_state
     localparam int U = s / 2;
     localparam int V = s % 2;

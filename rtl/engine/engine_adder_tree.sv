@@ -17,7 +17,7 @@ module engine_adder_tree #(
   localparam int ROWS = 4 * UNITS;
   localparam int STAGE_ROWS = 8;
 
-  // every row carries a bias of 2^15 at its own weight, removed once a cycle
+  // every row carries a bias of 2^15 at its weight, removed once a cycle
   localparam logic [WIDTH-1:0] BIAS = WIDTH'(7 * UNITS * 32768);
 
   logic [ROWS*WIDTH-1:0]       rows;
@@ -30,7 +30,7 @@ module engine_adder_tree #(
   logic [WIDTH-1:0]            accumulator;
   logic [WIDTH-1:0]            accumulator_next;
 
-  // rows of weight 1, 2 and 4 from each unit, and its offset
+  // place the rows by weight
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       for (int i = 0; i < 3; i++) begin
@@ -40,7 +40,7 @@ module engine_adder_tree #(
     end
   end
 
-  // first stage, down to eight rows
+  // reduce to eight rows
   engine_carry_save #(
     .ROWS  (ROWS),
     .WIDTH (WIDTH),
@@ -69,7 +69,7 @@ module engine_adder_tree #(
     end
   end
 
-  // second stage with the bias and the running sum, then one carry chain
+  // add the bias and the running sum
   engine_carry_save #(
     .ROWS  (STAGE_ROWS + 2),
     .WIDTH (WIDTH),
@@ -87,7 +87,7 @@ module engine_adder_tree #(
     end
   end
 
-  // hold the finished tail until the next one completes
+  // hold the finished tail
   always_ff @(posedge clk) begin
     if (partial_valid && partial_last) begin
       tail <= accumulator_next;

@@ -27,7 +27,7 @@ module engine_best_state (
   assign le[4] = at_most(metrics[19:10], metrics[39:30]);
   assign le[5] = at_most(metrics[29:20], metrics[39:30]);
 
-  // one level of logic over the six results
+  // combine the six results
   assign chosen[0] = le[0] && le[1] && le[2];
   assign chosen[1] = !le[0] && le[3] && le[4];
   assign chosen[2] = !le[1] && !le[3] && le[5];
@@ -35,7 +35,7 @@ module engine_best_state (
 
   assign best_next = {chosen[2] || chosen[3], chosen[1] || chosen[3]};
 
-  // the surviving predecessor of state 2u + v is 2v + select
+  // find the surviving predecessor
   always_ff @(posedge clk) begin
     if (enable) begin
       best <= best_next;

@@ -29,7 +29,7 @@ module engine_branch_metric (
       assign distance_lower = offset_lower[16] ? 17'(-offset_lower) : 17'(offset_lower);
       assign distance_upper = offset_upper[16] ? 17'(-offset_upper) : 17'(offset_upper);
 
-      // the nearer level of the parallel pair, a tie takes the lower
+      // choose the nearer level, a tie takes the lower
       assign choose_upper = distance_upper < distance_lower;
       assign distance = choose_upper ? distance_upper : distance_lower;
       assign scaled = distance[16:5];

@@ -9,7 +9,7 @@ module engine_carry_save #(
   output logic [LIMIT*WIDTH-1:0] reduced
 );
 
-  // each level turns every three rows into two
+  // turn three rows into two
   function automatic int after(input int count);
     return count - count / 3;
   endfunction

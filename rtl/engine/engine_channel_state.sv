@@ -83,7 +83,7 @@ module engine_channel_state (
   assign segment_mark = entry[16];
   assign field_mark = entry[17];
 
-  // position check
+  // check the position
   always_comb begin
     expected = (position[classify_channel] == LAST_POSITION) ? 10'd0 : position[classify_channel] + 10'd1;
     lost = running[classify_channel] && (segment_mark ? (expected != 10'd0) : (expected == 10'd0));
@@ -93,7 +93,7 @@ module engine_channel_state (
     new_segment = processed && position_now == 10'd0;
   end
 
-  // segment kind and data segment number modulo 3
+  // track the segment kind
   always_comb begin
     field_now = field_segment[classify_channel];
     previous_data_now = previous_data[classify_channel];
@@ -123,11 +123,11 @@ module engine_channel_state (
     end
   end
 
-  // decoder of a data symbol, 4g for the first of a segment
+  // number the decoder
   always_comb begin
     data = processed && !field_now && position_now >= 10'd4;
 
-    // decoder k first steps at data index k of the first data segment after a field sync
+    // decoder k first steps at data index k after a field sync
     field_reset_now = data && !previous_data_now && position_now < 10'd16;
     decoder_now = (position_now == 10'd4) ? {group_now, 2'b00} : decoder[classify_channel];
     decoder_next = (decoder_now == 4'd11) ? 4'd0 : decoder_now + 4'd1;
@@ -179,7 +179,7 @@ module engine_channel_state (
     end
   end
 
-  // symbol description for the datapath
+  // describe the symbol
   always_ff @(posedge clk) begin
     if (classify) begin
       symbol_process <= processed;
@@ -203,7 +203,7 @@ module engine_channel_state (
     end
   end
 
-  // status pulses
+  // pulse the status outputs
   always_ff @(posedge clk) begin
     if (reset) begin
       sts_symbol <= 1'b0;
@@ -224,7 +224,7 @@ module engine_channel_state (
     end
   end
 
-  // tail start (next pointer less 25) and the newest history rows
+  // look up the next tail start
   assign tail_start = next_start[tail_channel];
   assign tail_full = next_full[tail_channel];
   assign row_pointer = pointer[row_channel];

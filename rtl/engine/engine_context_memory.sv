@@ -94,7 +94,7 @@ module engine_context_memory (
     );
   end
 
-  // tags of the read in flight
+  // tag the read in flight
   always_ff @(posedge clk) begin
     if (reset) begin
       decoder_tag <= 1'b0;

@@ -66,10 +66,10 @@ module engine_decision (
 
   assign {field_flag_old, dibit_count_old, dibits_old, upper_old, output_on_old, count_old} = state;
 
-  // sample of the surviving predecessor, or the shared sample
+  // pick the predecessor's sample
   assign sample = data ? samples[16*predecessor +: 16] : samples[15:0];
 
-  // tentative decision
+  // choose the tentative decision
   always_comb begin
     case (position[1:0])
       2'd0, 2'd3: sync_level = 3'd6;
@@ -86,10 +86,10 @@ module engine_decision (
     end
   end
 
-  // history decision of the symbol twelve back
+  // fix the history decision twelve back
   assign history_decision = (data && own12) ? survivor_previous : tentative_old;
 
-  // last twelve decisions of every segment
+  // keep each segment's last twelve decisions
   always_ff @(posedge clk) begin
     if (store_load) begin
       store <= store_data;
@@ -98,11 +98,11 @@ module engine_decision (
     end
   end
 
-  // error value against the decided level
+  // compute the error value
   assign error_wide = 18'(sample) - (signed'({6'd0, tentative, 9'd0}) - 18'sd1792);
   assign error_value = (error_wide > 18'sd32767) ? 16'sh7fff : (error_wide < -18'sd32768) ? 16'sh8000 : error_wide[15:0];
 
-  // decoder step count and byte assembly
+  // count steps and assemble bytes
   assign count_base = (fresh || field_reset) ? 5'd0 : count_old;
   assign count_new = (count_base == 5'd31) ? 5'd31 : count_base + 5'd1;
   assign emit = data && (output_on_old || count_new == 5'd16);
@@ -125,7 +125,7 @@ module engine_decision (
     end
   end
 
-  // output records
+  // push the outputs
   always_ff @(posedge clk) begin
     if (reset) begin
       error_push <= 1'b0;

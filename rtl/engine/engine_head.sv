@@ -33,7 +33,7 @@ module engine_head (
 
   localparam int WIDTH = 28;
 
-  // head taps, loaded when a burst starts
+  // load the head taps at a burst start
   logic [15:0] head_tap [1:24];
   logic [15:0] tap1;
   logic [15:0] tap12;
@@ -51,7 +51,7 @@ module engine_head (
   assign tap12 = head_tap[12];
   assign tap24 = head_tap[24];
 
-  // odd multiples 3a, 5a and 7a of a_1, a_12 and a_24
+  // multiply a_1, a_12 and a_24 by 3, 5 and 7
   function automatic logic [56:0] odd_multiples(input logic [15:0] tap);
     logic signed [18:0] single;
     single = 19'(signed'(tap));
@@ -72,12 +72,12 @@ module engine_head (
   assign multiple12[0] = 19'(signed'(tap12));
   assign multiple24[0] = 19'(signed'(tap24));
 
-  // level 2x - 7 as a negation flag and the magnitude index
+  // split a level into sign and magnitude
   function automatic logic [2:0] magnitude_of(input logic [2:0] decision);
     return {~decision[2], decision[2] ? decision[1:0] : ~decision[1:0]};
   endfunction
 
-  // tentative decisions, newest first
+  // shift in the tentative decisions
   always_ff @(posedge clk) begin
     if (ring_load) begin
       ring <= ring_data;
@@ -86,7 +86,7 @@ module engine_head (
     end
   end
 
-  // shared head sum, five taps a cycle, kept in carry-save form
+  // sum the shared head, five taps a cycle
   logic       latched_follows;
   logic [8:0] latched_pointer;
   logic       latched_full;
@@ -152,7 +152,7 @@ module engine_head (
 
     logic [15:0] tap;
 
-    // tap a_(2 + 5q + i) in step q
+    // select tap a_(2+5q+i) in step q
     always_comb begin
       tap = head_tap[2 + i];
       for (int q = 1; q < 5; q++) begin
@@ -162,7 +162,7 @@ module engine_head (
       end
     end
 
-    // select the lane's tap and decision one cycle ahead of the sum
+    // prepare each lane a cycle ahead
     always_ff @(posedge clk) begin
       if (sum_step) begin
         lane_tap[i] <= active ? tap : 16'd0;
@@ -214,7 +214,7 @@ module engine_head (
     end
   end
 
-  // per-state terms from each state's own survivor, one state a cycle
+  // add each state's own terms, one a cycle
   logic signed [19:0] correction [4];
   logic [2:0]         near_code;
   logic [2:0]         far_code;
@@ -253,7 +253,7 @@ module engine_head (
 
   assign base_tail = start ? '0 : WIDTH'(tail);
 
-  // subtrahends enter as complements, their three ones as a constant
+  // add the complements and three
   engine_carry_save #(
     .ROWS  (5),
     .WIDTH (WIDTH),
@@ -269,7 +269,7 @@ module engine_head (
     end
   end
 
-  // loop cycle 1: the a_1 term, subtracted like the rest of the head
+  // subtract the a_1 term in loop cycle 1
   logic [2:0]       first_code;
   logic [WIDTH-1:0] first_term;
   logic             first_negative;
@@ -284,7 +284,7 @@ module engine_head (
     end
   end
 
-  // loop cycle 2: per-state samples, floor shift and saturation
+  // shift and saturate in loop cycle 2
   for (genvar s = 0; s < 4; s++) begin : g_sample
     logic signed [28:0] difference;
     logic signed [22:0] shifted;

@@ -38,7 +38,7 @@ module engine_history (
   logic [63:0] write_mask;
   logic [1:0]  write_select;
 
-  // read tags follow the macro and capture registers
+  // tag the reads
   logic        read_tail_tag;
   logic        read_row_tag;
   logic [2:0]  read_step_tag;
@@ -56,7 +56,7 @@ module engine_history (
   logic [95:0] capture;
   logic [95:0] capture_previous;
 
-  // row loads are skipped when the flops already hold the channel
+  // skip loads of rows already held
   assign row_load = row_read && !(owner_valid && owner == row_channel);
 
   always_ff @(posedge clk) begin
@@ -84,7 +84,7 @@ module engine_history (
 
   assign read_enable = tail_read || row_load;
 
-  // write position is twelve symbols back
+  // write twelve symbols back
   assign write_position = write_pointer - 9'd12;
   assign write_lane = write_position[4:0];
 
@@ -120,7 +120,7 @@ module engine_history (
     );
   end
 
-  // tags of the read in flight
+  // tag the read in flight
   always_ff @(posedge clk) begin
     if (reset) begin
       read_tail_tag <= 1'b0;
@@ -166,7 +166,7 @@ module engine_history (
     end
   end
 
-  // two newest rows of the loaded channel
+  // keep the two newest rows
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       for (int k = 0; k < 32; k++) begin
@@ -194,7 +194,7 @@ module engine_history (
 
   assign span = (capture_step == 3'd0) ? {newest_rows[capture_parity], capture} : {capture_previous, capture};
 
-  // lanes o + 1 to o + 32 of the two rows, shifted by lanes
+  // shift the two rows by lanes
   assign shift32 = span[191:3];
   assign shift16 = capture_offset[4] ? shift32[48 +: 141] : shift32[0 +: 141];
   assign shift8 = capture_offset[3] ? shift16[24 +: 117] : shift16[0 +: 117];
@@ -208,7 +208,7 @@ module engine_history (
     end
   end
 
-  // decisions before the start are inactive
+  // mask decisions before the start
   assign active_limit = signed'({capture_start[9], capture_start}) - signed'({3'b000, capture_step, 5'b00000});
 
   always_comb begin

@@ -31,7 +31,7 @@ module engine_output (
   logic [2:0]  error_count_next;
   logic [2:0]  byte_count_next;
 
-  // symbols issued but not yet decided, each may add one entry to each queue
+  // count symbols still in the loop
   always_ff @(posedge clk) begin
     if (reset_link) begin
       pending <= '0;
@@ -48,7 +48,7 @@ module engine_output (
     end
   end
 
-  // error queue, head entry drives the port
+  // queue the error records
   assign error_pop = err_valid && err_ready;
   assign error_count_next = error_count + 3'(error_push) - 3'(error_pop);
 

@@ -59,7 +59,7 @@ module engine_sequencer (
 
   assign reset_any = !rst_core_n || !rst_link_core_n;
 
-  // memories are cleared after every reset, taps only after a core reset
+  // clear the memories after a reset
   logic       clearing;
   logic [6:0] clear_count;
 
@@ -118,7 +118,7 @@ module engine_sequencer (
     end
   end
 
-  // tap sets waiting, registered at the port
+  // register the waiting tap sets
   logic [7:0] waiting;
 
   always_ff @(posedge clk) begin
@@ -152,7 +152,7 @@ module engine_sequencer (
     candidates = (filled != 8'd0) ? filled : occupied;
   end
 
-  // round robin from the channel after the current one
+  // pick round robin after the current channel
   always_comb begin
     found = 1'b0;
     chosen = current_channel;
@@ -164,7 +164,7 @@ module engine_sequencer (
     end
   end
 
-  // plan the next slot one cycle ahead of it
+  // plan the next slot
   logic continue_burst;
 
   assign continue_burst = occupancy[7*current_channel +: 7] != 7'd0 && burst_count < BURST_LENGTH;
@@ -258,7 +258,7 @@ module engine_sequencer (
   assign slot_switch = state == SWITCH;
   assign switch_channel = next_channel;
 
-  // take a tap set for a channel outside the current and the next burst
+  // take a set outside the current and next burst
   logic [7:0] protected_channels;
   logic [7:0] takeable;
   logic       take_found;

@@ -13,7 +13,7 @@ module engine_survivor (
   output logic [2:0]   oldest
 );
 
-  // the winner's path with the new entry at depth 0
+  // extend the winning path
   for (genvar s = 0; s < 4; s++) begin : g_state
     localparam int P0 = 2 * (s % 2);
 

@@ -15,7 +15,7 @@ module engine_symbol_buffer (
   output logic [55:0] occupancy
 );
 
-  // room for eight more of the 96 entries
+  // leave room for eight more entries
   localparam logic [6:0] SPACE_LIMIT = 7'd88;
 
   function automatic logic [6:0] to_gray(input logic [6:0] value);
@@ -36,7 +36,7 @@ module engine_symbol_buffer (
   logic [6:0]  read_count [8];
   logic [55:0] read_gray;
 
-  // write side
+  // write the entries
   logic [2:0]  write_channel;
   logic [4:0]  write_word [8];
   logic [1:0]  write_lane [8];
@@ -48,7 +48,7 @@ module engine_symbol_buffer (
   logic [63:0] write_mask;
 
   assign write_channel = sym_data[18:16];
-  // entry lanes at bits 0, 18 and 36
+  // place the entry in its lane
   assign write_data = {10'd0, {3{sym_data[20:19], sym_data[15:0]}}};
 
   always_comb begin
@@ -98,7 +98,7 @@ module engine_symbol_buffer (
     end
   end
 
-  // storage, channels 0 to 3 in the first macro
+  // store channels 0 to 3 in the first macro
   logic [63:0] read_data [2];
   logic [6:0]  read_address;
 
@@ -118,7 +118,7 @@ module engine_symbol_buffer (
     );
   end
 
-  // read side
+  // read the entries
   logic [55:0] write_gray_core;
   logic        read_tag;
   logic        read_macro_tag;
@@ -179,7 +179,7 @@ module engine_symbol_buffer (
     .data_out (write_gray_core)
   );
 
-  // occupancy in entries, modulo 128
+  // count the buffered entries
   always_ff @(posedge clk_core) begin
     if (!rst_link_core_n) begin
       occupancy <= '0;

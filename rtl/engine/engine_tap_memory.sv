@@ -40,7 +40,7 @@ module engine_tap_memory (
   logic         read_first_tag;
   logic         read_last_tag;
 
-  // words 0 to 2 are head taps, each group of four later words is one tail word
+  // count the words of a set
   assign head_complete = word_valid && word_count == 6'd2;
   assign tail_complete = word_valid && word_count >= 6'd3 && word_count[1:0] == 2'd2;
   assign landing_slot = (word_count < 6'd3) ? word_count[1:0] : (word_count[1:0] - 2'd3);
@@ -74,7 +74,7 @@ module engine_tap_memory (
     end
   end
 
-  // zeros land first when the taps are cleared, then go to every tap word
+  // land zeros first when the taps are cleared
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (clear_landing || (word_valid && landing_slot == 2'(k))) begin
@@ -131,7 +131,7 @@ module engine_tap_memory (
     end
   end
 
-  // the macro holds its output, so the capture needs no enable
+  // capture the taps
   always_ff @(posedge clk) begin
     taps <= {read_data[1], read_data[0]};
   end

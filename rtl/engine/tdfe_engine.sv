@@ -40,7 +40,7 @@ module tdfe_engine #(
   // the tap macros give 32 taps a cycle, so units beyond 32 would have no work
   localparam int UNITS = (TAP_UNITS < 32) ? TAP_UNITS : 32;
 
-  // resets registered at the ports, ahead of their fanout
+  // register the resets at the ports
   logic core_reset_n;
   logic link_core_reset_n;
   logic link_fe_reset_n;
@@ -59,10 +59,10 @@ module tdfe_engine #(
   assign reset_link = !link_core_reset_n;
   assign reset_core = !core_reset_n;
 
-  // scan chains are stitched in the flow
+  // leave the scan chains to the flow
   assign scan_out = 2'b00;
 
-  // slot bus
+  // sequence the slots
   logic        clear_enable;
   logic [6:0]  clear_address;
   logic        clear_taps;
@@ -125,7 +125,7 @@ module tdfe_engine #(
 
   assign sts_ready = ready;
 
-  // strobes of the slot
+  // decode the slot phase
   logic at [8];
   logic fifo_read;
   logic classify;
@@ -139,7 +139,7 @@ module tdfe_engine #(
   assign fifo_read = at[0] && slot_issue;
   assign classify = at[2] && slot_issue;
 
-  // symbol FIFOs
+  // buffer the symbols
   logic [17:0] entry;
 
   engine_symbol_buffer u_symbol_buffer (
@@ -221,7 +221,7 @@ module tdfe_engine #(
     .sts_restart_channel  (sts_restart_channel)
   );
 
-  // symbol descriptions move one slot on at each boundary
+  // move the symbol descriptions on
   localparam int INFO = 56;
 
   logic [2:0]      symbol_channel;
@@ -320,7 +320,7 @@ module tdfe_engine #(
   assign loop_context = loop_valid && loop_process && loop_data;
   assign retire_context = retire_valid && retire_process && retire_data;
 
-  // tail taps
+  // read the tail taps
   logic [511:0] taps;
   logic         taps_valid;
   logic         taps_first;
@@ -356,7 +356,7 @@ module tdfe_engine #(
   assign sts_commit = committed;
   assign sts_commit_channel = commit_channel;
 
-  // history decisions, pointer held over the slot's reads
+  // read and write the history
   logic [9:0]  tail_start_held;
   logic        tail_full_held;
   logic        history_read;
@@ -396,7 +396,7 @@ module tdfe_engine #(
     .window_active  (window_active)
   );
 
-  // tap units and adder tree
+  // sum the tail products
   logic [UNITS*48-1:0] partials;
   logic [UNITS*3-1:0]  offsets;
   logic signed [26:0]  tail;
@@ -424,7 +424,7 @@ module tdfe_engine #(
     .tail          (tail)
   );
 
-  // decoder contexts, head taps and rings
+  // store contexts, head taps and rings
   logic         stage6;
   logic [247:0] decoder_context;
   logic         head_load;
@@ -467,7 +467,7 @@ module tdfe_engine #(
     .ring_data             (ring_data)
   );
 
-  // loop cycles 1 and 2 with the head feedback
+  // run loop cycles 1 and 2
   logic [63:0] samples;
   logic [2:0]  tentative;
 
@@ -502,7 +502,7 @@ module tdfe_engine #(
     .samples         (samples)
   );
 
-  // loop cycles 3 to 5
+  // run loop cycles 3 to 5
   logic [55:0]  branch_metrics;
   logic [7:0]   upper;
   logic [3:0]   select;
@@ -559,7 +559,7 @@ module tdfe_engine #(
     .predecessor (predecessor)
   );
 
-  // loop cycle 6: decisions and outputs
+  // decide and output in loop cycle 6
   logic        error_push;
   logic [24:0] error_record;
   logic        byte_push;
