@@ -21,6 +21,7 @@ module engine_sequencer (
   input  logic        retire_context,
   output logic        advance,
   output logic [2:0]  phase,
+  output logic [7:0]  phase_select,
   output logic        slot_issue,
   output logic [2:0]  slot_channel,
   output logic        slot_first,
@@ -96,25 +97,25 @@ module engine_sequencer (
       stall = 1'b1;
     end
     if (head_write) begin
-      case (phase)
-        3'd0:       stall = stall || loop_context;
-        3'd2, 3'd3: stall = stall || slot_swap;
-        3'd4:       stall = stall || slot_swap;
-        3'd5:       stall = stall || retire_context;
-        default:    stall = stall;
-      endcase
+      stall = stall
+              || (phase_select[0] && loop_context)
+              || ((phase_select[2] || phase_select[3] || phase_select[4]) && slot_swap)
+              || (phase_select[5] && retire_context);
     end
   end
 
   assign advance = ready && !stall;
-  assign plan_point = advance && phase == 3'd6;
-  assign slot_boundary = advance && phase == 3'd7;
+  assign plan_point = advance && phase_select[6];
+  assign slot_boundary = advance && phase_select[7];
 
+  // count the phase, also as one bit per phase
   always_ff @(posedge clk) begin
     if (reset_any) begin
       phase <= '0;
+      phase_select <= 8'd1;
     end else if (advance) begin
       phase <= phase + 3'd1;
+      phase_select <= {phase_select[6:0], phase_select[7]};
     end
   end
 

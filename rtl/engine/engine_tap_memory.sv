@@ -25,6 +25,8 @@ module engine_tap_memory (
   output logic         committed
 );
 
+  logic         word_taken;
+  logic [127:0] word_held;
   logic [127:0] landing [4];
   logic [5:0]   word_count;
   logic         head_complete;
@@ -40,9 +42,22 @@ module engine_tap_memory (
   logic         read_first_tag;
   logic         read_last_tag;
 
+  // register the words at the port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_taken <= 1'b0;
+    end else begin
+      word_taken <= word_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_held <= word_data;
+  end
+
   // count the words of a set
-  assign head_complete = word_valid && word_count == 6'd2;
-  assign tail_complete = word_valid && word_count >= 6'd3 && word_count[1:0] == 2'd2;
+  assign head_complete = word_taken && word_count == 6'd2;
+  assign tail_complete = word_taken && word_count >= 6'd3 && word_count[1:0] == 2'd2;
   assign landing_slot = (word_count < 6'd3) ? word_count[1:0] : (word_count[1:0] - 2'd3);
 
   always_ff @(posedge clk) begin
@@ -62,7 +77,7 @@ module engine_tap_memory (
         busy <= 1'b1;
         channel <= take_channel;
         word_count <= '0;
-      end else if (word_valid && busy) begin
+      end else if (word_taken && busy) begin
         word_count <= word_count + 6'd1;
       end
       if (tail_write && tail_word == 3'd7) begin
@@ -77,8 +92,8 @@ module engine_tap_memory (
   // land zeros first when the taps are cleared
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (clear_landing || (word_valid && landing_slot == 2'(k))) begin
-        landing[k] <= clear_landing ? 128'd0 : word_data;
+      if (clear_landing || (word_taken && landing_slot == 2'(k))) begin
+        landing[k] <= clear_landing ? 128'd0 : word_held;
       end
     end
   end

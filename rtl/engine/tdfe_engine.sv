@@ -77,6 +77,7 @@ module tdfe_engine #(
   logic        retire_context;
   logic        advance;
   logic [2:0]  phase;
+  logic [7:0]  phase_select;
   logic        slot_issue;
   logic [2:0]  slot_channel;
   logic        slot_first;
@@ -110,6 +111,7 @@ module tdfe_engine #(
     .retire_context   (retire_context),
     .advance          (advance),
     .phase            (phase),
+    .phase_select     (phase_select),
     .slot_issue       (slot_issue),
     .slot_channel     (slot_channel),
     .slot_first       (slot_first),
@@ -132,7 +134,7 @@ module tdfe_engine #(
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      at[p] = advance && phase == 3'(p);
+      at[p] = advance && phase_select[p];
     end
   end
 
