@@ -4,18 +4,17 @@
 # builder sees registers and partitions only.
 proc detach_macro_clocks {masters} {
   set ::macro_clock_pins {}
-  foreach pin [all_registers -clock_pins] {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
-    set matched 0
-    foreach pattern $masters {
-      if {[string match $pattern [[$inst getMaster] getName]]} { set matched 1 }
+  foreach master $masters {
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ $master"] {
+      foreach pin [get_pins -quiet -of_objects $cell] {
+        if {![sta::is_clock $pin]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend ::macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+        $iterm disconnect
+      }
     }
-    if {!$matched} continue
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
   }
   puts "Detached [llength $::macro_clock_pins] macro clock pins"
 }
