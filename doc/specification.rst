@@ -327,7 +327,9 @@ begins. The decision loop of a data symbol takes six cycles:
 A burst serves one channel. The next channel is chosen one slot ahead,
 round-robin from the channel after the current one, among channels with at
 least 24 buffered symbols, or among channels with any buffered symbol when
-none has 24. A burst ends after 48 symbols or when the channel's FIFO runs
+none has 24. A channel with a tap set offered to or being written by its
+engine is skipped until the commit ends, so that a commit never waits for a
+burst of its own channel. A burst ends after 48 symbols or when the channel's FIFO runs
 empty, and an empty FIFO is never read. A burst switch costs one slot, and a
 tap commit stalls the datapath for 8 cycles, so the sustained rate is
 112.5 x 48 / 49 = 110.2 Msym/s without commits and stays above 100 Msym/s

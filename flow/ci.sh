@@ -28,6 +28,9 @@ step() {
 step engine-function signoff run signoff/tdfe_engine.toml --only lock,design,bench --out build/ci/engine-function
 step top-function signoff run signoff/tdfe.toml --only lock,design,bench --out build/ci/top-function
 
+# mutants of every module, through the top's bench
+step top-mutants signoff run signoff/tdfe.toml --only mutants --out build/ci/top-mutants
+
 # engine flow through global placement, with its checks
 step engine-gplace make engine-gplace
 step engine-check make engine-check
