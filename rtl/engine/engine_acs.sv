@@ -2,6 +2,7 @@
 
 module engine_acs (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [39:0] metrics_old,
   input  logic [55:0] branch_metrics,
@@ -11,6 +12,15 @@ module engine_acs (
   output logic [39:0] metrics_new,
   output logic [3:0]  select_new
 );
+
+  logic gated_clk;
+
+  tdfe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // add, compare and select
   for (genvar s = 0; s < 4; s++) begin : g_state
@@ -38,11 +48,9 @@ module engine_acs (
     assign upper_in = select[s] ? upper[2*P1+B1] : upper[2*P0+B0];
     assign entry[3*s +: 3] = {upper_in, bit_in, 1'(V)};
 
-    always_ff @(posedge clk) begin
-      if (enable) begin
-        metrics_new[10*s +: 10] <= select[s] ? candidate1 : candidate0;
-        select_new[s] <= select[s];
-      end
+    always_ff @(posedge gated_clk) begin
+      metrics_new[10*s +: 10] <= select[s] ? candidate1 : candidate0;
+      select_new[s] <= select[s];
     end
   end
 

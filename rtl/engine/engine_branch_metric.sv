@@ -2,7 +2,6 @@
 
 module engine_branch_metric (
   input  logic        clk,
-  input  logic        enable,
   input  logic [63:0] samples,
   output logic [55:0] metrics,
   output logic [7:0]  upper
@@ -34,11 +33,10 @@ module engine_branch_metric (
       assign distance = choose_upper ? distance_upper : distance_lower;
       assign scaled = distance[16:5];
 
+      // the samples hold over the slot, so no enable is needed
       always_ff @(posedge clk) begin
-        if (enable) begin
-          metrics[7*(2*s+b) +: 7] <= (scaled > 12'd127) ? 7'd127 : scaled[6:0];
-          upper[2*s+b] <= choose_upper;
-        end
+        metrics[7*(2*s+b) +: 7] <= (scaled > 12'd127) ? 7'd127 : scaled[6:0];
+        upper[2*s+b] <= choose_upper;
       end
     end
   end

@@ -2,6 +2,7 @@
 
 module engine_context_memory (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset,
   input  logic         clear_enable,
   input  logic [5:0]   clear_address,
@@ -114,10 +115,17 @@ module engine_context_memory (
   end
 
   // capture the decoder context
-  always_ff @(posedge clk) begin
-    if (decoder_tag) begin
-      decoder_context <= read_data[decoder_macro_tag][247:0];
-    end
+  logic gated_clk;
+
+  tdfe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (decoder_tag),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    decoder_context <= read_data[decoder_macro_tag][247:0];
   end
 
   assign head_data = {read_data[1][127:0], read_data[0]};

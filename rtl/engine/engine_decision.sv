@@ -2,6 +2,7 @@
 
 module engine_decision (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        capture_state,
   input  logic [15:0] byte_state_old,
@@ -58,10 +59,17 @@ module engine_decision (
   logic signed [15:0] error_value;
 
   // byte state of the old context, cleared at the start
-  always_ff @(posedge clk) begin
-    if (capture_state) begin
-      state <= fresh ? 16'd0 : byte_state_old;
-    end
+  logic state_clk;
+
+  tdfe_clock_gate u_state (
+    .clk         (clk),
+    .enable      (capture_state),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state <= fresh ? 16'd0 : byte_state_old;
   end
 
   assign {field_flag_old, dibit_count_old, dibits_old, upper_old, output_on_old, count_old} = state;
@@ -111,17 +119,24 @@ module engine_decision (
   assign dibit_count_base = field_first ? 2'd0 : dibit_count_old;
   assign field_flag_base = field_first || field_flag_old;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      byte_state <= state;
-      byte_state[4:0] <= count_new;
-      if (emit) begin
-        byte_state[5] <= 1'b1;
-        byte_state[6] <= survivor_oldest[2];
-        byte_state[12:7] <= {dibits_old[3:0], dibit};
-        byte_state[14:13] <= dibit_count_base + 2'd1;
-        byte_state[15] <= (dibit_count_base == 2'd3) ? 1'b0 : field_flag_base;
-      end
+  logic decide_clk;
+
+  tdfe_clock_gate u_decide (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    byte_state <= state;
+    byte_state[4:0] <= count_new;
+    if (emit) begin
+      byte_state[5] <= 1'b1;
+      byte_state[6] <= survivor_oldest[2];
+      byte_state[12:7] <= {dibits_old[3:0], dibit};
+      byte_state[14:13] <= dibit_count_base + 2'd1;
+      byte_state[15] <= (dibit_count_base == 2'd3) ? 1'b0 : field_flag_base;
     end
   end
 
@@ -136,11 +151,9 @@ module engine_decision (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      error_record <= {channel, field_mark, segment_mark, data, tentative, error_value};
-      byte_word <= {field_flag_base, channel, dibits_old, dibit};
-    end
+  always_ff @(posedge decide_clk) begin
+    error_record <= {channel, field_mark, segment_mark, data, tentative, error_value};
+    byte_word <= {field_flag_base, channel, dibits_old, dibit};
   end
 
 endmodule

@@ -2,6 +2,7 @@
 
 module engine_head (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               head_load,
   input  logic [383:0]       head_data,
   input  logic               ring_load,
@@ -39,11 +40,18 @@ module engine_head (
   logic [15:0] tap12;
   logic [15:0] tap24;
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      for (int j = 1; j <= 24; j++) begin
-        head_tap[j] <= head_data[16*(j-1) +: 16];
-      end
+  logic head_clk;
+
+  tdfe_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    for (int j = 1; j <= 24; j++) begin
+      head_tap[j] <= head_data[16*(j-1) +: 16];
     end
   end
 
@@ -78,12 +86,17 @@ module engine_head (
   endfunction
 
   // shift in the tentative decisions
-  always_ff @(posedge clk) begin
-    if (ring_load) begin
-      ring <= ring_data;
-    end else if (ring_insert) begin
-      ring <= {ring[68:0], ring_decision};
-    end
+  logic ring_clk;
+
+  tdfe_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_load || ring_insert),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring <= ring_load ? ring_data : {ring[68:0], ring_decision};
   end
 
   // sum the shared head, five taps a cycle
@@ -120,6 +133,15 @@ module engine_head (
   logic [2*WIDTH-1:0]  shared_reduced;
   logic [WIDTH-1:0]    shared_sum;
   logic [WIDTH-1:0]    shared_carry;
+
+  logic lane_clk;
+
+  tdfe_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (sum_step),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
 
   // the ring already holds d~[n-1] unless the symbol before is still in the loop
   logic [15:0] lane_tap [5];
@@ -163,11 +185,9 @@ module engine_head (
     end
 
     // prepare each lane a cycle ahead
-    always_ff @(posedge clk) begin
-      if (sum_step) begin
-        lane_tap[i] <= active ? tap : 16'd0;
-        lane_decision[i] <= use_follows ? newer : older;
-      end
+    always_ff @(posedge lane_clk) begin
+      lane_tap[i] <= active ? tap : 16'd0;
+      lane_decision[i] <= use_follows ? newer : older;
     end
   end
 
@@ -208,10 +228,17 @@ module engine_head (
     .reduced (shared_reduced)
   );
 
-  always_ff @(posedge clk) begin
-    if (add_step) begin
-      {shared_carry, shared_sum} <= shared_reduced;
-    end
+  logic shared_clk;
+
+  tdfe_clock_gate u_shared_gate (
+    .clk         (clk),
+    .enable      (add_step),
+    .test_enable (scan_en),
+    .gated_clk   (shared_clk)
+  );
+
+  always_ff @(posedge shared_clk) begin
+    {shared_carry, shared_sum} <= shared_reduced;
   end
 
   // add each state's own terms, one a cycle
@@ -238,11 +265,23 @@ module engine_head (
   assign far_row = (own12 && own24) ? (20'(signed'(far_magnitude)) ^ {20{far_negative}}) : 20'd0;
   assign sign_row = {18'd0, near_negative && far_negative, near_negative ^ far_negative};
 
-  always_ff @(posedge clk) begin
-    if (correction_step) begin
-      correction[correction_state] <= (near_row ^ far_row ^ sign_row)
-                                      + (((near_row & far_row) | (near_row & sign_row) | (far_row & sign_row)) << 1);
+  for (genvar q = 0; q < 4; q++) begin : g_correction
+    logic               correction_clk;
+    logic signed [19:0] term;
+
+    tdfe_clock_gate u_correction_gate (
+      .clk         (clk),
+      .enable      (correction_step && correction_state == 2'(q)),
+      .test_enable (scan_en),
+      .gated_clk   (correction_clk)
+    );
+
+    always_ff @(posedge correction_clk) begin
+      term <= (near_row ^ far_row ^ sign_row)
+              + (((near_row & far_row) | (near_row & sign_row) | (far_row & sign_row)) << 1);
     end
+
+    assign correction[q] = term;
   end
 
   // 64 y - T - H, with T and H zero at the start symbol
@@ -263,10 +302,17 @@ module engine_head (
     .reduced (base_reduced)
   );
 
-  always_ff @(posedge clk) begin
-    if (base_load) begin
-      base <= base_reduced[WIDTH +: WIDTH] + base_reduced[0 +: WIDTH];
-    end
+  logic base_clk;
+
+  tdfe_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_load),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base <= base_reduced[WIDTH +: WIDTH] + base_reduced[0 +: WIDTH];
   end
 
   // subtract the a_1 term in loop cycle 1
@@ -278,13 +324,29 @@ module engine_head (
   assign first_negative = first_active && !first_code[2];
   assign first_term = first_active ? (WIDTH'(signed'(multiple1[first_code[1:0]])) ^ {WIDTH{first_negative}}) : '0;
 
-  always_ff @(posedge clk) begin
-    if (stage1) begin
-      feedback <= base + first_term + WIDTH'(first_negative);
-    end
+  logic feedback_clk;
+
+  tdfe_clock_gate u_feedback_gate (
+    .clk         (clk),
+    .enable      (stage1),
+    .test_enable (scan_en),
+    .gated_clk   (feedback_clk)
+  );
+
+  always_ff @(posedge feedback_clk) begin
+    feedback <= base + first_term + WIDTH'(first_negative);
   end
 
   // shift and saturate in loop cycle 2
+  logic sample_clk;
+
+  tdfe_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (stage2),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
   for (genvar s = 0; s < 4; s++) begin : g_sample
     logic signed [28:0] difference;
     logic signed [22:0] shifted;
@@ -292,15 +354,13 @@ module engine_head (
     assign difference = 29'(signed'(feedback)) - 29'(correction[s]);
     assign shifted = 23'(difference >>> 6);
 
-    always_ff @(posedge clk) begin
-      if (stage2) begin
-        if (shifted > 23'sd32767) begin
-          samples[16*s +: 16] <= 16'h7fff;
-        end else if (shifted < -23'sd32768) begin
-          samples[16*s +: 16] <= 16'h8000;
-        end else begin
-          samples[16*s +: 16] <= shifted[15:0];
-        end
+    always_ff @(posedge sample_clk) begin
+      if (shifted > 23'sd32767) begin
+        samples[16*s +: 16] <= 16'h7fff;
+      end else if (shifted < -23'sd32768) begin
+        samples[16*s +: 16] <= 16'h8000;
+      end else begin
+        samples[16*s +: 16] <= shifted[15:0];
       end
     end
   end

@@ -2,6 +2,7 @@
 
 module engine_history (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        clear_enable,
   input  logic [6:0]  clear_address,
@@ -160,10 +161,17 @@ module engine_history (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_tail_tag) begin
-      capture_previous <= capture;
-    end
+  logic previous_clk;
+
+  tdfe_clock_gate u_previous (
+    .clk         (clk),
+    .enable      (read_tail_tag),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    capture_previous <= capture;
   end
 
   // keep the two newest rows
@@ -223,11 +231,18 @@ module engine_history (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_tail) begin
-      window <= window_next;
-      window_active <= active_next;
-    end
+  logic window_clk;
+
+  tdfe_clock_gate u_window (
+    .clk         (clk),
+    .enable      (capture_tail),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window <= window_next;
+    window_active <= active_next;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 
 module engine_survivor (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic [191:0] survivors_old,
   input  logic [3:0]   select,
@@ -13,17 +14,24 @@ module engine_survivor (
   output logic [2:0]   oldest
 );
 
+  logic gated_clk;
+
+  tdfe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // extend the winning path
   for (genvar s = 0; s < 4; s++) begin : g_state
     localparam int P0 = 2 * (s % 2);
 
-    always_ff @(posedge clk) begin
-      if (enable) begin
-        if (select[s]) begin
-          survivors_new[48*s +: 48] <= {survivors_old[48*(P0+1) +: 45], entry[3*s +: 3]};
-        end else begin
-          survivors_new[48*s +: 48] <= {survivors_old[48*P0 +: 45], entry[3*s +: 3]};
-        end
+    always_ff @(posedge gated_clk) begin
+      if (select[s]) begin
+        survivors_new[48*s +: 48] <= {survivors_old[48*(P0+1) +: 45], entry[3*s +: 3]};
+      end else begin
+        survivors_new[48*s +: 48] <= {survivors_old[48*P0 +: 45], entry[3*s +: 3]};
       end
     end
   end

@@ -2,6 +2,7 @@
 
 module engine_tap_memory (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset,
   input  logic         clear_landing,
   input  logic         clear_enable,
@@ -90,12 +91,22 @@ module engine_tap_memory (
   end
 
   // land zeros first when the taps are cleared
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (clear_landing || (word_taken && landing_slot == 2'(k))) begin
-        landing[k] <= clear_landing ? 128'd0 : word_held;
-      end
+  for (genvar k = 0; k < 4; k++) begin : g_landing
+    logic         gated_clk;
+    logic [127:0] slot;
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear_landing || (word_taken && landing_slot == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      slot <= clear_landing ? 128'd0 : word_held;
     end
+
+    assign landing[k] = slot;
   end
 
   assign head_taps = {landing[2], landing[1], landing[0]};

@@ -332,6 +332,7 @@ module tdfe_engine #(
 
   engine_tap_memory u_tap_memory (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .reset         (reset_core),
     .clear_landing (clear_enable && clear_taps && !clear_address[6]),
     .clear_enable  (clear_enable && clear_taps && clear_address[6]),
@@ -378,6 +379,7 @@ module tdfe_engine #(
 
   engine_history u_history (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .reset          (reset_link),
     .clear_enable   (clear_enable),
     .clear_address  (clear_address),
@@ -441,6 +443,7 @@ module tdfe_engine #(
 
   engine_context_memory u_context_memory (
     .clk                   (clk_core),
+    .scan_en               (scan_en),
     .reset                 (reset_link),
     .clear_enable          (clear_enable && !clear_address[6]),
     .clear_address         (clear_address[5:0]),
@@ -475,6 +478,7 @@ module tdfe_engine #(
 
   engine_head u_head (
     .clk             (clk_core),
+    .scan_en         (scan_en),
     .head_load       (head_load),
     .head_data       (head_data),
     .ring_load       (ring_load),
@@ -521,7 +525,6 @@ module tdfe_engine #(
 
   engine_branch_metric u_branch_metric (
     .clk     (clk_core),
-    .enable  (at[7] && loop_valid),
     .samples (samples),
     .metrics (branch_metrics),
     .upper   (upper)
@@ -529,6 +532,7 @@ module tdfe_engine #(
 
   engine_acs u_acs (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .enable         (stage4),
     .metrics_old    (retire_fresh ? 40'd0 : decoder_context[39:0]),
     .branch_metrics (branch_metrics),
@@ -541,6 +545,7 @@ module tdfe_engine #(
 
   engine_survivor u_survivor (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .enable        (stage4),
     .survivors_old (retire_fresh ? 192'd0 : decoder_context[231:40]),
     .select        (select),
@@ -572,6 +577,7 @@ module tdfe_engine #(
 
   engine_decision u_decision (
     .clk               (clk_core),
+    .scan_en           (scan_en),
     .reset             (reset_link),
     .capture_state     (stage4),
     .byte_state_old    (decoder_context[247:232]),
