@@ -2,6 +2,7 @@
 
 module engine_channel_state (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        classify,
   input  logic [2:0]  classify_channel,
@@ -141,18 +142,6 @@ module engine_channel_state (
     if (reset) begin
       for (int c = 0; c < 8; c++) begin
         running[c] <= 1'b0;
-        position[c] <= '0;
-        field_segment[c] <= 1'b0;
-        previous_data[c] <= 1'b0;
-        first_segment[c] <= 1'b0;
-        group[c] <= '0;
-        decoder[c] <= '0;
-        pointer[c] <= '0;
-        full[c] <= 1'b0;
-        next_start[c] <= '0;
-        next_full[c] <= 1'b0;
-        data_seen[c] <= 1'b0;
-        first_data[c] <= 1'b0;
       end
       burst_dec_en <= 1'b1;
       burst_err_en <= 1'b1;
@@ -160,47 +149,67 @@ module engine_channel_state (
       running[classify_channel] <= processed;
       burst_dec_en <= dec_en_now;
       burst_err_en <= err_en_now;
-      if (processed) begin
-        position[classify_channel] <= position_now;
-        field_segment[classify_channel] <= field_now;
-        previous_data[classify_channel] <= previous_data_now;
-        first_segment[classify_channel] <= first_now;
-        group[classify_channel] <= group_now;
-        pointer[classify_channel] <= pointer_now;
-        full[classify_channel] <= full_now;
-        next_start[classify_channel] <= {1'b0, pointer_now} - 10'd24;
-        next_full[classify_channel] <= full_now || pointer_now == FULL_POINTER;
-        data_seen[classify_channel] <= data_seen_now;
-        first_data[classify_channel] <= first_data_now;
-        if (data) begin
-          decoder[classify_channel] <= decoder_next;
-        end
-      end
     end
   end
 
-  // describe the symbol
-  always_ff @(posedge clk) begin
-    if (classify) begin
-      symbol_process <= processed;
-      symbol_start <= start;
-      symbol_data <= data;
-      symbol_decoder <= decoder_now;
-      symbol_position <= position_now;
-      symbol_own12 <= data && (position_now >= 10'd16 || (position_now < 10'd12 && previous_data_now));
-      symbol_own24 <= data && (position_now >= 10'd28 || (position_now < 10'd24 && previous_data_now));
-      symbol_first_segment <= first_now;
-      symbol_field_segment <= field_now;
-      symbol_pointer <= pointer_now;
-      symbol_full <= full_now;
-      symbol_fresh <= field_reset_now && first_data_now;
-      symbol_field_reset <= field_reset_now;
-      symbol_sample <= entry[15:0];
-      symbol_segment_mark <= segment_mark;
-      symbol_field_mark <= field_mark;
-      symbol_dec_en <= dec_en_now;
-      symbol_err_en <= err_en_now;
+  // keep each channel's state, written when one of its symbols is processed
+  localparam int KEPT = 42;
+
+  logic [KEPT-1:0] kept_next;
+
+  assign kept_next = {position_now, field_now, previous_data_now, first_now, group_now,
+                      data ? decoder_next : decoder[classify_channel], pointer_now, full_now,
+                      {1'b0, pointer_now} - 10'd24, full_now || pointer_now == FULL_POINTER,
+                      data_seen_now, first_data_now};
+
+  for (genvar c = 0; c < 8; c++) begin : g_channel
+    logic            kept_clk;
+    logic [KEPT-1:0] kept;
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (classify && processed && classify_channel == 3'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+      kept <= reset ? '0 : kept_next;
     end
+
+    assign {position[c], field_segment[c], previous_data[c], first_segment[c], group[c], decoder[c],
+            pointer[c], full[c], next_start[c], next_full[c], data_seen[c], first_data[c]} = kept;
+  end
+
+  // describe the symbol
+  logic symbol_clk;
+
+  tdfe_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (classify),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    symbol_process <= processed;
+    symbol_start <= start;
+    symbol_data <= data;
+    symbol_decoder <= decoder_now;
+    symbol_position <= position_now;
+    symbol_own12 <= data && (position_now >= 10'd16 || (position_now < 10'd12 && previous_data_now));
+    symbol_own24 <= data && (position_now >= 10'd28 || (position_now < 10'd24 && previous_data_now));
+    symbol_first_segment <= first_now;
+    symbol_field_segment <= field_now;
+    symbol_pointer <= pointer_now;
+    symbol_full <= full_now;
+    symbol_fresh <= field_reset_now && first_data_now;
+    symbol_field_reset <= field_reset_now;
+    symbol_sample <= entry[15:0];
+    symbol_segment_mark <= segment_mark;
+    symbol_field_mark <= field_mark;
+    symbol_dec_en <= dec_en_now;
+    symbol_err_en <= err_en_now;
   end
 
   // pulse the status outputs

@@ -2,6 +2,7 @@
 
 module engine_output (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_link,
   input  logic        reset_core,
   input  logic        issue,
@@ -62,14 +63,31 @@ module engine_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (error_push && 3'(i) == error_count - 3'(error_pop)) begin
-        error_entry[i] <= error_record;
-      end else if (error_pop && i < DEPTH - 1) begin
-        error_entry[i] <= error_entry[i+1];
+  for (genvar i = 0; i < DEPTH; i++) begin : g_error
+    logic        entry_clk;
+    logic        load;
+    logic [24:0] entry;
+
+    assign load = error_push && 3'(i) == error_count - 3'(error_pop);
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || (error_pop && i < DEPTH - 1)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i < DEPTH - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        entry <= load ? error_record : error_entry[i+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        entry <= error_record;
       end
     end
+
+    assign error_entry[i] = entry;
   end
 
   assign err_data = {5'd0, 2'd0, error_entry[0]};
@@ -88,14 +106,31 @@ module engine_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (byte_push && 3'(i) == byte_count - 3'(byte_pop)) begin
-        byte_entry[i] <= byte_word;
-      end else if (byte_pop && i < DEPTH - 1) begin
-        byte_entry[i] <= byte_entry[i+1];
+  for (genvar i = 0; i < DEPTH; i++) begin : g_byte
+    logic        entry_clk;
+    logic        load;
+    logic [11:0] entry;
+
+    assign load = byte_push && 3'(i) == byte_count - 3'(byte_pop);
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || (byte_pop && i < DEPTH - 1)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i < DEPTH - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        entry <= load ? byte_word : byte_entry[i+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        entry <= byte_word;
       end
     end
+
+    assign byte_entry[i] = entry;
   end
 
   assign dec_data = {2'd0, byte_entry[0][11], 2'd0, byte_entry[0][10:0]};

@@ -1,6 +1,7 @@
 // Two-clock symbol FIFOs of the eight channels
 
 module engine_symbol_buffer (
+  input  logic        scan_en,
   input  logic        clk_fe,
   input  logic        rst_link_fe_n,
   input  logic        sym_valid,
@@ -58,28 +59,39 @@ module engine_symbol_buffer (
     end
   end
 
-  always_ff @(posedge clk_fe) begin
-    if (!rst_link_fe_n) begin
-      for (int c = 0; c < 8; c++) begin
-        write_word[c] <= '0;
-        write_lane[c] <= '0;
-        write_count[c] <= '0;
-      end
-      write_gray <= '0;
-    end else if (sym_valid) begin
-      if (write_lane[write_channel] == 2'd2) begin
-        write_lane[write_channel] <= 2'd0;
-        write_word[write_channel] <= write_word[write_channel] + 5'd1;
+  // advance each channel's write pointers
+  for (genvar c = 0; c < 8; c++) begin : g_write
+    logic       pointer_clk;
+    logic [4:0] word;
+    logic [1:0] lane;
+    logic [6:0] count;
+    logic [6:0] gray;
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk_fe),
+      .enable      (!rst_link_fe_n || (sym_valid && write_channel == 3'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+      if (!rst_link_fe_n) begin
+        word <= '0;
+        lane <= '0;
+        count <= '0;
+        gray <= '0;
       end else begin
-        write_lane[write_channel] <= write_lane[write_channel] + 2'd1;
-      end
-      write_count[write_channel] <= write_count[write_channel] + 7'd1;
-      for (int c = 0; c < 8; c++) begin
-        if (write_channel == 3'(c)) begin
-          write_gray[7*c +: 7] <= to_gray(write_count[c] + 7'd1);
-        end
+        word <= (lane == 2'd2) ? word + 5'd1 : word;
+        lane <= (lane == 2'd2) ? 2'd0 : lane + 2'd1;
+        count <= count + 7'd1;
+        gray <= to_gray(count + 7'd1);
       end
     end
+
+    assign write_word[c] = word;
+    assign write_lane[c] = lane;
+    assign write_count[c] = count;
+    assign write_gray[7*c +: 7] = gray;
   end
 
   tdfe_sync #(.WIDTH(57)) u_sync_fe (
@@ -127,30 +139,45 @@ module engine_symbol_buffer (
 
   always_ff @(posedge clk_core) begin
     if (!rst_link_core_n) begin
-      for (int c = 0; c < 8; c++) begin
-        read_word[c] <= '0;
-        read_lane[c] <= '0;
-        read_count[c] <= '0;
-      end
-      read_gray <= '0;
       read_tag <= 1'b0;
     end else begin
       read_tag <= read;
-      if (read) begin
-        if (read_lane[read_channel] == 2'd2) begin
-          read_lane[read_channel] <= 2'd0;
-          read_word[read_channel] <= read_word[read_channel] + 5'd1;
-        end else begin
-          read_lane[read_channel] <= read_lane[read_channel] + 2'd1;
-        end
-        read_count[read_channel] <= read_count[read_channel] + 7'd1;
-        for (int c = 0; c < 8; c++) begin
-          if (read_channel == 3'(c)) begin
-            read_gray[7*c +: 7] <= to_gray(read_count[c] + 7'd1);
-          end
-        end
+    end
+  end
+
+  // advance each channel's read pointers
+  for (genvar c = 0; c < 8; c++) begin : g_read
+    logic       pointer_clk;
+    logic [4:0] word;
+    logic [1:0] lane;
+    logic [6:0] count;
+    logic [6:0] gray;
+
+    tdfe_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (!rst_link_core_n || (read && read_channel == 3'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+      if (!rst_link_core_n) begin
+        word <= '0;
+        lane <= '0;
+        count <= '0;
+        gray <= '0;
+      end else begin
+        word <= (lane == 2'd2) ? word + 5'd1 : word;
+        lane <= (lane == 2'd2) ? 2'd0 : lane + 2'd1;
+        count <= count + 7'd1;
+        gray <= to_gray(count + 7'd1);
       end
     end
+
+    assign read_word[c] = word;
+    assign read_lane[c] = lane;
+    assign read_count[c] = count;
+    assign read_gray[7*c +: 7] = gray;
   end
 
   always_ff @(posedge clk_core) begin

@@ -145,6 +145,7 @@ module tdfe_engine #(
   logic [17:0] entry;
 
   engine_symbol_buffer u_symbol_buffer (
+    .scan_en         (scan_en),
     .clk_fe          (clk_fe),
     .rst_link_fe_n   (link_fe_reset_n),
     .sym_valid       (sym_valid),
@@ -187,6 +188,7 @@ module tdfe_engine #(
 
   engine_channel_state u_channel_state (
     .clk                  (clk_core),
+    .scan_en              (scan_en),
     .reset                (reset_link),
     .classify             (classify),
     .classify_channel     (slot_channel),
@@ -260,11 +262,18 @@ module tdfe_engine #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (at[7]) begin
-      loop_info <= issue_info;
-      retire_info <= loop_info;
-    end
+  logic boundary_clk;
+
+  tdfe_clock_gate u_boundary_gate (
+    .clk         (clk_core),
+    .enable      (at[7]),
+    .test_enable (scan_en),
+    .gated_clk   (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk) begin
+    loop_info <= issue_info;
+    retire_info <= loop_info;
   end
 
   logic [2:0]  loop_channel;
@@ -368,11 +377,9 @@ module tdfe_engine #(
   logic [95:0] window;
   logic [31:0] window_active;
 
-  always_ff @(posedge clk_core) begin
-    if (at[7]) begin
-      tail_start_held <= tail_start_now;
-      tail_full_held <= tail_full_now;
-    end
+  always_ff @(posedge boundary_clk) begin
+    tail_start_held <= tail_start_now;
+    tail_full_held <= tail_full_now;
   end
 
   assign history_read = advance && ((phase == 3'd7) ? plan_issue : slot_issue);
@@ -614,6 +621,7 @@ module tdfe_engine #(
 
   engine_output u_output (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .reset_link   (reset_link),
     .reset_core   (reset_core),
     .issue        (at[0] && slot_issue),
