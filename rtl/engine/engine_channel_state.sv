@@ -163,12 +163,14 @@ module engine_channel_state (
                       data_seen_now, first_data_now};
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
+    localparam logic [2:0] CHANNEL = c;
+
     logic            kept_clk;
     logic [KEPT-1:0] kept;
 
     tdfe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset || (classify && processed && classify_channel == 3'(c))),
+      .enable      (reset || (classify && processed && classify_channel == CHANNEL)),
       .test_enable (scan_en),
       .gated_clk   (kept_clk)
     );

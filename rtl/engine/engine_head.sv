@@ -266,12 +266,14 @@ module engine_head (
   assign sign_row = {18'd0, near_negative && far_negative, near_negative ^ far_negative};
 
   for (genvar q = 0; q < 4; q++) begin : g_correction
+    localparam logic [1:0] INDEX = q;
+
     logic               correction_clk;
     logic signed [19:0] term;
 
     tdfe_clock_gate u_correction_gate (
       .clk         (clk),
-      .enable      (correction_step && correction_state == 2'(q)),
+      .enable      (correction_step && correction_state == INDEX),
       .test_enable (scan_en),
       .gated_clk   (correction_clk)
     );

@@ -64,20 +64,23 @@ module engine_output (
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_error
+    localparam logic [2:0] INDEX = i;
+    localparam logic       SHIFTS = i < DEPTH - 1;
+
     logic        entry_clk;
     logic        load;
     logic [24:0] entry;
 
-    assign load = error_push && 3'(i) == error_count - 3'(error_pop);
+    assign load = error_push && INDEX == error_count - 3'(error_pop);
 
     tdfe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load || (error_pop && i < DEPTH - 1)),
+      .enable      (load || (error_pop && SHIFTS)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    if (i < DEPTH - 1) begin : g_shift
+    if (SHIFTS) begin : g_shift
       always_ff @(posedge entry_clk) begin
         entry <= load ? error_record : error_entry[i+1];
       end
@@ -107,20 +110,23 @@ module engine_output (
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_byte
+    localparam logic [2:0] INDEX = i;
+    localparam logic       SHIFTS = i < DEPTH - 1;
+
     logic        entry_clk;
     logic        load;
     logic [11:0] entry;
 
-    assign load = byte_push && 3'(i) == byte_count - 3'(byte_pop);
+    assign load = byte_push && INDEX == byte_count - 3'(byte_pop);
 
     tdfe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load || (byte_pop && i < DEPTH - 1)),
+      .enable      (load || (byte_pop && SHIFTS)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    if (i < DEPTH - 1) begin : g_shift
+    if (SHIFTS) begin : g_shift
       always_ff @(posedge entry_clk) begin
         entry <= load ? byte_word : byte_entry[i+1];
       end

@@ -61,6 +61,8 @@ module engine_symbol_buffer (
 
   // advance each channel's write pointers
   for (genvar c = 0; c < 8; c++) begin : g_write
+    localparam logic [2:0] CHANNEL = c;
+
     logic       pointer_clk;
     logic [4:0] word;
     logic [1:0] lane;
@@ -69,7 +71,7 @@ module engine_symbol_buffer (
 
     tdfe_clock_gate u_gate (
       .clk         (clk_fe),
-      .enable      (!rst_link_fe_n || (sym_valid && write_channel == 3'(c))),
+      .enable      (!rst_link_fe_n || (sym_valid && write_channel == CHANNEL)),
       .test_enable (scan_en),
       .gated_clk   (pointer_clk)
     );
@@ -147,6 +149,8 @@ module engine_symbol_buffer (
 
   // advance each channel's read pointers
   for (genvar c = 0; c < 8; c++) begin : g_read
+    localparam logic [2:0] CHANNEL = c;
+
     logic       pointer_clk;
     logic [4:0] word;
     logic [1:0] lane;
@@ -155,7 +159,7 @@ module engine_symbol_buffer (
 
     tdfe_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (!rst_link_core_n || (read && read_channel == 3'(c))),
+      .enable      (!rst_link_core_n || (read && read_channel == CHANNEL)),
       .test_enable (scan_en),
       .gated_clk   (pointer_clk)
     );

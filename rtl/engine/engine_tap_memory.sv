@@ -92,12 +92,14 @@ module engine_tap_memory (
 
   // land zeros first when the taps are cleared
   for (genvar k = 0; k < 4; k++) begin : g_landing
+    localparam logic [1:0] INDEX = k;
+
     logic         gated_clk;
     logic [127:0] slot;
 
     tdfe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear_landing || (word_taken && landing_slot == 2'(k))),
+      .enable      (clear_landing || (word_taken && landing_slot == INDEX)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

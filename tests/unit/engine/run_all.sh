@@ -49,5 +49,14 @@ run_case disabled_outputs --channels 0,3,6 --segments 5 --field-every 2 --seed 1
 # the legal larger engine, whose extra units have no tap words to work on
 TAP_UNITS=48 run_case forty_eight_units --channels 0,4,7 --segments 3 --seed 21 --
 
+# control outputs after reset, in four-state Icarus
+echo "case reset_four_state: building"
+iverilog -g2012 -o "$BUILD/reset_tb.vvp" -s tdfe_engine_reset_tb \
+  ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  rtl/common/*.sv rtl/macros/*.sv rtl/engine/*.sv "$HERE/tdfe_engine_reset_tb.sv" > "$BUILD/reset_tb.build.log" 2>&1
+result=$(vvp -n "$BUILD/reset_tb.vvp" 2>&1 | tee "$BUILD/reset_tb.log" | grep BENCH | tail -1)
+echo "case reset_four_state: ${result:-no verdict}"
+[ "$result" = "BENCH PASS" ] || failed=$((failed + 1))
+
 echo "engine regression: $failed failed"
 [ "$failed" -eq 0 ]
