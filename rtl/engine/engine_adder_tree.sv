@@ -8,6 +8,7 @@ module engine_adder_tree #(
   input  logic                product_valid,
   input  logic                product_first,
   input  logic                product_last,
+  input  logic                start,
   input  logic [UNITS*48-1:0] partials,
   input  logic [UNITS*3-1:0]  offsets,
   output logic signed [26:0]  tail
@@ -87,10 +88,10 @@ module engine_adder_tree #(
     end
   end
 
-  // hold the finished tail
+  // hold the finished tail, zero for a channel's start symbol
   always_ff @(posedge clk) begin
     if (partial_valid && partial_last) begin
-      tail <= accumulator_next;
+      tail <= start ? 27'sd0 : accumulator_next;
     end
   end
 

@@ -24,7 +24,6 @@ module engine_head (
   input  logic               own24,
   input  logic               base_load,
   input  logic signed [15:0] sample,
-  input  logic               start,
   input  logic signed [26:0] tail,
   input  logic               stage1,
   input  logic               first_active,
@@ -286,13 +285,10 @@ module engine_head (
     assign correction[q] = term;
   end
 
-  // 64 y - T - H, with T and H zero at the start symbol
+  // 64 y - T - H, both zero at the start symbol
   logic [WIDTH-1:0]   base;
   logic [WIDTH-1:0]   feedback;
-  logic [WIDTH-1:0]   base_tail;
   logic [2*WIDTH-1:0] base_reduced;
-
-  assign base_tail = start ? '0 : WIDTH'(tail);
 
   // add the complements and three
   engine_carry_save #(
@@ -300,7 +296,7 @@ module engine_head (
     .WIDTH (WIDTH),
     .LIMIT (2)
   ) u_base (
-    .rows    ({WIDTH'(sample) <<< 6, ~base_tail, ~shared_sum, ~shared_carry, WIDTH'(3)}),
+    .rows    ({WIDTH'(sample) <<< 6, ~WIDTH'(tail), ~shared_sum, ~shared_carry, WIDTH'(3)}),
     .reduced (base_reduced)
   );
 

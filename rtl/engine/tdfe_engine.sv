@@ -430,6 +430,7 @@ module tdfe_engine #(
     .product_valid (taps_valid),
     .product_first (taps_first),
     .product_last  (taps_last),
+    .start         (loop_start),
     .partials      (partials),
     .offsets       (offsets),
     .tail          (tail)
@@ -507,7 +508,6 @@ module tdfe_engine #(
     .own24           (loop_own24),
     .base_load       (at[4] && loop_valid),
     .sample          (loop_sample),
-    .start           (loop_start),
     .tail            (tail),
     .stage1          (at[5] && loop_valid),
     .first_active    (loop_full || loop_pointer != 9'd0),
