@@ -1,0 +1,60 @@
+Engine clock tree and repair
+============================
+
+The first clock tree run stopped in the hook before the tree:
+
+.. code-block:: text
+
+   source /work/main/flow/tdfe_engine/clock_pre.tcl
+   Error: cts.tcl, 6 pin objects do not have a instance property.
+
+The hook also relied on ``all_registers -clock_pins``, which gives only one of
+the two clock pins of each register file. It now searches the memories' pins
+for a clock, and detached all 12 (four ``clk``, four ``wclk``, four ``rclk``).
+
+The second run (``make engine-cts``, RTL b268a95, flow 610526b) went through.
+The tree builder saw only flops and the RTL's clock gates; after it, each memory
+clock pin went onto the nearest leaf of its own clock:
+
+.. code-block:: text
+
+   Detached 12 macro clock pins
+   Clock of u_tap_memory/g_macro\[0\].u_sram/u_macro/clk on clknet_leaf_10_clk_core_regs
+   Clock of u_symbol_buffer/g_macro\[0\].u_regfile/u_macro/wclk on clknet_leaf_8_clk_fe
+   Clock of u_symbol_buffer/g_macro\[0\].u_regfile/u_macro/rclk on clknet_leaf_45_clk_core_regs
+   [INFO RSZ-0046] Found 1497 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4523 hold buffers.
+   worst slack max 3.46
+   worst slack min 15.02
+
+Slack is with placement parasitics, propagated clocks and both corners loaded,
+after the SDC was read again with the tree built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Synthesis
+     - After the tree and repair
+   * - Cells (taps aside)
+     - 44,706
+     - 52,482
+   * - Cell area (um2)
+     - 5,997
+     - 6,540
+   * - Utilization
+     - 
+     - 47.9%
+   * - Setup WNS (ps)
+     -
+     - +3.5
+   * - Hold WNS (ps)
+     -
+     - +15.0
+
+The RTL had added clock gates since the outline was sized, so utilization
+stays 4 points under the specification's 52%. The outline should be sized again
+once the RTL settles, from the cell area after the tree (6,540 um2 here gives
+(6,540 + 7,348) / 0.52 = 26,708 um2 of core, about 222 x 123 um).
+
+Not run yet: global and detailed routing, and the views for the top.
