@@ -5,5 +5,5 @@ engine-gplace-1,tdfe_engine,global placement,-186.3,-8196.4,-10.4,density 0.098;
 top-synth,tdfe,synthesis,,,,,,3221,25514,b422d9b,7902bd0,top-synth.rst
 engine-gplace-2,tdfe_engine,global placement,-160.9,-6341.7,-11.4,density 0.099; 4.82% tiles over,,6786,54662,f88d805,8616f31,engine-gplace.rst
 engine-gplace-3,tdfe_engine,global placement (CI),-5.3,-41.3,-9.7,density 0.099; 4.78% tiles over,,6773,54316,c8f0b00,8616f31,engine-gplace.rst
-engine-cts-1,tdfe_engine,clock tree (stopped in hook),,,,,,,,1e243f2,199b7bf,engine-cts.rst
+engine-cts-1,tdfe_engine,clock tree (stopped in hook),,,,,,,,ac7fc7f,19e1911,engine-cts.rst
 engine-cts-2,tdfe_engine,clock tree and repair,3.5,,15.0,4.30% tiles over at placement,,6540,52482,b268a95,610526b,engine-cts.rst
