@@ -392,3 +392,76 @@ and ``tap_ready`` are low and ``err_valid`` is low while either ``clk_fe`` or
 ``clk_core`` is in reset, and ``dec_valid`` is low while ``clk_core`` is.
 An access in the first cycle after a reset ends is handled like any other:
 it waits for ready, or for ``reg_ack``.
+
+Floorplan and clocking
+----------------------
+
+Sizes
+~~~~~
+
+Utilization counts standard cells without fill, plus macros and partitions,
+over the core less the keep-out, on the final routed database. The engine's
+eight macros take 4 x 1556 + 4 x 281 = 7348 um2. Its outline is sized from
+the latest synthesis: the cell area grows by about 15% through repair, the
+clock tree and the hold buffers on the macro inputs, and the core then holds
+that area plus the macros at 52%. At 1.8:1 this gave 232.3 x 129.1 um for the
+RTL of the first placements, against 197 x 110 um in the first estimate, and
+it is recomputed whenever the RTL moves the cell area by more than a few
+percent. The run records give each synthesis and the outline taken from it.
+
+The top's core is four engine widths and three 10 um channels wide. Its height
+follows from 54% utilization of the engines, the six top macros (2528 um2) and
+the top's cells, plus the 40 x 40 um keep-out, which gave a die of
+961.4 x 247.3 um for the same RTL.
+
+Engine
+~~~~~~
+
+The data flow sets the floorplan. The tap macros stand at the southwest,
+mirrored so that their pins face each other across a 34.6 um column that holds
+the tap units and the adder tree, wide enough for the hold buffers on the
+macro inputs. The history register files stand north of them with their pins
+on the column's edges, because the two-row window feeds the same units. The
+symbol register files sit in the northwest corner below the ``sym_`` pins. The
+context macros stand at the east edge, pins west toward the decoder logic.
+Every pin is on the north edge, west to east by interface: ``sym_``, ``tap_``,
+the core clock and resets, ``cfg_`` and ``sts_``, ``err_``, ``dec_`` and scan.
+The engine is routed on M1 to M6. Its grid has M1 and M2 rails and M5 and M6
+straps at a 5.4 um pitch, and its supply pins are on M6.
+
+Top
+~~~
+
+The engines stand in one row along the south edge, R0, with 10 um channels.
+The top logic fills the strip north of them. Symbols, taps and the error
+return enter on the west edge below the keep-out, and decoded bytes leave on
+the east edge. The register port, ``clk_reg``, ``clk_core`` and the resets
+enter at the mouth of the channel between engines 1 and 2, so the root of the
+core tree is at the middle of the strip, and the scan pins sit at the mouths
+of the other two channels. The staging macros sit east of the keep-out, and
+each error-return register file sits above its engine. The keep-out has a
+placement blockage and routing blockages on M1 to M7. The top adds M7, M8 and
+M9 straps, of which only M8 and M9 cross the keep-out, and joins each engine's
+M6 supply pins from M7.
+
+Clocks
+~~~~~~
+
+``clk_core`` drives the engines and the top's core logic, ``clk_fe`` the
+front-end side of every crossing, and ``clk_reg`` the register handshake. The
+three are asynchronous to each other. Every crossing goes through a
+synchronizer of two stages or a Gray-coded FIFO pointer, and its data path is
+bounded by a maximum delay of one period of the faster clock. SRAM clock pins
+hang on the register tree of their level, not on a tree of their own, and the
+top's tree is balanced against the engines' insertion delay from their
+timing views. Scan shift runs every clock at 10 ns.
+
+Budgets
+~~~~~~~
+
+At the slow corner a ``clk_core`` path has 1111 ps less 33 ps of setup
+uncertainty and a 5% derate, about 1020 ps. An SRAM read costs about 240 ps
+there, its typical-only view derated by 10%. The kit update raises M1 to M4
+capacitance by 10% and bans the smallest inverters and buffers and every SLVT
+flop, so the frozen design must keep at least 50 ps of setup slack on
+``clk_core`` at the slow corner and 10 ps of hold at the fast corner.
