@@ -14,23 +14,17 @@ module engine_branch_metric (
       localparam int UPPER = LOWER + 8;
 
       logic signed [15:0] sample;
-      logic signed [16:0] offset_lower;
-      logic signed [16:0] offset_upper;
-      logic [16:0]        distance_lower;
-      logic [16:0]        distance_upper;
       logic               choose_upper;
+      logic signed [16:0] offset;
       logic [16:0]        distance;
       logic [11:0]        scaled;
 
       assign sample = samples[16*s +: 16];
-      assign offset_lower = 17'(sample) - 17'(256 * LOWER);
-      assign offset_upper = 17'(sample) - 17'(256 * UPPER);
-      assign distance_lower = offset_lower[16] ? 17'(-offset_lower) : 17'(offset_lower);
-      assign distance_upper = offset_upper[16] ? 17'(-offset_upper) : 17'(offset_upper);
 
-      // choose the nearer level, a tie takes the lower
-      assign choose_upper = distance_upper < distance_lower;
-      assign distance = choose_upper ? distance_upper : distance_lower;
+      // choose the nearer level: above the midpoint, a tie takes the lower
+      assign choose_upper = sample > 16'sd256 * 16'(LOWER + 4);
+      assign offset = 17'(sample) - (choose_upper ? 17'(256 * UPPER) : 17'(256 * LOWER));
+      assign distance = offset[16] ? 17'(-offset) : 17'(offset);
       assign scaled = distance[16:5];
 
       // the samples hold over the slot, so no enable is needed

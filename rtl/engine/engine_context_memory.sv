@@ -20,11 +20,11 @@ module engine_context_memory (
   input  logic         decoder_write,
   input  logic [2:0]   decoder_write_channel,
   input  logic [3:0]   decoder_write_index,
-  input  logic [247:0] decoder_write_data,
+  input  logic [191:0] decoder_write_data,
   input  logic         head_write,
   input  logic [2:0]   head_write_channel,
   input  logic [383:0] head_write_data,
-  output logic [247:0] decoder_context,
+  output logic [191:0] decoder_context,
   output logic         head_load,
   output logic [383:0] head_data,
   output logic         ring_load,
@@ -79,7 +79,7 @@ module engine_context_memory (
         enable[m] = 1'b1;
         write[m] = 1'b1;
         address[m] = {decoder_write_channel, decoder_write_index[3:1]};
-        write_data[m] = {8'd0, decoder_write_data};
+        write_data[m] = {64'd0, decoder_write_data};
       end
     end
   end
@@ -125,7 +125,7 @@ module engine_context_memory (
   );
 
   always_ff @(posedge gated_clk) begin
-    decoder_context <= read_data[decoder_macro_tag][247:0];
+    decoder_context <= read_data[decoder_macro_tag][191:0];
   end
 
   assign head_data = {read_data[1][127:0], read_data[0]};

@@ -23,7 +23,7 @@ module engine_decision (
   input  logic [1:0]  predecessor,
   input  logic [2:0]  survivor_decision,
   input  logic [2:0]  survivor_previous,
-  input  logic [2:0]  survivor_oldest,
+  input  logic [1:0]  survivor_oldest,
   input  logic [2:0]  tentative_old,
   input  logic        store_load,
   input  logic [35:0] store_data,
@@ -115,7 +115,7 @@ module engine_decision (
   assign count_new = (count_base == 5'd31) ? 5'd31 : count_base + 5'd1;
   assign emit = data && (output_on_old || count_new == 5'd16);
   assign field_first = emit && count_new == 5'd16;
-  assign dibit = {survivor_oldest[2] ^ upper_old, survivor_oldest[1]};
+  assign dibit = {survivor_oldest[1] ^ upper_old, survivor_oldest[0]};
   assign dibit_count_base = field_first ? 2'd0 : dibit_count_old;
   assign field_flag_base = field_first || field_flag_old;
 
@@ -133,7 +133,7 @@ module engine_decision (
     byte_state[4:0] <= count_new;
     if (emit) begin
       byte_state[5] <= 1'b1;
-      byte_state[6] <= survivor_oldest[2];
+      byte_state[6] <= survivor_oldest[1];
       byte_state[12:7] <= {dibits_old[3:0], dibit};
       byte_state[14:13] <= dibit_count_base + 2'd1;
       byte_state[15] <= (dibit_count_base == 2'd3) ? 1'b0 : field_flag_base;

@@ -19,7 +19,7 @@ module engine_head (
   input  logic               sum_own24,
   input  logic               correction_step,
   input  logic [1:0]         correction_state,
-  input  logic [191:0]       survivors,
+  input  logic [135:0]       survivors,
   input  logic               own12,
   input  logic               own24,
   input  logic               base_load,
@@ -99,32 +99,18 @@ module engine_head (
   end
 
   // sum the shared head, five taps a cycle
-  logic       latched_follows;
-  logic [8:0] latched_pointer;
-  logic       latched_full;
-  logic       latched_own12;
-  logic       latched_own24;
-  logic       use_follows;
-  logic [8:0] use_pointer;
-  logic       use_full;
-  logic       use_own12;
-  logic       use_own24;
+  // keep the follow flag, which changes at the slot boundary; the symbol's
+  // other flags hold until the next symbol is classified, after the last step
+  logic latched_follows;
+  logic use_follows;
 
   always_ff @(posedge clk) begin
     if (sum_step && sum_cycle == 3'd0) begin
       latched_follows <= sum_follows;
-      latched_pointer <= sum_pointer;
-      latched_full <= sum_full;
-      latched_own12 <= sum_own12;
-      latched_own24 <= sum_own24;
     end
   end
 
   assign use_follows = (sum_cycle == 3'd0) ? sum_follows : latched_follows;
-  assign use_pointer = (sum_cycle == 3'd0) ? sum_pointer : latched_pointer;
-  assign use_full = (sum_cycle == 3'd0) ? sum_full : latched_full;
-  assign use_own12 = (sum_cycle == 3'd0) ? sum_own12 : latched_own12;
-  assign use_own24 = (sum_cycle == 3'd0) ? sum_own24 : latched_own24;
 
   localparam logic [WIDTH-1:0] SHARED_BIAS = WIDTH'(5 * 7 * 32768);
 
@@ -167,9 +153,9 @@ module engine_head (
 
     assign distance = 5'd2 + 5'(5 * sum_cycle) + 5'(i);
     assign active = distance <= 5'd24
-                    && (use_full || {4'd0, distance} <= use_pointer)
-                    && !(distance == 5'd12 && use_own12)
-                    && !(distance == 5'd24 && use_own24);
+                    && (sum_full || {4'd0, distance} <= sum_pointer)
+                    && !(distance == 5'd12 && sum_own12)
+                    && !(distance == 5'd24 && sum_own24);
 
     logic [15:0] tap;
 
@@ -252,8 +238,8 @@ module engine_head (
   logic [19:0]        far_row;
   logic [19:0]        sign_row;
 
-  assign near_code = magnitude_of(survivors[48*correction_state +: 3]);
-  assign far_code = magnitude_of(survivors[48*correction_state+3 +: 3]);
+  assign near_code = magnitude_of(survivors[34*correction_state +: 3]);
+  assign far_code = magnitude_of(survivors[34*correction_state+3 +: 3]);
   assign near_magnitude = own12 ? multiple12[near_code[1:0]] : multiple24[near_code[1:0]];
   assign far_magnitude = multiple24[far_code[1:0]];
   assign near_negative = (own12 || own24) && near_code[2];

@@ -438,7 +438,7 @@ module tdfe_engine #(
 
   // store contexts, head taps and rings
   logic         stage6;
-  logic [247:0] decoder_context;
+  logic [191:0] decoder_context;
   logic         head_load;
   logic [383:0] head_data;
   logic         ring_load;
@@ -446,7 +446,7 @@ module tdfe_engine #(
   logic [71:0]  ring;
   logic [35:0]  store;
   logic [39:0]  metrics_new;
-  logic [191:0] survivors_new;
+  logic [135:0] survivors_new;
   logic [15:0]  byte_state;
 
   engine_context_memory u_context_memory (
@@ -503,7 +503,7 @@ module tdfe_engine #(
     .sum_own24       (symbol_own24),
     .correction_step ((at[2] || at[3] || at[4] || at[5]) && loop_valid),
     .correction_state (2'(phase - 3'd2)),
-    .survivors       (decoder_context[231:40]),
+    .survivors       (decoder_context[175:40]),
     .own12           (loop_own12),
     .own24           (loop_own24),
     .base_load       (at[4] && loop_valid),
@@ -525,7 +525,7 @@ module tdfe_engine #(
   logic [1:0]   predecessor;
   logic [2:0]   survivor_decision;
   logic [2:0]   survivor_previous;
-  logic [2:0]   survivor_oldest;
+  logic [1:0]   survivor_oldest;
   logic         stage4;
 
   assign stage4 = at[0] && retire_valid;
@@ -554,7 +554,7 @@ module tdfe_engine #(
     .clk           (clk_core),
     .scan_en       (scan_en),
     .enable        (stage4),
-    .survivors_old (retire_fresh ? 192'd0 : decoder_context[231:40]),
+    .survivors_old (retire_fresh ? 136'd0 : decoder_context[175:40]),
     .select        (select),
     .entry         (entry_new),
     .best          (best),
@@ -587,7 +587,7 @@ module tdfe_engine #(
     .scan_en           (scan_en),
     .reset             (reset_link),
     .capture_state     (stage4),
-    .byte_state_old    (decoder_context[247:232]),
+    .byte_state_old    (decoder_context[191:176]),
     .enable            (stage6),
     .processed         (retire_process),
     .data              (retire_data),
