@@ -48,9 +48,25 @@ module engine_symbol_buffer (
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
-  assign write_channel = sym_data[18:16];
+  // register the symbols at the port
+  logic        symbol_valid;
+  logic [20:0] symbol_data;
+
+  always_ff @(posedge clk_fe) begin
+    if (!rst_link_fe_n) begin
+      symbol_valid <= 1'b0;
+    end else begin
+      symbol_valid <= sym_valid;
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    symbol_data <= sym_data;
+  end
+
+  assign write_channel = symbol_data[18:16];
   // place the entry in its lane
-  assign write_data = {10'd0, {3{sym_data[20:19], sym_data[15:0]}}};
+  assign write_data = {10'd0, {3{symbol_data[20:19], symbol_data[15:0]}}};
 
   always_comb begin
     write_mask = '0;
@@ -71,7 +87,7 @@ module engine_symbol_buffer (
 
     tdfe_clock_gate u_gate (
       .clk         (clk_fe),
-      .enable      (!rst_link_fe_n || (sym_valid && write_channel == CHANNEL)),
+      .enable      (!rst_link_fe_n || (symbol_valid && write_channel == CHANNEL)),
       .test_enable (scan_en),
       .gated_clk   (pointer_clk)
     );
@@ -121,7 +137,7 @@ module engine_symbol_buffer (
   for (genvar m = 0; m < 2; m++) begin : g_macro
     tdfe_regfile_128x64 u_regfile (
       .write_clk     (clk_fe),
-      .write_enable  (sym_valid && write_channel[2] == m[0]),
+      .write_enable  (symbol_valid && write_channel[2] == m[0]),
       .write_address ({write_channel[1:0], write_word[write_channel]}),
       .write_data    (write_data),
       .write_mask    (write_mask),
