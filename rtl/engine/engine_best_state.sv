@@ -10,7 +10,7 @@ module engine_best_state (
 );
 
   logic [5:0] le;
-  logic [3:0] chosen;
+  logic [3:1] chosen;
   logic [1:0] best_next;
 
   // le(i, j): metric i minus metric j, as a signed 10-bit number, is at most 0
@@ -27,8 +27,7 @@ module engine_best_state (
   assign le[4] = at_most(metrics[19:10], metrics[39:30]);
   assign le[5] = at_most(metrics[29:20], metrics[39:30]);
 
-  // combine the six results
-  assign chosen[0] = le[0] && le[1] && le[2];
+  // combine the six results, state 0 when no other is chosen
   assign chosen[1] = !le[0] && le[3] && le[4];
   assign chosen[2] = !le[1] && !le[3] && le[5];
   assign chosen[3] = !le[2] && !le[4] && !le[5];
