@@ -18,7 +18,7 @@ module engine_head (
   input  logic               sum_own12,
   input  logic               sum_own24,
   input  logic               correction_step,
-  input  logic [1:0]         correction_state,
+  input  logic [3:0]         correction_select,
   input  logic [135:0]       survivors,
   input  logic               own12,
   input  logic               own24,
@@ -238,8 +238,18 @@ module engine_head (
   logic [19:0]        far_row;
   logic [19:0]        sign_row;
 
-  assign near_code = magnitude_of(survivors[34*correction_state +: 3]);
-  assign far_code = magnitude_of(survivors[34*correction_state+3 +: 3]);
+  logic [5:0] own_entries;
+
+  // pick the state's newest two entries, one select bit per state
+  always_comb begin
+    own_entries = '0;
+    for (int q = 0; q < 4; q++) begin
+      own_entries = own_entries | (survivors[34*q +: 6] & {6{correction_select[q]}});
+    end
+  end
+
+  assign near_code = magnitude_of(own_entries[2:0]);
+  assign far_code = magnitude_of(own_entries[5:3]);
   assign near_magnitude = own12 ? multiple12[near_code[1:0]] : multiple24[near_code[1:0]];
   assign far_magnitude = multiple24[far_code[1:0]];
   assign near_negative = (own12 || own24) && near_code[2];
@@ -251,14 +261,12 @@ module engine_head (
   assign sign_row = {18'd0, near_negative && far_negative, near_negative ^ far_negative};
 
   for (genvar q = 0; q < 4; q++) begin : g_correction
-    localparam logic [1:0] INDEX = q;
-
     logic               correction_clk;
     logic signed [19:0] term;
 
     tdfe_clock_gate u_correction_gate (
       .clk         (clk),
-      .enable      (correction_step && correction_state == INDEX),
+      .enable      (correction_step && correction_select[q]),
       .test_enable (scan_en),
       .gated_clk   (correction_clk)
     );
