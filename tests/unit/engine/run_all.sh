@@ -44,6 +44,7 @@ run_case commits_in_traffic --channels 0,1,2,3,4,5,6,7 --segments 3 --seed 9 -- 
 run_case link_reset --channels 0,3,6 --segments 5 --field-every 2 --seed 11 -- +log +reset_link=30000
 run_case core_reset --channels 0,3,6 --segments 5 --field-every 2 --seed 11 -- +log +reset_core=30000
 run_case reset_in_commit --channels 0,3,6 --segments 5 --field-every 2 --seed 11 -- +log +reset_core=700
+run_case link_reset_in_commit --channels 0,3,6 --segments 5 --field-every 2 --seed 11 -- +log +reset_link=1000 +gap=80
 run_case disabled_outputs --channels 0,3,6 --segments 5 --field-every 2 --seed 12 -- +log +reset_link=25000 +stall=40 +dec_enable=bf +err_enable=f7
 
 # the legal larger engine, whose extra units have no tap words to work on
