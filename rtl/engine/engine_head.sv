@@ -99,11 +99,22 @@ module engine_head (
   end
 
   // sum the shared head, five taps a cycle
-  // keep the follow flag, which changes at the slot boundary; the symbol's
-  // other flags hold until the next symbol is classified, after the last step
-  logic latched_follows;
-  logic use_follows;
+  localparam logic [WIDTH-1:0] SHARED_BIAS = WIDTH'(5 * 7 * 32768);
 
+  logic                latched_follows;
+  logic                use_follows;
+  logic                lane_clk;
+  logic [15:0]         lane_tap [5];
+  logic [2:0]          lane_decision [5];
+  logic                add_step;
+  logic                add_first;
+  logic [22*WIDTH-1:0] shared_rows;
+  logic [2*WIDTH-1:0]  shared_reduced;
+  logic [WIDTH-1:0]    shared_sum;
+  logic [WIDTH-1:0]    shared_carry;
+
+  // Keep the follow flag, which changes at the slot boundary. The symbol's
+  // other flags hold until the next symbol is classified, after the last step.
   always_ff @(posedge clk) begin
     if (sum_step && sum_cycle == 3'd0) begin
       latched_follows <= sum_follows;
@@ -112,15 +123,6 @@ module engine_head (
 
   assign use_follows = (sum_cycle == 3'd0) ? sum_follows : latched_follows;
 
-  localparam logic [WIDTH-1:0] SHARED_BIAS = WIDTH'(5 * 7 * 32768);
-
-  logic [22*WIDTH-1:0] shared_rows;
-  logic [2*WIDTH-1:0]  shared_reduced;
-  logic [WIDTH-1:0]    shared_sum;
-  logic [WIDTH-1:0]    shared_carry;
-
-  logic lane_clk;
-
   tdfe_clock_gate u_lane_gate (
     .clk         (clk),
     .enable      (sum_step),
@@ -128,18 +130,14 @@ module engine_head (
     .gated_clk   (lane_clk)
   );
 
-  // the ring already holds d~[n-1] unless the symbol before is still in the loop
-  logic [15:0] lane_tap [5];
-  logic [2:0]  lane_decision [5];
-  logic        add_step;
-  logic        add_first;
-
   for (genvar i = 0; i < 5; i++) begin : g_lane
-    logic [2:0] newer;
-    logic [2:0] older;
-    logic [4:0] distance;
-    logic       active;
+    logic [2:0]  newer;
+    logic [2:0]  older;
+    logic [4:0]  distance;
+    logic        active;
+    logic [15:0] tap;
 
+    // The ring already holds d~[n-1] unless the symbol before is still in the loop.
     always_comb begin
       newer = ring[3*i +: 3];
       older = ring[3*(i+1) +: 3];
@@ -151,13 +149,12 @@ module engine_head (
       end
     end
 
+    // mask distances past the head, before the start or the decoder's own
     assign distance = 5'd2 + 5'(5 * sum_cycle) + 5'(i);
     assign active = distance <= 5'd24
                     && (sum_full || {4'd0, distance} <= sum_pointer)
                     && !(distance == 5'd12 && sum_own12)
                     && !(distance == 5'd24 && sum_own24);
-
-    logic [15:0] tap;
 
     // select tap a_(2+5q+i) in step q
     always_comb begin
