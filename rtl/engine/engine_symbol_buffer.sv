@@ -226,13 +226,14 @@ module engine_symbol_buffer (
     .data_out (write_gray_core)
   );
 
-  // count the buffered entries
+  // Count the buffered entries. A read shows one cycle late, well before the
+  // next burst choice, which comes six cycles after the slot's read.
   always_ff @(posedge clk_core) begin
     if (!rst_link_core_n) begin
       occupancy <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        occupancy[7*c +: 7] <= from_gray(write_gray_core[7*c +: 7]) - read_count[c] - 7'(read && read_channel == 3'(c));
+        occupancy[7*c +: 7] <= from_gray(write_gray_core[7*c +: 7]) - read_count[c];
       end
     end
   end
