@@ -18,6 +18,19 @@ module engine_adder_tree #(
   localparam int ROWS = 4 * UNITS;
   localparam int STAGE_ROWS = 8;
 
+  // mark the bits that each unit's rows can set
+  function automatic logic [ROWS*WIDTH-1:0] used_bits();
+    logic [ROWS*WIDTH-1:0] used;
+    used = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      for (int i = 0; i < 3; i++) begin
+        used[(4*u+i)*WIDTH +: WIDTH] = WIDTH'(16'hffff) << i;
+      end
+      used[(4*u+3)*WIDTH +: WIDTH] = WIDTH'(3'b111);
+    end
+    return used;
+  endfunction
+
   // every row carries a bias of 2^15 at its weight, removed once a cycle
   localparam logic [WIDTH-1:0] BIAS = WIDTH'(7 * UNITS * 32768);
 
@@ -45,7 +58,8 @@ module engine_adder_tree #(
   engine_carry_save #(
     .ROWS  (ROWS),
     .WIDTH (WIDTH),
-    .LIMIT (STAGE_ROWS)
+    .LIMIT (STAGE_ROWS),
+    .USED  (used_bits())
   ) u_first (
     .rows    (rows),
     .reduced (reduced)

@@ -1,9 +1,10 @@
 // Carry-save reduction of rows
 
 module engine_carry_save #(
-  parameter int ROWS = 3,
-  parameter int WIDTH = 8,
-  parameter int LIMIT = 2
+  parameter int                     ROWS = 3,
+  parameter int                     WIDTH = 8,
+  parameter int                     LIMIT = 2,
+  parameter logic [ROWS*WIDTH-1:0] USED = '1
 ) (
   input  logic [ROWS*WIDTH-1:0]  rows,
   output logic [LIMIT*WIDTH-1:0] reduced
@@ -43,8 +44,9 @@ module engine_carry_save #(
 
     logic [COUNT*WIDTH-1:0] level_rows;
 
+    // bits that the caller never sets are constant zero here, where synthesis sees them
     if (l == 0) begin : g_input
-      assign level_rows = rows;
+      assign level_rows = rows & USED;
     end else begin : g_reduce
       localparam int BEFORE = count_at(l - 1);
       localparam int GROUPS = BEFORE / 3;

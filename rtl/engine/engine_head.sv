@@ -113,6 +113,19 @@ module engine_head (
   logic [WIDTH-1:0]    shared_sum;
   logic [WIDTH-1:0]    shared_carry;
 
+  // mark the bits that the lanes' rows can set, the bias and the sum use all
+  function automatic logic [23*WIDTH-1:0] shared_bits();
+    logic [23*WIDTH-1:0] used;
+    used = '1;
+    for (int i = 0; i < 5; i++) begin
+      for (int r = 0; r < 3; r++) begin
+        used[(4*i+r)*WIDTH +: WIDTH] = WIDTH'(16'hffff) << r;
+      end
+      used[(4*i+3)*WIDTH +: WIDTH] = WIDTH'(3'b111);
+    end
+    return used;
+  endfunction
+
   // Keep the follow flag, which changes at the slot boundary. The symbol's
   // other flags hold until the next symbol is classified, after the last step.
   always_ff @(posedge clk) begin
@@ -204,7 +217,8 @@ module engine_head (
   engine_carry_save #(
     .ROWS  (23),
     .WIDTH (WIDTH),
-    .LIMIT (2)
+    .LIMIT (2),
+    .USED  (shared_bits())
   ) u_shared_sum (
     .rows    ({add_first ? {WIDTH{1'b0}} : shared_carry, shared_rows}),
     .reduced (shared_reduced)
