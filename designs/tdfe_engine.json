@@ -16,8 +16,11 @@
     "top": "tdfe_tb",
     "files": ["rtl/top/*.sv", "tb/tdfe_tb.sv"],
     "inc": [],
+    "data": ["tests/cases"],
     "instance": "dut.u_engine0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_fe", "+test=reset_reg",
+                 "+test=stall", "+test=commit_registers", "+test=directed",
+                 "+test=counters", "+test=scheduling", "+test=queues", "+test=edges"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tdfe_model.py",
