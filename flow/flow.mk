@@ -7,8 +7,10 @@ export FLOW_HOME
 WORK ?= build/flow
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ENGINE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
-TOP_RTL ?= $(ENGINE_RTL) $(sort $(wildcard rtl/top/*.sv))
+# RTL_DIR can name a copy of a committed tree under build/, so that a run doesn't read files being edited.
+RTL_DIR ?= rtl
+ENGINE_RTL ?= $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/engine/*.sv))
+TOP_RTL ?= $(ENGINE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
 # ORFS make command for a level
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.

@@ -26,8 +26,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEW
 
 # floorplan
 # Four engines and three 10 um channels wide, and high enough for 54% utilization (run record top-synth).
-export DIE_AREA = 0 0 961.392 247.32
-export CORE_AREA = 1.08 1.08 960.312 246.24
+# place_macro moves each engine up to 0.048 um east onto the pin tracks, so the core has 0.108 um to spare.
+export DIE_AREA = 0 0 961.5 247.32
+export CORE_AREA = 1.08 1.08 960.42 246.24
 export MACRO_PLACEMENT_TCL = $(TOP)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TOP)/pdn.tcl
@@ -35,6 +36,9 @@ export IO_CONSTRAINTS = $(TOP)/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# The engines' abstracts block M1 to M6, so the placer's congestion estimate finds every tile above them
+# overflowed (48% of the tiles) and inflates the top's cells without end. The top places for timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
