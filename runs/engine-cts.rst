@@ -12,7 +12,9 @@ The hook also relied on ``all_registers -clock_pins``, which gives only one of
 the two clock pins of each register file. It now searches the memories' pins
 for a clock, and detached all 12 (four ``clk``, four ``wclk``, four ``rclk``).
 
-The second run (``make engine-cts``, RTL b268a95, flow 610526b) went through.
+The second run (``make engine-cts``, RTL 17094a0, flow 610526b) went through.
+Its netlist key holds the digests of 17094a0's sources, which add the clock
+gates of the wide registers to b268a95.
 The tree builder saw only flops and the RTL's clock gates; after it, each memory
 clock pin went onto the nearest leaf of its own clock:
 

@@ -6,4 +6,7 @@ top-synth,tdfe,synthesis,,,,,,3221,25514,b422d9b,7902bd0,top-synth.rst
 engine-gplace-2,tdfe_engine,global placement,-160.9,-6341.7,-11.4,density 0.099; 4.82% tiles over,,6786,54662,f88d805,8616f31,engine-gplace.rst
 engine-gplace-3,tdfe_engine,global placement (CI),-5.3,-41.3,-9.7,density 0.099; 4.78% tiles over,,6773,54316,c8f0b00,8616f31,engine-gplace.rst
 engine-cts-1,tdfe_engine,clock tree (stopped in hook),,,,,,,,ac7fc7f,19e1911,engine-cts.rst
-engine-cts-2,tdfe_engine,clock tree and repair,3.5,,15.0,4.30% tiles over at placement,,6540,52482,b268a95,610526b,engine-cts.rst
+engine-cts-2,tdfe_engine,clock tree and repair,3.5,,15.0,4.30% tiles over at placement,,6540,52482,17094a0,610526b,engine-cts.rst
+top-gplace-1,tdfe,global placement (stopped in routability round 9),,,,48.21% tiles over (estimate),,,,da21da1,before 57cef80,top-place.rst
+top-gplace-2,tdfe,global placement,-32.6,-62.2,14.0,,,,,da21da1,57cef80,top-place.rst
+top-place-1,tdfe,placement,-25.8,-51.3,13.9,,,3268,25506,da21da1,57cef80,top-place.rst

@@ -1,0 +1,127 @@
+Top placement
+=============
+
+The top was placed for the first time at the specification's clocks. The
+engine's views came from its clock-tree database (RTL 17094a0), one corner a
+session, from the constraints without drivers:
+
+.. code-block:: text
+
+   make -o build/flow/tdfe_engine/cts.done engine-views VIEW_STAGE=4_cts
+   make -o build/flow/tdfe_engine/views.done RTL_DIR=build/snap/da21da1/rtl top-gplace
+   make -o build/flow/tdfe_engine/views.done RTL_DIR=build/snap/da21da1/rtl top-place
+
+``-o`` keeps make from rebuilding the engine while its RTL moves on, and
+``RTL_DIR`` points at a copy of the committed RTL of da21da1, so the top's
+synthesis doesn't read files that are being edited. In the slow view the engine
+drives ``dec_valid`` 446 ps after its clock pin and asks ``dec_ready`` to be
+set up 86 ps before it. The fast view gives 253 ps and 20 ps.
+
+Floorplan
+---------
+
+The first floorplan stopped on the last engine:
+
+.. code-block:: text
+
+   [INFO MPL-0035] Macro u_engine0 placed. Bounding box (1.104um, 1.080um), (233.412um, 130.140um). Orientation R0
+   [ERROR MPL-0034] Cannot place u_engine3 at (728.004, 1.08) (960.312, 130.14), outside of the core (1.08, 1.08) (960.282, 246.24).
+
+``place_macro`` moves each engine east by up to 0.048 um so that its M5 pins
+land on tracks, and the rows end on a whole site, 0.03 um inside the core's
+nominal edge. The die is now 961.5 um wide, which leaves 0.108 um to spare. The
+channels measure 9.996 um.
+
+Global placement
+----------------
+
+The first global placement ran with the placer's routability mode and was
+stopped after 16 minutes and nine routability rounds:
+
+.. code-block:: text
+
+   [INFO GPL-0040] Routability iteration: 9
+   [INFO GPL-0041] Total routing overflow: 408.9544
+   [INFO GPL-0042] Number of overflowed tiles: 351916 (48.21%)
+
+The engines cover 51% of the core, and their abstracts block M1 to M6, so the
+estimate finds nearly every tile above them overflowed whatever the top's cells
+do. It inflated the cells in each round without any gain. The top now places
+for timing alone (``GPL_ROUTABILITY_DRIVEN = 0``), and global placement took 4
+and 8 minutes for its two passes. The top's 25,506 cells stand along the
+engines' north edges, with the register port at the middle channel and the tap
+staging beside its macros east of the keep-out.
+
+Timing
+------
+
+Slow corner, placement parasitics, ideal clocks, with the sign-off
+constraints (drivers included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global placement
+     - Placed (``3_place``)
+   * - clk_core WNS (ps)
+     - +90.1
+     - +90.8
+   * - clk_fe WNS (ps)
+     - -32.6
+     - -25.8
+   * - clk_reg WNS (ps)
+     - +4530.5
+     - +4529.5
+   * - TNS (ps)
+     - -62.2
+     - -51.3
+   * - Hold WNS, slow (ps)
+     - +14.0
+     - +13.9
+   * - Cells (taps aside), cell area
+     -
+     - 25,506, 3,268 um2
+   * - Utilization
+     -
+     - 54.0%
+
+Both misses are within the 5% of each period asked of placement (83 ps on
+clk_fe). Repair of setup comes with the clock tree.
+
+The clk_fe misses run from ``u_distributor/head[1]`` to the clock-gate enables
+of engines 2 and 3 (``u_distributor/g_engine[2].u_gate``). The dispatch
+condition indexes the 32 registered space bits with the head's channel, and the
+placer puts each engine's space bits next to its engine. The path then crosses
+the strip three times (x = 36, 493, 40 and 489 um), and three chains of four
+buffers take 750 ps of it. The worst clk_core path is ``dec_data[8]`` out of
+``u_output_merge``, 91 ps to spare, with two buffers on its way to the east edge.
+
+Checks
+------
+
+The floorplan check on ``3_place.odb`` (``make top-check-floorplan
+CHECK_STAGE=3_place``) passes all ten items: routing to M7, no pin above M7,
+the keep-out empty and blocked on M1 to M7 with no grid shape below M8, 54.0%
+utilization, every pin on its edge, four engines R0, widest channel 9.996 um.
+
+The early sign-off (``signoff run signoff/tdfe.toml --early
+build/flow/tdfe/results/asap7/tdfe/base/3_place.odb``) fails on 28 endpoints:
+
+.. code-block:: text
+
+   FAIL  constrained  17 of 19 items passed, 55 s
+           fail endpoints/func: 28 endpoints are unconstrained: u_error_return/g_fifo[0].u_fifo/write_record[25]$_DFF_P_/D, ...
+           note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_fe_n, rst_reg_n
+   PASS  sdc          22 of 22 items passed, 56 s
+   PASS  exceptions   3 of 3 items passed, 56 s
+
+The engine ties ``err_data[31:25]`` to zero, so its view has no arc for them,
+while the top's error FIFOs still register all 32 bits
+(``top_error_fifo.write_record``). The fix is in the RTL: the top should keep
+only the bits that the engine drives. The flow check (``make top-check
+CHECK_STAGE=3_place``) reports the same endpoints, and also the three reset
+inputs without an input delay, which only ``set_max_delay`` bounds, as
+sign-off accepts.
+
+Not run yet: the top's clock tree, timing repair and routing.
