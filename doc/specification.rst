@@ -311,8 +311,9 @@ begins. The decision loop of a data symbol takes six cycles:
    * - Cycle
      - Work
    * - 1
-     - ``a_1 * L(d~[n-1])``, chosen from eight precomputed multiples, added
-       to ``64 * y[n] - T[n]`` less the other shared head terms
+     - ``a_1 * L(d~[n-1])``, chosen from the precomputed multiples 1, 3, 5
+       and 7 times ``a_1`` with its sign applied, added to
+       ``64 * y[n] - T[n]`` less the other shared head terms
    * - 2
      - per-state terms subtracted, ``z_s`` formed
    * - 3
@@ -347,8 +348,9 @@ with a commit in every burst.
      - 112.5 Msym/s, eight channels
    * - 48
      - 8 cycles
-     - Legal, but units beyond 32 add area and no rate, because the tap
-       macros give 512 bits per cycle
+     - Legal. The tap macros give 512 bits per cycle, so units beyond 32
+       would have no taps to multiply. The engine builds 32 units and
+       behaves exactly as at 32
 
 Only multiples of 16 map onto the 16-tap words, and eight channels need at
 least 26 units, so 32 and 48 are the only legal values.
