@@ -15,7 +15,7 @@ module top_error_fifo (
 
   logic        write_valid;
   logic        write_valid_next;
-  logic [31:0] write_record;
+  logic [24:0] write_record;
   logic [7:0]  write_pointer;
   logic [7:0]  write_pointer_next;
   logic [7:0]  write_gray;
@@ -54,8 +54,9 @@ module top_error_fifo (
     end
   end
 
+  // The engine drives record bits 24 to 0 and ties the rest to zero, so only those are kept.
   always_ff @(posedge clk_core) begin
-    write_record <= engine_data;
+    write_record <= engine_data[24:0];
   end
 
   // advance the write pointer
@@ -96,8 +97,8 @@ module top_error_fifo (
     .write_clk     (clk_core),
     .write_enable  (write_valid),
     .write_address (write_pointer[6:0]),
-    .write_data    ({32'd0, write_record}),
-    .write_mask    ({32'd0, {32{1'b1}}}),
+    .write_data    ({39'd0, write_record}),
+    .write_mask    ({39'd0, {25{1'b1}}}),
     .read_clk      (clk_fe),
     .read_enable   (read),
     .read_address  (read_pointer[6:0]),
@@ -130,6 +131,6 @@ module top_error_fifo (
     end
   end
 
-  assign head_data = read_word[31:0];
+  assign head_data = {7'd0, read_word[24:0]};
 
 endmodule
