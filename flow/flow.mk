@@ -38,9 +38,12 @@ place_stages = place
 cts_result = 4_cts.odb
 cts_targets = do-cts
 cts_stages = cts
+grt_result = 5_1_grt.odb
+grt_targets = do-5_1_grt
+grt_stages = grt
 route_result = 5_route.odb
-route_targets = do-route
-route_stages = grt,route
+route_targets = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route_stages = route
 finish_result = 6_final.gds
 finish_targets = do-finish do-gds
 finish_stages = final
@@ -65,16 +68,18 @@ $(call stage,$(1),floorplan,synth,$(3),flow/$(1)/macros.tcl flow/$(1)/pins.tcl f
 $(call stage,$(1),gplace,floorplan,$(3),)
 $(call stage,$(1),place,gplace,$(3),)
 $(call stage,$(1),cts,place,$(3),flow/common/macro_clocks.tcl flow/$(1)/func.sdc)
-$(call stage,$(1),route,cts,$(3),)
+$(call stage,$(1),grt,cts,$(3),)
+$(call stage,$(1),route,grt,$(3),)
 $(call stage,$(1),finish,route,$(3),)
 
-.PHONY: $(2)-netlist $(2)-synth $(2)-floorplan $(2)-gplace $(2)-place $(2)-cts $(2)-route $(2)-finish
+.PHONY: $(2)-netlist $(2)-synth $(2)-floorplan $(2)-gplace $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-finish
 $(2)-netlist: $(WORK)/$(1)/netlist.done
 $(2)-synth: $(WORK)/$(1)/synth.done
 $(2)-floorplan: $(WORK)/$(1)/floorplan.done
 $(2)-gplace: $(WORK)/$(1)/gplace.done
 $(2)-place: $(WORK)/$(1)/place.done
 $(2)-cts: $(WORK)/$(1)/cts.done
+$(2)-grt: $(WORK)/$(1)/grt.done
 $(2)-route: $(WORK)/$(1)/route.done
 $(2)-finish: $(WORK)/$(1)/finish.done
 

@@ -15,8 +15,8 @@ export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram7_64x256.lib $(MACRO_VIE
 
 # floorplan
 # A 1.8:1 outline for 52% utilization, sized from synthesis (run record engine-synth).
-export DIE_AREA = 0 0 232.308 129.06
-export CORE_AREA = 1.08 1.08 231.228 127.98
+export DIE_AREA = 0 0 214.812 119.34
+export CORE_AREA = 1.08 1.08 213.732 118.26
 export MACRO_PLACEMENT_TCL = $(ENGINE)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(ENGINE)/pdn.tcl
