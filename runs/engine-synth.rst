@@ -69,3 +69,46 @@ sum (``u_head/u_shared_sum``, eleven XOR and majority levels), and arrives at
 stage between the partial products and the carry-save sum, is needed in the
 RTL. The clk_fe paths meet with 72 ps to spare (the symbol files' mask inputs),
 and the Gray-pointer crossings take under 300 ps of their 1111 ps bound.
+
+Synthesis at eb1f675 and the second outline
+-------------------------------------------
+
+The engine RTL had no commit for 15 minutes after eb1f675, which clock-gates
+the wide enabled registers, channel state, FIFO pointers and queues, and
+narrows the survivors. It was synthesized from a copy of that tree
+(``make RTL_DIR=build/snap/57cef80/rtl engine-synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - 17094a0
+     - eb1f675
+   * - Cells (macros aside)
+     - 24,000
+     - 44,706
+     - 37,968
+   * - Flops
+     - 3,000
+     - 
+     - 4,887
+   * - Clock gates
+     - 
+     - 
+     - 56
+   * - Cell area (um2)
+     - 3,900
+     - 5,997
+     - 5,003
+
+The cells stand at 1.58 times the estimate. The carry-save tree of the tail's
+first stage (``u_adder_tree.u_first``, 6,301 cells) and the head (5,492) are
+the largest units.
+
+The clock tree run of 17094a0 grew the cell area by 9.1% over synthesis, and
+routing adds a little more, so the outline allows 10%. With the taps (about
+105 um2) and the macros' 7,348 um2, the core is
+(5,003 x 1.10 + 105 + 7,348) / 0.52 = 24,916 um2. At 1.8:1 with a 1.08 um
+margin the die is 214.812 x 119.34 um (434 rows) and the core
+212.652 x 117.18 um, 24,919 um2.

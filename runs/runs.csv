@@ -10,3 +10,6 @@ engine-cts-2,tdfe_engine,clock tree and repair,3.5,,15.0,4.30% tiles over at pla
 top-gplace-1,tdfe,global placement (stopped in routability round 9),,,,48.21% tiles over (estimate),,,,da21da1,before 57cef80,top-place.rst
 top-gplace-2,tdfe,global placement,-32.6,-62.2,14.0,,,,,da21da1,57cef80,top-place.rst
 top-place-1,tdfe,placement,-25.8,-51.3,13.9,,,3268,25506,da21da1,57cef80,top-place.rst
+engine-synth-2,tdfe_engine,synthesis,,,,,,5003,37968,eb1f675,57cef80,engine-synth.rst
+engine-place-4,tdfe_engine,placement,108.1,0,11.9,density 0.194; 4.41% tiles over,,4853,36170,eb1f675,67802cf,engine-cts.rst
+engine-cts-3,tdfe_engine,clock tree and repair,3.8,0,15.0,,,5435,42531,eb1f675,67802cf,engine-cts.rst
