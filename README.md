@@ -1,46 +1,83 @@
 # Kitalpha-TDFE
 
-Kitalpha-TDFE is the per-survivor trellis decoder and decision-feedback back
-end of a 32-channel ATSC 8-VSB demodulator, implemented on ASAP7 at 900 MHz.
-Four hardened engine partitions (`tdfe_engine`, eight channels each) sit in a
-row under the top level (`tdfe`), which distributes symbols, stages tap
-updates, returns error values to the adaptation engine, merges the decoded
-bytes and holds the register port.
+Kitalpha-TDFE is the per-survivor trellis decoder and decision-feedback back end
+of a 32-channel ATSC 8-VSB demodulator, implemented on ASAP7 at 900 MHz. Four
+hardened engine partitions (`tdfe_engine`, eight channels each) stand in a row
+under the top level (`tdfe`), which distributes symbols, stages tap updates,
+returns error values to the adaptation engine, merges the decoded bytes and
+holds the register port. Each engine runs a 256-tap feedback tail over history
+decisions, a 24-tap head per trellis state, and twelve interleaved 4-state
+decoders per channel with modulo metrics and register-exchange survivors.
 
-The specification is in [doc/specification.rst](doc/specification.rst), the
-ports and registers in [doc/interface.rst](doc/interface.rst), and the review
-findings in [doc/design_review.rst](doc/design_review.rst).
+![Top level after placement: four engines along the south edge, the keep-out in the northwest corner](runs/pictures/top-place-1.png)
+
+The specification is [doc/specification.rst](doc/specification.rst), the ports
+and registers are in [doc/interface.rst](doc/interface.rst), and the review
+findings with their fixes are in [doc/design_review.rst](doc/design_review.rst).
+Run records are in [runs/](runs/), with the table of runs in
+[runs/runs.csv](runs/runs.csv).
 
 ## Targets and measured results
 
-Every figure names the run that produced it. A dash means not measured yet.
+Every figure names its run (a row of `runs/runs.csv` or a `signoff` run) and
+the RTL commit. Timing before routing uses placement parasitics, and every
+figure that involves the SRAMs rests on their typical-only views (derated 10%),
+so those are estimates. A dash means not measured yet.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, RTL |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1111 ps | - | - |
-| clk_fe / clk_reg / scan shift | 1666 ps / 10 ns / 10 ns | - | - |
-| Engine sustained rate (workload) | at least 86.1 Msym/s | - | - |
-| Engine instances | about 24,000 (ceiling 48,000) | - | - |
-| Top instances (own level) | about 12,000 (ceiling 24,000) | - | - |
-| Engine outline and utilization | 1.8:1, 52% | - | - |
-| Top utilization | 54% | - | - |
-| Channels between engines | at most 12 um | - | - |
-| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | - | - |
-| SLVT share of instances | at most 25% | - | - |
+| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench, 052274c |
+| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | signoff bench, 052274c |
+| RTL line and branch coverage | 90% each | 100% and 100% | signoff coverage, 5a9df62 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90% (top), 93.3% / 95% (engine) | signoff mutants, 3394312 and eb1f675 |
+| Engine instances | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 42,531 after tree and repair | engine-synth-2, engine-cts-3, eb1f675 |
+| Top instances (own level) | estimate 12,000, ceiling 24,000 | 25,506 placed | top-place-1, da21da1 |
+| Engine outline | 1.8:1 at 52% | 214.8 x 119.3 um, 51.7% | engine-cts-3, eb1f675 |
+| Engine clk_core setup at SS | met (placed within 55 ps) | +108.1 ps placed, +3.8 ps after tree and repair | engine-place-4, engine-cts-3, eb1f675 |
+| Engine hold (flow, both corners) | met | +15.0 ps after repair | engine-cts-3, eb1f675 |
+| Top clk_core / clk_fe / clk_reg setup at SS, placed | within 55 / 83 / 500 ps | +90.8 / -25.8 / +4529.5 ps | top-place-1, da21da1 |
+| Top utilization | 54% | 54.0% | top-place-1, da21da1 |
+| Channels between engines | at most 12 um | 9.996 um | top-place-1 floorplan check |
+| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | empty, blocked on M1 to M7 | top-place-1 floorplan check |
+| SLVT share of instances | at most 25% | - (the flow maps to LVT and RVT only) | - |
 | Static IR drop | 1.5% engine + 1.5% top | - | - |
+| Freeze margins | 50 ps setup at SS, 10 ps hold at FF | - | - |
 
 ## Status
 
-Open: nothing is signed off yet. The RTL, reference model and testbench are
-being brought up, and the flow runs through placement.
+Closed at this commit: the specification, the bit-exact reference model, the
+full RTL of both levels, and the self-checking testbench, which passes on the
+RTL with 100% line and branch coverage and passes the mutant check at both
+levels. Both levels are placed on their designed floorplans at the
+specification's clocks, within 5% of each period at the slow corner.
+
+Open:
+
+- Nothing is signed off. No level has been routed to GDS or through a
+  complete `signoff run`; the engine has reached global routing.
+- The top was placed with the views of an earlier, larger engine outline
+  (232.3 x 129.1 um) and must be placed again on the current one.
+- Scan chains are not in the flow yet. The swap and stitch scripts
+  (`flow/common/scan_*.tcl`) ran on copies of both levels, where scan added
+  364 um2 to the engine and 360 um2 to the top (runs/scan.rst), and the
+  engine's two chains passed the shift simulation. The top's chains have not
+  been simulated.
+- The top has 25,506 instances against the 12,000 estimate. The lock's
+  ceiling of 24,000 bounds the synthesized logic cells at 1.5 times that,
+  which the netlist meets, but the count is still over the estimate.
+- The top's drop analysis must carry each engine's power at its supply pins
+  (review case S5); no drop analysis has run yet.
 
 ## Building and testing
 
-The project needs the installed `signoff` command (the sign-off tool),
-OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator and Python 3 with NumPy.
+The project needs the installed `signoff` command, which is its sign-off
+tool, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+`read_slang`, Verilator, Icarus Verilog and Python 3 with NumPy.
 
-    make ci        # the test command that CI runs
-    make signoff   # every level from a clean checkout to GDS, then sign-off
+    make ci             # the test command that CI runs (ends with "N passed, N failed")
+    make engine-cts     # engine through clock tree and repair
+    make top-place      # top placement, after make engine-views
+    make signoff        # every level from a clean checkout to GDS, then sign-off
 
+`tests/cases/generate.py` regenerates the bench's vectors from the model.
 Build results go to `build/`, which may be a link to a cache folder.
