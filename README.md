@@ -26,10 +26,10 @@ so those are estimates. A dash means not measured yet.
 
 | Target | Specification | Measured | Run, RTL |
 |---|---|---|---|
-| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench, 052274c |
-| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | signoff bench, 052274c |
-| RTL line and branch coverage | 90% each | 100% and 100% | signoff coverage, 5a9df62 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 90% (top), 93.3% / 95% (engine) | signoff mutants, 3394312 and eb1f675 |
+| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench, 99521ef |
+| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | signoff bench, 99521ef |
+| RTL line and branch coverage | 90% each | 100% and 100% (1211 lines, 468 branches) | signoff coverage, 99521ef |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, 99521ef |
 | Engine instances | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 42,531 after tree and repair | engine-synth-2, engine-cts-3, eb1f675 |
 | Top instances (own level) | estimate 12,000, ceiling 24,000 | 25,506 placed | top-place-1, da21da1 |
 | Engine outline | 1.8:1 at 52% | 214.8 x 119.3 um, 51.7% | engine-cts-3, eb1f675 |
