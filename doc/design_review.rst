@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and later by a second reading of the plan. Each
-row gives the failing case they showed, its severity, the fix that the
-specification now carries, and the test or run that covers it. Where the
-covering run has not passed yet, the row says so.
+The review of the plan, made before design work from the requirements and
+the plan alone, found the cases in the first table, and a second reading of
+the plan found those in the second. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the test or run
+that covers it. Where the covering run has not been made yet, the row says
+so.
 
 Review of the plan
 ------------------
