@@ -44,7 +44,8 @@ if {$level eq "tdfe_engine"} {
   set target_utilization 54.0
   set aspect {}
   set keepout {0 -40 40 0}
-  set pin_sides {sym_* left tap_* left clk_fe left dec_* right reg_* bottom clk_reg bottom clk_core bottom scan_* bottom}
+  set pin_sides {sym_* left tap_* left err_* left clk_fe left dec_* right reg_* bottom clk_reg bottom clk_core bottom rst_* bottom
+    scan_* bottom}
   set orientations {u_engine* {R0 R0 R0 R0}}
 } else {
   error "unknown level $level"
@@ -184,6 +185,23 @@ if {$level eq "tdfe"} {
     set widest [expr {max($widest, $gap)}]
   }
   check channels [expr {[llength $edges] == 4 && $widest <= 12.0}] "[llength $edges] engines, widest channel $widest um"
+
+  # south pins at the mouths of their channels, numbered from the west
+  set mouths {clk_core 1 clk_reg 1 rst_* 1 reg_* 1 scan_en 0 scan_in[0] 0 scan_in[1] 0 scan_out[0] 0 scan_out[1] 0
+    scan_in[2] 2 scan_in[3] 2 scan_out[2] 2 scan_out[3] 2}
+  set astray {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach {pattern channel} $mouths {
+      if {![string match $pattern $name]} continue
+      set box [$bterm getBBox]
+      set west [lindex $edges $channel 1]
+      set east [lindex $edges [expr {$channel + 1}] 0]
+      if {[$box xMin] < $west || [$box xMax] > $east} { lappend astray $name }
+      break
+    }
+  }
+  check channel_mouths [expr {![llength $astray]}] "[llength $astray] pins outside their channel [lrange $astray 0 4]"
 }
 
 puts "$passed passed, $failed failed"

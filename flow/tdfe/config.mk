@@ -25,10 +25,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/tdfe_engine_typical.lib
 
 # floorplan
-# Four engines and three 10 um channels wide, and high enough for 54% utilization (run record top-synth).
-# place_macro moves each engine up to 0.048 um east onto the pin tracks, so the core has 0.108 um to spare.
-export DIE_AREA = 0 0 961.5 247.32
-export CORE_AREA = 1.08 1.08 960.42 246.24
+# Four engines and three 10 um channels wide, and high enough for 54% utilization (run record top-place).
+# place_macro moves each engine up to 0.048 um east onto the pin tracks, so the core has 0.1 um to spare.
+export DIE_AREA = 0 0 891.54 231.39
+export CORE_AREA = 1.08 1.08 890.46 230.31
 export MACRO_PLACEMENT_TCL = $(TOP)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TOP)/pdn.tcl
