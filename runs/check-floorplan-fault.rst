@@ -20,3 +20,24 @@ top routing layer at all. Both copies stood under ``build/`` only.
 On the committed settings the same database gives ``9 passed, 0 failed``: the
 outline is 1.800:1, utilization 48.4% before timing repair, every pin on the
 north edge, and the macro orientations as planned.
+
+Reset pins at the top
+---------------------
+
+The top's pin sides now include the error return (west) and the resets
+(south), and a new item holds the south pins to the mouths of their channels:
+the register port, ``clk_reg``, ``clk_core`` and the resets to the channel
+between engines 1 and 2, the scan pins to the other two. Its first run was on
+the placed top of 57cef80 (``3_place.odb``), whose pin script still put
+``rst_fe_n`` on the west edge with ``clk_fe``, against the specification's
+floorplan:
+
+.. code-block:: text
+
+   check_floorplan: FAIL pin_sides (1 pins off their edge rst_fe_n)
+   check_floorplan: pass channels (4 engines, widest channel 9.996 um)
+   check_floorplan: FAIL channel_mouths (1 pins outside their channel rst_fe_n)
+   9 passed, 2 failed
+
+The pin script now puts ``rst_fe_n`` at the middle channel with the other
+resets.

@@ -13,3 +13,5 @@ top-place-1,tdfe,placement,-25.8,-51.3,13.9,,,3268,25506,da21da1,57cef80,top-pla
 engine-synth-2,tdfe_engine,synthesis,,,,,,5003,37968,eb1f675,57cef80,engine-synth.rst
 engine-place-4,tdfe_engine,placement,108.1,0,11.9,density 0.194; 4.41% tiles over,,4853,36170,eb1f675,67802cf,engine-cts.rst
 engine-cts-3,tdfe_engine,clock tree and repair,3.8,0,15.0,,,5435,42531,eb1f675,67802cf,engine-cts.rst
+top-place-2,tdfe,placement (pins astray),-5.3,-7.3,14.2,,,3254,25404,eb1f675,uncommitted,top-place.rst
+top-place-3,tdfe,placement,-8.3,-14.3,14.1,,,3255,25416,eb1f675,5952b74,top-place.rst

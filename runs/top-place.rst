@@ -125,3 +125,72 @@ inputs without an input delay, which only ``set_max_delay`` bounds, as
 sign-off accepts.
 
 Not run yet: the top's clock tree, timing repair and routing.
+
+Second outline
+--------------
+
+Once the engine shrank to 214.812 x 119.34 um (run record engine-cts), its
+views were written again from its new clock-tree database, and the top was
+sized for 54% with the same allowance for its cells: the die is
+891.54 x 231.39 um, its strip 110 um tall. The reset of the front end moved from
+the west edge to the middle channel with the other resets, as the
+specification's floorplan has it.
+
+The first placement on this outline (top-place-2) failed the new channel
+check:
+
+.. code-block:: text
+
+   check_floorplan: pass channels (4 engines, widest channel 10.02 um)
+   check_floorplan: FAIL channel_mouths (2 pins outside their channel rst_fe_n scan_en)
+
+The pin script took each channel's x range from the engine widths, while
+``place_macro`` had moved the engine east of it by up to 0.048 um, so the pin
+placer put ``rst_fe_n`` at x = 440.736 um, above the corner of engine 1
+(440.748 um). The regions now stay 0.5 um clear of both engines. The script
+also runs in the floorplan step, before the engines are placed, so it can't
+read their places. The second placement (top-place-3) passes all 11 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-place-1
+     - top-place-3, global
+     - top-place-3, placed
+   * - Die (um)
+     - 961.5 x 247.32
+     - 891.54 x 231.39
+     - 891.54 x 231.39
+   * - clk_core WNS (ps)
+     - +90.8
+     - +106.1
+     - +105.9
+   * - clk_fe WNS (ps)
+     - -25.8
+     - -13.5
+     - -8.3
+   * - clk_reg WNS (ps)
+     - +4529.5
+     - +4531.5
+     - +4532.5
+   * - TNS (ps)
+     - -51.3
+     - -26.6
+     - -14.3
+   * - Hold WNS, slow (ps)
+     - +13.9
+     - +14.2
+     - +14.1
+   * - Cells (taps aside), cell area
+     - 25,506, 3,268 um2
+     -
+     - 25,416, 3,255 um2
+   * - Utilization
+     - 54.0%
+     -
+     - 53.7%
+
+The remaining clk_fe miss is the distributor's dispatch path of the first
+outline, now 8.3 ps over. The early run gives the same verdict as before: only
+the 28 register inputs behind the engine's constant ``err_data[31:25]`` fail.
