@@ -9,7 +9,7 @@ holds the register port. Each engine runs a 256-tap feedback tail over history
 decisions, a 24-tap head per trellis state, and twelve interleaved 4-state
 decoders per channel with modulo metrics and register-exchange survivors.
 
-![Top level after placement: four engines along the south edge, the keep-out in the northwest corner](runs/pictures/top-place-1.png)
+![Top level after placement: four engines along the south edge, the keep-out in the northwest corner](runs/pictures/top-place-3.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -31,14 +31,14 @@ so those are estimates. A dash means not measured yet.
 | RTL line and branch coverage | 90% each | 100% and 100% (1211 lines, 468 branches) | signoff coverage, 99521ef |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, 99521ef |
 | Engine instances | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 42,531 after tree and repair | engine-synth-2, engine-cts-3, eb1f675 |
-| Top instances (own level) | estimate 12,000, ceiling 24,000 | 25,506 placed | top-place-1, da21da1 |
+| Top instances (own level) | estimate 12,000, ceiling 24,000 | 25,416 placed | top-place-3, eb1f675 |
 | Engine outline | 1.8:1 at 52% | 214.8 x 119.3 um, 51.7% | engine-cts-3, eb1f675 |
 | Engine clk_core setup at SS | met (placed within 55 ps) | +108.1 ps placed, +3.8 ps after tree and repair | engine-place-4, engine-cts-3, eb1f675 |
 | Engine hold (flow, both corners) | met | +15.0 ps after repair | engine-cts-3, eb1f675 |
-| Top clk_core / clk_fe / clk_reg setup at SS, placed | within 55 / 83 / 500 ps | +90.8 / -25.8 / +4529.5 ps | top-place-1, da21da1 |
-| Top utilization | 54% | 54.0% | top-place-1, da21da1 |
-| Channels between engines | at most 12 um | 9.996 um | top-place-1 floorplan check |
-| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | empty, blocked on M1 to M7 | top-place-1 floorplan check |
+| Top clk_core / clk_fe / clk_reg setup at SS, placed | within 55 / 83 / 500 ps | +105.9 / -8.3 / +4532.5 ps | top-place-3, eb1f675 |
+| Top outline and utilization | 54% | 891.5 x 231.4 um, 53.7% | top-place-3, eb1f675 |
+| Channels between engines | at most 12 um | at most 10.02 um | top-place-3 floorplan check |
+| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | empty, blocked on M1 to M7 | top-place-3 floorplan check |
 | SLVT share of instances | at most 25% | - (the flow maps to LVT and RVT only) | - |
 | Static IR drop | 1.5% engine + 1.5% top | - | - |
 | Freeze margins | 50 ps setup at SS, 10 ps hold at FF | - | - |
@@ -54,9 +54,12 @@ specification's clocks, within 5% of each period at the slow corner.
 Open:
 
 - Nothing is signed off. No level has been routed to GDS or through a
-  complete `signoff run`; the engine has reached global routing.
-- The top was placed with the views of an earlier, larger engine outline
-  (232.3 x 129.1 um) and must be placed again on the current one.
+  complete `signoff run`. The engine has been globally routed, and its first
+  detailed routing was still converging when this commit was made.
+- The top was placed with the engine's views from its clock-tree database,
+  not yet from a routed engine, and from RTL eb1f675. The early run of that
+  placement fails on 28 top flops behind the engine's constant
+  `err_data[31:25]`, which commit 052274c removes.
 - Scan chains are not in the flow yet. The swap and stitch scripts
   (`flow/common/scan_*.tcl`) ran on copies of both levels, where scan added
   364 um2 to the engine and 360 um2 to the top (runs/scan.rst), and the
