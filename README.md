@@ -39,7 +39,7 @@ so those are estimates. A dash means not measured yet.
 | Top outline and utilization | 54% | 891.5 x 231.4 um, 53.7% | top-place-3, eb1f675 |
 | Channels between engines | at most 12 um | at most 10.02 um | top-place-3 floorplan check |
 | Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | empty, blocked on M1 to M7 | top-place-3 floorplan check |
-| SLVT share of instances | at most 25% | - (the flow maps to LVT and RVT only) | - |
+| SLVT share of instances | at most 25% | 0% at both levels | check-slvt, engine-cts-3 and top-place-3, eb1f675 |
 | Static IR drop | 1.5% engine + 1.5% top | - | - |
 | Freeze margins | 50 ps setup at SS, 10 ps hold at FF | - | - |
 
