@@ -24,12 +24,36 @@ step() {
   fi
 }
 
+# Start a long step beside the others, and count it in collect.
+declare -A background_pid background_start
+begin() {
+  local name=$1
+  shift
+  echo "ci: $name started: $*"
+  background_start[$name]=$SECONDS
+  "$@" >"build/ci/$name.log" 2>&1 &
+  background_pid[$name]=$!
+}
+
+collect() {
+  local name=$1
+  if wait "${background_pid[$name]}"; then
+    echo "ci: $name passed in $((SECONDS - background_start[$name])) s"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED in $((SECONDS - background_start[$name])) s, last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
 # lock, design and bench at each level
 step engine-function signoff run signoff/tdfe_engine.toml --only lock,design,bench --out build/ci/engine-function
 step top-function signoff run signoff/tdfe.toml --only lock,design,bench --out build/ci/top-function
 
 # mutants of every module, through the top's bench
-step top-mutants signoff run signoff/tdfe.toml --only mutants --out build/ci/top-mutants
+# They share no file with the flow, so they run beside it, and CI stays near 20 minutes.
+begin top-mutants signoff run signoff/tdfe.toml --only mutants --out build/ci/top-mutants
 
 # engine flow through global placement, with its checks
 step engine-gplace make engine-gplace
@@ -40,6 +64,8 @@ step engine-early signoff run signoff/tdfe_engine.toml --early $results/3_3_plac
 # top constraints on its synthesized netlist
 step top-netlist make top-netlist
 step top-early signoff run signoff/tdfe.toml --early $top_results/1_2_yosys.v --out build/ci/top-early
+
+collect top-mutants
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
