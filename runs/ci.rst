@@ -1,15 +1,17 @@
-Continuous integration with the mutants
-=======================================
+CI from a fresh clone
+=====================
 
-The mutant check of the top's bench takes 7 to 13 minutes, and CI without it
-took 17 minutes (run record engine-gplace), so in series the two would have
-come to 24 to 30 minutes. The check reads only the RTL and the bench and writes
-only its own folder, so ``flow/ci.sh`` now starts it in the background after the
-bench runs and collects it at the end, while the engine flow runs.
+``bash .ci/run`` ran twice in a fresh clone with an empty home folder and no
+build folder, both times on a machine that was also running the engine's
+detailed routing (load about 13 on 15 cores). Both ended with
+``9 passed, 0 failed`` and exit 0.
 
-The whole of CI ran from a fresh clone of 2b2853c with an empty build folder
-(``bash .ci/run``), while the engine was in detailed routing on the same
-machine:
+In the first run (288745a) every step ran in series, and CI took about 24
+minutes. The mutant check and the engine's flow took most of it. The mutant
+check reads only the RTL and the bench and writes only its own folder, so
+``flow/ci.sh`` now starts it in the background after the bench runs and
+collects it at the end, while the engine flow runs. The second run (2b2853c
+with that change) took 15 minutes:
 
 .. code-block:: text
 
@@ -26,7 +28,42 @@ machine:
    9 passed, 0 failed
    real	15m1.725s
 
-The mutant check itself reports ``2 of 2 items passed, 425 s``. The engine's
-global placement took 610 s instead of 748 s, because the engine RTL of
-eb1f675 has 15% fewer cells. On a machine with other jobs, CI may take some
-minutes longer.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - In series, 288745a (s)
+     - Mutants beside the flow, 2b2853c (s)
+   * - engine-function (lock, design, bench)
+     - 51
+     - 42
+   * - top-function (lock, design, bench)
+     - 52
+     - 42
+   * - top-mutants
+     - 466
+     - 815, beside the next four steps
+   * - engine-gplace (synthesis to global placement)
+     - 567
+     - 610
+   * - engine-check
+     - 27
+     - 28
+   * - engine-floorplan-targets
+     - 11
+     - 11
+   * - engine-early
+     - 45
+     - 45
+   * - top-netlist
+     - 85
+     - 77
+   * - top-early
+     - 48
+     - 44
+   * - Whole run
+     - about 1,440
+     - 902
+
+The mutant check itself reports ``2 of 2 items passed, 425 s``. Beside the
+engine flow it took 815 s of wall time and ended with the flow's last step.

@@ -3,6 +3,9 @@
 include = "signoff/tdfe_engine.limits.toml"
 design = "designs/tdfe_engine.json"
 
+# tools' time-outs, three times the default for 43,000 cells and eight macros
+patience = 3
+
 [files]
 synth = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/1_2_yosys.v"
 odb = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.odb"

@@ -44,3 +44,7 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# GDS
+# The kit's fakeram and fakeregfile macros have no layout, so their cells stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY = fake.*
