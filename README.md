@@ -35,6 +35,7 @@ so those are estimates. A dash means not measured yet.
 | Engine outline | 1.8:1 at 52% | 214.8 x 119.3 um, 51.7% | engine-cts-3, eb1f675 |
 | Engine clk_core setup at SS | met (placed within 55 ps) | +108.1 ps placed, +3.8 ps after tree and repair | engine-place-4, engine-cts-3, eb1f675 |
 | Engine hold (flow, both corners) | met | +15.0 ps after repair | engine-cts-3, eb1f675 |
+| Engine routed, sign-off setup at SS / hold at FF | met | -68.5 ps / -0.5 ps (estimate: SRAM views typical only) | engine-route-1, eb1f675 |
 | Top clk_core / clk_fe / clk_reg setup at SS, placed | within 55 / 83 / 500 ps | +105.9 / -8.3 / +4532.5 ps | top-place-3, eb1f675 |
 | Top outline and utilization | 54% | 891.5 x 231.4 um, 53.7% | top-place-3, eb1f675 |
 | Channels between engines | at most 12 um | at most 10.02 um | top-place-3 floorplan check |
@@ -53,9 +54,14 @@ specification's clocks, within 5% of each period at the slow corner.
 
 Open:
 
-- Nothing is signed off. No level has been routed to GDS or through a
-  complete `signoff run`. The engine has been globally routed, and its first
-  detailed routing was still converging when this commit was made.
+- Nothing is signed off, and no level has been through a complete
+  `signoff run`. The engine is routed with no router violations and streamed
+  to GDS (RTL eb1f675). Sign-off's timing and layout groups on it pass
+  placement, grid, macros, routing, parasitics, corners, constraints and
+  exceptions, and fail setup at SS by 68.5 ps (18 endpoints, history window to
+  adder tree), hold at FF by 0.5 ps, clock-pin slew behind clock gates (330 ps
+  against 60 at TT) and the slew of the unbuffered `scan_en` net
+  (runs/engine-route-signoff.rst). The top is placed but not routed.
 - The top was placed with the engine's views from its clock-tree database,
   not yet from a routed engine, and from RTL eb1f675. The early run of that
   placement fails on 28 top flops behind the engine's constant
