@@ -34,11 +34,13 @@ Causes, as read from the reports:
   rows, a path that met after the tree with placement parasitics (+3.8 ps) and
   lost about 72 ps to the routed wires. The RTL has no margin there yet, and the
   freeze needs 50 ps.
-* The clock-slew misses sit behind the RTL's clock gates: the tree builder
-  balanced the gates but left some gated nets with up to 32 sinks unbuffered.
-* The electrical misses are the test enables of the 56 clock gates, all on
-  ``scan_en``, which no buffer drives, because the flow holds ``scan_en`` at 0
-  by case analysis while it repairs.
+* The clock-slew misses are clock pins behind the RTL's clock gates, the tap
+  memory's landing register among them. The gated nets were not buffered
+  enough by the tree; how the tree builder treated them has not been read yet.
+* The electrical misses are the test enables of the clock gates, all on
+  ``scan_en``. The flow holds ``scan_en`` at 0 by case analysis while it
+  repairs, which is the likely reason that no buffer drives the net; this was
+  not confirmed in the repair log.
 
 Not run on this database: drc, lvs, power, ir, equivalence, gate simulation,
 crossings and structure. These, and the fixes above, belong to the next pass,
