@@ -66,14 +66,16 @@ Open:
   not yet from a routed engine, and from RTL eb1f675. The early run of that
   placement fails on 28 top flops behind the engine's constant
   `err_data[31:25]`, which commit 052274c removes.
-- Scan chains are not in the flow yet. The swap and stitch scripts
+- Scan chains are not in the flow yet, so both levels were placed without
+  scan flops and their area is not in the utilization figures. The swap and stitch scripts
   (`flow/common/scan_*.tcl`) ran on copies of both levels, where scan added
   364 um2 to the engine and 360 um2 to the top (runs/scan.rst), and the
   engine's two chains passed the shift simulation. The top's chains have not
   been simulated.
-- The top has 25,506 instances against the 12,000 estimate. The lock's
+- The top has 25,416 instances against the 12,000 estimate. The lock's
   ceiling of 24,000 bounds the synthesized logic cells at 1.5 times that,
-  which the netlist meets, but the count is still over the estimate.
+  36,000, which 25,416 instances in all cannot exceed, but the count is
+  still twice the estimate.
 - The top's drop analysis must carry each engine's power at its supply pins
   (review case S5); no drop analysis has run yet.
 
