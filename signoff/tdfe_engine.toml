@@ -96,6 +96,22 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# symbol buffer crossings
+# Synthesis shares the top bit of each Gray pointer with the binary count beside it, so the count's bit 6
+# appears as a source too.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_symbol_buffer.g_read[*].gray", "u_symbol_buffer.g_write[*].gray", "u_symbol_buffer.g_read[*].count",
+        "u_symbol_buffer.g_write[*].count", "u_sequencer.ready"]
+reason = "Gray pointers of the eight symbol FIFOs and the core's ready level, each into a two-stage synchronizer"
+
+# record bits that the top fills or that are zero
+[[allow]]
+what = "constant_output"
+names = ["err_data[25]", "err_data[26]", "err_data[27]", "err_data[28]", "err_data[29]", "err_data[30]",
+         "err_data[31]", "dec_data[11]", "dec_data[12]", "dec_data[14]", "dec_data[15]"]
+reason = "the engine's channel number has three bits, so the top adds bits 26:25 of an error record and 12:11 of a decoded byte, and the bits above them are zero"
+
 # scan flops and chains come after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
