@@ -16,3 +16,5 @@ engine-cts-3,tdfe_engine,clock tree and repair,3.8,0,15.0,,,5435,42531,eb1f675,6
 top-place-2,tdfe,placement (pins astray),-5.3,-7.3,14.2,,,3254,25404,eb1f675,uncommitted,top-place.rst
 top-place-3,tdfe,placement,-8.3,-14.3,14.1,,,3255,25416,eb1f675,5952b74,top-place.rst
 engine-route-1,tdfe_engine,detailed route and sign-off timing,-68.5,,-0.5,0,0,5568,,eb1f675,9d0663b,engine-route-signoff.rst
+engine-grt-1,tdfe_engine,global route and repair,0.2,0,4.2,0,,5568,43553,eb1f675,67802cf,engine-route.rst
+engine-route-1,tdfe_engine,GDS and full sign-off,-68.5,-591.3,-0.5,0,0,5568,43553,eb1f675,9d0663b,engine-route.rst
