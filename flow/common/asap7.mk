@@ -1,6 +1,8 @@
 # asap7 settings for both levels
 
 export PLATFORM = asap7
+# read by the constraints, which hold scan_en only at sign-off
+export TDFE_FLOW = 1
 export TDFE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
 

@@ -24,8 +24,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# scan enable held low
-set_case_analysis 0 [get_ports scan_en]
+# scan enable held low at sign-off
+if {![info exists ::env(TDFE_FLOW)]} {
+  # The flow leaves scan_en free, so that repair buffers its net to the clock gates' test enables.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -68,8 +71,8 @@ set_output_delay {*}$reg -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan, idle in this mode
-set_input_delay {*}$core -max 555 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 555 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 

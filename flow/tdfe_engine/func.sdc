@@ -22,8 +22,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# scan enable held low
-set_case_analysis 0 [get_ports scan_en]
+# scan enable held low at sign-off
+if {![info exists ::env(TDFE_FLOW)]} {
+  # The flow leaves scan_en free, so that repair buffers its net to the clock gates' test enables.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 # Views for the top are written without drivers, because write_timing_model adds the driver to every arc.
@@ -74,8 +77,8 @@ set_input_delay {*}$fe -max 833 [get_ports {rst_fe_n rst_link_fe_n}]
 set_input_delay {*}$fe -min 0 [get_ports {rst_fe_n rst_link_fe_n}]
 
 # scan, idle in this mode
-set_input_delay {*}$core -max 555 [get_ports {scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0]}]
 set_input_delay {*}$fe -max 833 [get_ports {scan_in[1]}]
 set_input_delay {*}$fe -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$core -max 555 [get_ports {scan_out[0]}]
