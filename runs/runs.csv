@@ -18,3 +18,4 @@ top-place-3,tdfe,placement,-8.3,-14.3,14.1,,,3255,25416,eb1f675,5952b74,top-plac
 engine-route-1,tdfe_engine,detailed route and sign-off timing,-68.5,,-0.5,0,0,5568,,eb1f675,9d0663b,engine-route-signoff.rst
 engine-grt-1,tdfe_engine,global route and repair,0.2,0,4.2,0,,5568,43553,eb1f675,67802cf,engine-route.rst
 engine-route-1,tdfe_engine,GDS and full sign-off,-68.5,-591.3,-0.5,0,0,5568,43553,eb1f675,9d0663b,engine-route.rst
+top-cts-1,tdfe,clock tree and repair,-99.7,-232.3,15.0,,,3849,31672,93b27aa,9d0663b,top-place.rst

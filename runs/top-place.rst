@@ -194,3 +194,38 @@ read their places. The second placement (top-place-3) passes all 11 items.
 The remaining clk_fe miss is the distributor's dispatch path of the first
 outline, now 8.3 ps over. The early run gives the same verdict as before: only
 the 28 register inputs behind the engine's constant ``err_data[31:25]`` fail.
+
+Clock tree, first look
+----------------------
+
+The top of RTL 93b27aa (error FIFOs 25 bits wide) was synthesized and placed
+again with the engine's final views and taken through the tree
+(``make -o build/flow/tdfe_engine/views.done RTL_DIR=build/snap/93b27aa/rtl
+top-cts``). Its early run now passes constrained (19 of 19): the 28 endpoints
+are gone.
+
+.. code-block:: text
+
+   Detached 10 macro clock pins
+   [INFO CTS-0011]  Clock net "clk_core" for macros has 104 sinks.
+   [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 1274 sinks.
+   [INFO RSZ-0046] Found 1138 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4896 hold buffers.
+   worst slack max -99.33
+   worst slack min 15.01
+
+The tree builder put the four engines and 100 clock gates on one tree and the
+registers on another, and delayed the register tree with a chain of about 25
+buffers. The engines' clock pins see 412 ps (plus 165 ps inside, by their
+views), the top's registers 700 to 1220 ps, a skew of 626 ps on clk_core. The
+4,896 hold buffers (21% more cells, 3,849 um2 in all) pay for it. Balancing
+the top's registers against the engines is the next work at this level.
+
+With the SDC held as at sign-off, clk_core meets with 4.0 ps and clk_reg with
+4.5 ns. clk_fe misses by 99.7 ps on the distributor's dispatch path, from
+``u_distributor/head[0]`` through the 32-way selection of the registered space
+bits and back to each engine's data clock gate
+(``u_distributor/g_engine[2].u_gate``, enable pin). It crosses the strip
+three times, as at placement, and the gate's clock now comes 213 ps before the
+head register's. The path is in the RTL: the dispatch decision reaches a clock
+gate in the same cycle in which it is formed from the head's channel.
