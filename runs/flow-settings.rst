@@ -42,8 +42,10 @@ set and why.
      - 10 ps of hold at FF at freeze, plus the few picoseconds that flat timing
        loses against a block timed alone.
    * - Room at the macro pin edges
-     - The fakeram inputs need about five hold buffers each, so the tap column
-       is 34.56 um wide and the symbol files face each other across 12.96 um.
+     - The fakeram inputs need about five hold buffers each, so the symbol
+       files face each other across 12.96 um. The tap column is 60.48 um wide,
+       because at 34.56 um the tail's adder tree spilled east of the east tap
+       macro (run record engine-column).
    * - Views one corner a session, without drivers
      - With several corners loaded, every view gets the slow clock-to-output;
        with a driver, every arc carries its delay.

@@ -42,8 +42,9 @@ lassign [macro_size [lindex $taps 0]] ram_width ram_height
 lassign [macro_size [lindex $histories 0]] file_width file_height
 
 # tap macros face each other across the tap-unit column, 10 um in from the west edge
+# The column holds the tap units, the tail's adder tree and the landing registers, about 1,900 um2 of cells.
 set tap_west [expr {$left + 10.8}]
-set column 34.56
+set column 60.48
 set tap_east [expr {$tap_west + $ram_width + $column}]
 put [lindex $taps 0] $tap_west $bottom MY
 put [lindex $taps 1] $tap_east $bottom R0
