@@ -6,10 +6,14 @@ design = "designs/tdfe_engine.json"
 # tools' time-outs, three times the default for 43,000 cells and eight macros
 patience = 3
 
+# flow work folder, as make's WORK
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/1_2_yosys.v"
-odb = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.odb"
-gds = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.gds"
+synth = "$work/tdfe_engine/results/asap7/tdfe_engine/base/1_2_yosys.v"
+odb = "$work/tdfe_engine/results/asap7/tdfe_engine/base/6_final.odb"
+gds = "$work/tdfe_engine/results/asap7/tdfe_engine/base/6_final.gds"
 
 [[mode]]
 name = "func"
