@@ -67,3 +67,8 @@ with that change) took 15 minutes:
 
 The mutant check itself reports ``2 of 2 items passed, 425 s``. Beside the
 engine flow it took 815 s of wall time and ended with the flow's last step.
+
+A third run, from a fresh clone of 30aacff (wider tap column, ``scan_en`` free
+in the flow), again beside the engine's detailed routing, ended with
+``9 passed, 0 failed`` in 17 minutes 12 seconds: engine-gplace 687 s, the
+mutant check 927 s beside it.
