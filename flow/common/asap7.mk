@@ -30,6 +30,11 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TIE_SEPARATION = 5
 
+# scan: flops swapped after the floorplan, chains stitched by location after the first placement
+export POST_FLOORPLAN_TCL = $(TDFE_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TDFE_ROOT)/flow/common/scan_stitch.tcl
+export TDFE_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
+
 # placement, with the supply pins of repair buffers joined after each step
 export POST_GLOBAL_PLACE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
 export POST_RESIZE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
@@ -40,8 +45,10 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree, repaired in each level's own hook after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Repair aims past zero by the freeze margins less what routing gave back on the first routed engine
+# (hold fell by 15 ps from global routing to sign-off, setup rose by 20 to 45 ps).
+export HOLD_SLACK_MARGIN = 25
+export SETUP_SLACK_MARGIN = 30
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -34,6 +34,11 @@ export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TOP)/pdn.tcl
 export IO_CONSTRAINTS = $(TOP)/pins.tcl
 
+# scan, in port order: two clk_core chains, each through two engines' chain 0, one clk_fe chain through
+# every engine's chain 1, west to east, and one clk_reg chain
+export TDFE_SCAN_CHAINS = {clk_core u_engine0:0 u_engine1:0} {clk_core u_engine2:0 u_engine3:0} \
+  {clk_fe u_engine0:1 u_engine1:1 u_engine2:1 u_engine3:1} {clk_reg}
+
 # placement
 export PLACE_DENSITY = 0.60
 # The engines' abstracts block M1 to M6, so the placer's congestion estimate finds every tile above them

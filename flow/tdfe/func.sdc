@@ -70,11 +70,19 @@ set_input_delay {*}$reg -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wda
 set_output_delay {*}$reg -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# scan, idle in this mode
-set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 555 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan, idle in this mode, chains 0 and 1 on clk_core, 2 on clk_fe and 3 on clk_reg
+set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[0] scan_in[1]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1]}]
+set_output_delay {*}$core -max 555 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
+set_input_delay {*}$fe -max 833 [get_ports {scan_in[2]}]
+set_input_delay {*}$fe -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$fe -max 833 [get_ports {scan_out[2]}]
+set_output_delay {*}$fe -min 0 [get_ports {scan_out[2]}]
+set_input_delay {*}$reg -max 5000 [get_ports {scan_in[3]}]
+set_input_delay {*}$reg -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$reg -max 5000 [get_ports {scan_out[3]}]
+set_output_delay {*}$reg -min 0 [get_ports {scan_out[3]}]
 
 # resets
 # The reset ports are asynchronous and each reaches only its reset synchronizer, which releases on its own clock.

@@ -35,11 +35,19 @@ set core [at_mean_arrival clk_core]
 set fe [at_mean_arrival clk_fe]
 set reg [at_mean_arrival clk_reg]
 
-# scan chains
-set_input_delay {*}$core -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan chains, 0 and 1 on clk_core, 2 on clk_fe and 3 on clk_reg
+set_input_delay {*}$core -max 5000 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$core -max 5000 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
+set_input_delay {*}$fe -max 5000 [get_ports {scan_in[2]}]
+set_input_delay {*}$fe -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$fe -max 5000 [get_ports {scan_out[2]}]
+set_output_delay {*}$fe -min 0 [get_ports {scan_out[2]}]
+set_input_delay {*}$reg -max 5000 [get_ports {scan_in[3]}]
+set_input_delay {*}$reg -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$reg -max 5000 [get_ports {scan_out[3]}]
+set_output_delay {*}$reg -min 0 [get_ports {scan_out[3]}]
 
 # functional ports, held by the tester during shift
 set_input_delay {*}$fe -max 5000 [get_ports {sym_valid sym_data[*] tap_valid tap_data[*] err_ready}]

@@ -22,6 +22,9 @@ export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(ENGINE)/pdn.tcl
 export IO_CONSTRAINTS = $(ENGINE)/pins.tcl
 
+# scan, one chain per clock domain, in port order
+export TDFE_SCAN_CHAINS = clk_core clk_fe
+
 # placement
 export PLACE_DENSITY = 0.62
 
