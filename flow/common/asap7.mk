@@ -45,8 +45,8 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree, repaired in each level's own hook after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
-# Repair aims past zero by the freeze margins less what routing gave back on the first routed engine
-# (hold fell by 15 ps from global routing to sign-off, setup rose by 20 to 45 ps).
+# Repair aims past zero, toward the freeze margins of 50 ps setup at SS and 10 ps hold at FF, because the
+# first routed engine lost 5 ps of hold and 69 ps of setup from global routing to sign-off.
 export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 30
 

@@ -2,7 +2,8 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
 TOP = $(TDFE_ROOT)/flow/tdfe
-ENGINE_VIEWS = $(TDFE_ROOT)/build/flow/tdfe_engine/views
+# ENGINE_VIEWS can name a copy of the engine's views, so that a trial doesn't see them change.
+ENGINE_VIEWS ?= $(TDFE_ROOT)/build/flow/tdfe_engine/views
 
 export DESIGN_NAME = tdfe
 export DESIGN_NICKNAME = tdfe
