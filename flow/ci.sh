@@ -55,6 +55,9 @@ step top-function signoff run signoff/tdfe.toml --only lock,design,bench --out b
 # They share no file with the flow, so they run beside it, and CI stays near 20 minutes.
 begin top-mutants signoff run signoff/tdfe.toml --only mutants --out build/ci/top-mutants
 
+# line and branch coverage of both levels' RTL through the top's bench, from RTL freeze on
+begin top-coverage signoff run signoff/tdfe.toml --only coverage --out build/ci/top-coverage
+
 # engine flow through global placement, with its checks
 step engine-gplace make engine-gplace
 step engine-check make engine-check
@@ -66,6 +69,7 @@ step top-netlist make top-netlist
 step top-early signoff run signoff/tdfe.toml --early $top_results/1_2_yosys.v --out build/ci/top-early
 
 collect top-mutants
+collect top-coverage
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
