@@ -23,8 +23,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # scan enable held low at sign-off
-if {![info exists ::env(TDFE_FLOW)]} {
-  # The flow leaves scan_en free, so that repair buffers its net to the clock gates' test enables.
+# The flow leaves scan_en free, so that repair buffers its net to the scan flops and clock gates for slew, and
+# doesn't time it: sign-off holds it at 0 in this mode and gives it half of the 10 ns period in shift mode.
+if {[info exists ::env(TDFE_FLOW)]} {
+  set_false_path -from [get_ports scan_en]
+} else {
   set_case_analysis 0 [get_ports scan_en]
 }
 
