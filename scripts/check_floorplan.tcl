@@ -17,7 +17,7 @@ proc check {name ok detail} {
 # Return the value of a setting of the form 'NAME = value' in a file; stop if it is missing.
 proc setting {file name} {
   set handle [open $file]
-  set text [read $handle]
+  set text [string map [list "\\\n" " "] [read $handle]]
   close $handle
   if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*\"?(\[^\"\\n\]*?)\"?\\s*$" $text -> value]} {
     error "$file sets no $name"
@@ -27,6 +27,7 @@ proc setting {file name} {
 
 set level $::env(TDFE_LEVEL)
 set config $::env(TDFE_CONFIG)
+puts "check_floorplan: $level from $::env(TDFE_ODB)"
 read_db $::env(TDFE_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -67,6 +68,13 @@ foreach bterm [$block getBTerms] {
 }
 check pin_layers [expr {$high_pins == 0}] "$high_pins signal pin shapes above $top_layer"
 
+# routed nets, which only a routed database has
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { incr routed }
+}
+puts "check_floorplan: $routed routed nets"
+
 # outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -85,7 +93,8 @@ if {[llength $keepout]} {
   set ky0 [expr {[$die yMax] + round($y0 * $dbu)}]
   set kx1 [expr {[$die xMin] + round($x1 * $dbu)}]
   set ky1 [expr {[$die yMax] + round($y1 * $dbu)}]
-  set keepout_area [expr {[um [expr {$kx1 - $kx0}]] * [um [expr {$ky1 - $ky0}]]}]
+  set keepout_area [expr {[um [expr {min($kx1, [$core xMax]) - max($kx0, [$core xMin])}]] * \
+    [um [expr {min($ky1, [$core yMax]) - max($ky0, [$core yMin])}]]}]
   set inside 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -123,19 +132,45 @@ if {[llength $keepout]} {
     }
   }
   check keepout_grid [expr {![llength $crossing]}] "grid shapes in the keep-out on {[lsort -unique $crossing]}"
+
+  # signal wires in the keep-out, once routed
+  set inside {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[[$shape cget -layer] getName] in {M8 V8 M9}} continue
+        if {[$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0} {
+          lappend inside [$net getName]
+        }
+      }
+    }
+  }
+  if {$routed} {
+    set inside [lsort -unique $inside]
+    check keepout_wires [expr {![llength $inside]}] "[llength $inside] of $routed routed nets in the keep-out [lrange $inside 0 2]"
+  }
 }
 
 # utilization: cells without fill, macros and partitions, over the core less the keep-out
-set cell_area 0.0
+set areas [dict create cells 0.0 blocks 0.0 fill 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isFiller]} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set kind [expr {[$master isFiller] ? "fill" : [$master isBlock] ? "blocks" : "cells"}]
+  dict set areas $kind [expr {[dict get $areas $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - $keepout_area}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
-check utilization [expr {abs($utilization - $target_utilization) <= 5.0}] \
-  "[format %.1f $utilization]% for $target_utilization% within 5 points"
+set utilization [expr {100.0 * ([dict get $areas cells] + [dict get $areas blocks]) / $core_area}]
+check utilization [expr {abs($utilization - $target_utilization) <= 5.0}] [format \
+  "%.1f%% for %.1f%% within 5 points, %s: cells %.0f, macros and partitions %.0f, over %.0f um2; fill %.0f um2 left out" \
+  $utilization $target_utilization [expr {$routed ? "routed" : "not routed"}] [dict get $areas cells] \
+  [dict get $areas blocks] $core_area [dict get $areas fill]]
 
 # pin sides
 set misplaced {}
@@ -203,6 +238,8 @@ if {$level eq "tdfe"} {
   }
   check channel_mouths [expr {![llength $astray]}] "[llength $astray] pins outside their channel [lrange $astray 0 4]"
 }
+
+source [file join [file dirname [info script]] check_chains.tcl]
 
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }
