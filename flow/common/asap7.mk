@@ -47,7 +47,7 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 # Repair aims past zero, toward the freeze margins of 50 ps setup at SS and 10 ps hold at FF, because the
 # first routed engine lost 5 ps of hold and 69 ps of setup from global routing to sign-off.
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 30
 
 # routing

@@ -207,6 +207,33 @@ proc scan_serpentine {units} {
   return $ordered
 }
 
+# Keep the flops of each clock net together, each group in bands and the groups in bands of their centres.
+# A shift path between a gated and a free branch of the tree needs hold buffers for the skew between them,
+# so a chain crosses between clock nets only once per group.
+proc scan_order {units} {
+  set groups [dict create]
+  foreach unit $units {
+    set first [lindex [lindex $unit 2] 0]
+    dict lappend groups [[[$first findITerm CLK] getNet] getName] $unit
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set x 0
+    set y 0
+    foreach unit $members {
+      incr x [lindex $unit 0]
+      incr y [lindex $unit 1]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
+  }
+  set ordered {}
+  foreach centre [scan_serpentine $centres] {
+    lappend ordered {*}[scan_serpentine [dict get $groups [lindex $centre 2]]]
+  }
+  return $ordered
+}
+
 # stitch each chain
 set latch_master [$scan_db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$scan_db findMaster BUFx2_ASAP7_75t_R]
@@ -221,7 +248,7 @@ for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan_stitch: no port pair for chain $chain"
   }
-  set units [scan_serpentine [expr {[dict exists $chain_units $chain] ? [dict get $chain_units $chain] : {}}]]
+  set units [scan_order [expr {[dict exists $chain_units $chain] ? [dict get $chain_units $chain] : {}}]]
 
   # flops of this level
   set previous [$scan_in getNet]

@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TDFE_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair on the macros' 50 ps hold needs more buffers than the default fifth of the cells.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect
