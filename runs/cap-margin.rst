@@ -1,0 +1,142 @@
+Timing with M1 to M4 capacitance raised by 10%, trial
+=====================================================
+
+The kit update raises M1 to M4 capacitance by 10% (design review, R5), so both
+routed levels are timed that way at RTL freeze. ``scripts/cap_margin.sh``
+extracts a level's ``6_final.odb`` with OpenROAD's ``extract_parasitics`` twice,
+with the kit's rules and with a raised copy, measures what changed, and times
+both SPEFs at SS and FF with the level's sign-off constraints. The top is timed
+with the engine's views, as its sign-off times it. The raised SPEFs of both
+levels can then go to ``scripts/flat_timing.sh`` for the chip.
+
+Raised rules
+------------
+
+``scripts/kit_update/rules.tcl`` writes the copy, and the kit update's ECO will
+use the same script. In the OpenRCX rules (``rcx_patterns.rules``) each layer
+has resistance tables (``RESOVER``) and capacitance tables for wires over,
+under, between (``OVERUNDER``) and diagonal to other layers. A capacitance row
+holds distance, coupling, fringe to ground and resistance. The script multiplies
+the coupling and fringe columns of every capacitance table of Metal 1 to 4 and
+leaves resistance and the tables of M5 and up as they are. A table of a layer
+gives that layer's wires their capacitance, also to wires above or below, so
+an M5 wire over M4 keeps its value. The platform's ``setRC.tcl`` carries one
+capacitance per layer for the flow's estimates, and the rules file is the only
+input of extraction.
+
+.. code-block:: text
+
+   rules: build/hC/cap-engine/raised.rules has the capacitance of Metal 1 to 4 times 1.10, 86 tables, 1048 rows
+
+With a factor of 1.0 the copy equals the kit's file byte for byte.
+
+Measurement on the old engine
+-----------------------------
+
+The trial ran on a copy of the old routed engine (RTL eb1f675,
+``build/old-engine/6_final.odb``), so the figures are a trial of the script,
+not the freeze result. The nominal SPEF equals the flow's ``6_final.spef`` apart
+from its date, and its 64.576 pF of wire capacitance is sign-off's figure for
+this database. Nets are sorted by the layers of their routed wire:
+
+.. code-block:: text
+
+   cap_margin: M1_M4     40213 nets, wire capacitance 28.289 pF to 31.118 pF, x1.1000 (ground x1.1000, coupling x1.1000), 3 nets outside the range
+     u_context_memory/g_macro[1].u_sram/net3355         M1_M4    0.00652 pF to 0.00728 pF, x1.1154
+     u_symbol_buffer/_0006_                             M1_M4    0.00207 pF to 0.00239 pF, x1.1507
+     u_tap_memory/_0063_                                M1_M4    0.00823 pF to 0.00926 pF, x1.1252
+   cap_margin: above_M4   4255 nets, wire capacitance 36.287 pF to 38.111 pF, x1.0502 (ground x1.0538, coupling x1.0479), 0 nets outside the range
+   cap_margin: 0 nets changed resistance, 0 nets have no routed wire
+
+Nets routed on M1 to M4 alone rise by exactly 10%, ground and coupling alike,
+nets that also use M5 and M6 by 5%, and no resistance changes. The three nets
+outside the range are cases of the extractor's 0.1 fF coupling threshold.
+``u_symbol_buffer/_0006_`` has a coupling of 0.0956 fF that the nominal
+extraction grounds onto the other net, and the raised one, at 0.105 fF, keeps
+on both. The script therefore holds the M1 to M4 total to the factor within
+0.1% and lets one net in a thousand stand outside 0.2%.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Clock
+     - WNS nominal (ps)
+     - WNS raised (ps)
+     - Change (ps)
+     - TNS nominal (ps)
+     - TNS raised (ps)
+   * - setup, SS
+     - ``clk_core``
+     - -68.5
+     - -86.0
+     - -17.5
+     - -591.3 (18 endpoints)
+     - -1206.9 (62 endpoints)
+   * - setup, SS
+     - ``clk_fe``
+     - 581.7
+     - 573.8
+     - -7.9
+     - 0
+     - 0
+   * - hold, FF
+     - ``clk_core``
+     - -0.5
+     - -0.6
+     - -0.1
+     - -0.5
+     - -0.6
+   * - hold, FF
+     - ``clk_fe``
+     - 7.8
+     - 8.5
+     - +0.7
+     - 0
+     - 0
+
+The nominal figures equal sign-off's (-68.531 ps and -0.473 ps). The worst
+setup endpoint, ``u_adder_tree/partial_rows[147]``, stays the worst and loses
+17.5 ps, about half of the 30 to 35 ps that the plan
+estimated for a wire-heavy path, since only 44% of this engine's wire
+capacitance lies on M1 to M4 alone. On this database the ECO would have to
+recover 86.0 ps of setup at SS and 0.6 ps of hold at FF. The whole run took
+2 minutes 9 s, of which the two extractions, run side by side, took 32 s.
+
+Inputs that fail
+----------------
+
+.. code-block:: text
+
+   rules cut in the middle of a table:
+   rules: FAIL: line 1001: '' is not a row of four numbers
+   cap_margin: FAIL: rules not written                                           exit 2
+
+   a database that does not exist:
+   cap_margin: FAIL: missing or empty input 'build/hC/no_such_6_final.odb'       exit 2
+
+   the top's clock-tree database, which has no routing:
+   [WARNING RCX-0107] Nothing is extracted out of 32123 nets!
+   cap_margin: FAIL: no SPEF written to build/hC/cap-top-cts/nominal.spef        exit 2
+
+Not run
+-------
+
+The top, which is not routed yet, so its timing step with the engine's views
+has not run. The freeze runs, on the final databases, are:
+
+.. code-block:: text
+
+   scripts/cap_margin.sh --level tdfe_engine --odb build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.odb
+   scripts/cap_margin.sh --level tdfe --odb build/flow/tdfe/results/asap7/tdfe/base/6_final.odb \
+     --views build/flow/tdfe_engine/views
+   scripts/flat_timing.sh --out build/flat_timing/raised \
+     --top build/flow/tdfe/results/asap7/tdfe/base/6_final.v --top-spef build/cap_margin/tdfe/raised.spef \
+     --engine build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.v \
+     --engine-spef build/cap_margin/tdfe_engine/raised.spef
+
+The engine's views stay nominal in the second run, so its figure covers the
+top's wires alone, and the flat run covers both levels.
