@@ -34,7 +34,7 @@ module engine_head (
   localparam int WIDTH = 28;
 
   // load the head taps at a burst start
-  logic [15:0] head_tap [1:24];
+  logic [24:1][15:0] head_tap;
   logic [15:0] tap1;
   logic [15:0] tap12;
   logic [15:0] tap24;
@@ -104,8 +104,8 @@ module engine_head (
   logic                latched_follows;
   logic                use_follows;
   logic                lane_clk;
-  logic [15:0]         lane_tap [5];
-  logic [2:0]          lane_decision [5];
+  logic [4:0][15:0]    lane_tap;
+  logic [4:0][2:0]     lane_decision;
   logic                add_step;
   logic                add_first;
   logic [22*WIDTH-1:0] shared_rows;
