@@ -22,9 +22,13 @@ ci-flow: engine-gplace
 ci:
 	flow/ci.sh
 
-# every level from RTL to GDS, then sign-off at each
+# every level from RTL to GDS, then sign-off at each and the project's own checks
+# Every step runs even when one before it fails, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) engine-finish engine-views top-finish
-	signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine
-	signoff run signoff/tdfe.toml --out build/signoff/tdfe
+	status=0; \
+	signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine || status=1; \
+	signoff run signoff/tdfe.toml --out build/signoff/tdfe || status=1; \
+	WORK=$(WORK) scripts/own_checks.sh || status=1; \
+	exit $$status

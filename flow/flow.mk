@@ -12,11 +12,15 @@ RTL_DIR ?= rtl
 ENGINE_RTL ?= $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/engine/*.sv))
 TOP_RTL ?= $(ENGINE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
+# The top reads the engine views of the same work folder.
+ENGINE_VIEWS ?= $(CURDIR)/$(WORK)/tdfe_engine/views
+
 # ORFS make command for a level
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK)/$(1) TDFE_ROOT=$(CURDIR) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(2))"
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(2))" \
+  ENGINE_VIEWS=$(ENGINE_VIEWS)
 results = $(WORK)/$(1)/results/asap7/$(1)/base
 
 # result, ORFS targets and ORFS stage names of each stage
@@ -88,7 +92,7 @@ $(2)-finish: $(WORK)/$(1)/finish.done
 $(2)-check: $(WORK)/$(1)/gplace.done
 	$(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
 	  TDFE_ODB=$(CURDIR)/$(call results,$(1))/$(CHECK_STAGE).odb
-$(2)-check-floorplan: $(WORK)/$(1)/gplace.done
+$(2)-check-floorplan: $(WORK)/$(1)/$(if $(filter 6_final,$(CHECK_STAGE)),finish,gplace).done
 	TDFE_LEVEL=$(1) TDFE_CONFIG=flow/$(1)/config.mk TDFE_LIMITS=signoff/$(1).limits.toml \
 	  TDFE_ODB=$(call results,$(1))/$(CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef
@@ -124,3 +128,14 @@ engine-views: $(WORK)/tdfe_engine/views.done
 
 .PHONY: FORCE
 FORCE:
+
+# clock skew at the port registers: the engine's insertion delay, then the top's registers that face it
+.PHONY: engine-port-skew top-port-skew
+engine-port-skew: $(WORK)/tdfe_engine/finish.done
+	$(call orfs,tdfe_engine,$(ENGINE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
+	  TDFE_LEVEL=tdfe_engine TDFE_ODB=$(CURDIR)/$(call results,tdfe_engine)/6_final.odb \
+	  TDFE_INSERTION=$(CURDIR)/$(WORK)/tdfe_engine/insertion.txt
+top-port-skew: engine-port-skew $(WORK)/tdfe/finish.done
+	$(call orfs,tdfe,$(TOP_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
+	  TDFE_LEVEL=tdfe TDFE_ODB=$(CURDIR)/$(call results,tdfe)/6_final.odb \
+	  TDFE_INSERTION=$(CURDIR)/$(WORK)/tdfe_engine/insertion.txt
