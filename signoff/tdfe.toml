@@ -122,3 +122,45 @@ sources.VSS = [
   ["M9", 48.28, 202.1], ["M9", 134.68, 202.1], ["M9", 221.08, 202.1], ["M9", 307.48, 202.1], ["M9", 393.88, 202.1], ["M9", 480.28, 202.1],
   ["M9", 566.68, 202.1], ["M9", 653.08, 202.1], ["M9", 739.48, 202.1], ["M9", 825.88, 202.1]
 ]
+
+# resets in shift mode, where the reset pins are held by the tester and reach only their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, released by one reset synchronizer per domain; scan has no reset bypass"
+
+# clock domain crossings of the top's own logic
+# Synthesis shares the top bit of a Gray pointer with the binary count beside it, so the count appears as a source.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_error_return.g_fifo[*].u_fifo.read_gray", "u_error_return.g_fifo[*].u_fifo.read_pointer",
+        "u_error_return.g_fifo[*].u_fifo.write_gray", "u_error_return.g_fifo[*].u_fifo.write_pointer",
+        "u_tap_staging.u_fifo.read_gray", "u_tap_staging.u_fifo.read_pointer",
+        "u_tap_staging.u_fifo.write_gray", "u_tap_staging.u_fifo.write_pointer",
+        "u_register_port.acknowledge", "u_register_port.request", "u_reset.engines_ready_core"]
+reason = "Gray pointers of the tap and error FIFOs, the register port's request and acknowledge levels, and the engines' ready level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_staging.u_fifo.g_entry[*].entry"]
+to = ["u_tap_staging.u_fifo.word_data"]
+reason = "tap FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.address_pin", "u_register_port.wdata_pin", "u_register_port.write_pin"]
+to = ["u_register_port.access_address", "u_register_port.access_wdata", "u_register_port.access_write"]
+reason = "register access fields, held stable by the four-phase handshake and taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "read data, held until the request falls and taken when the synchronized acknowledge rises"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch where each scan chain enters an engine's chain, open while the launching clock is low, so that the engine's first flop takes the data half a cycle after the launching edge"

@@ -14,8 +14,9 @@ module top_output_merge (
   logic [3:0]       push;
   logic [3:0]       pop;
   logic [3:0][1:0]  count;
-  logic [3:0][15:0] first;
-  logic [3:0][15:0] second;
+  logic [3:0][11:0] first;
+  logic [3:0][11:0] second;
+  logic [3:0][11:0] engine_byte;
   logic [1:0]       next_engine;
   logic [1:0]       pick;
   logic             found;
@@ -24,6 +25,14 @@ module top_output_merge (
   logic             spare_valid;
   logic [15:0]      spare_data;
   logic             port_free;
+
+  // keep the engine's segment flag and 3-bit channel with the byte
+  // The engine holds bits 15:14 and 12:11 low, so they are not stored.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      engine_byte[e] = {engine_data[e][13], engine_data[e][10:0]};
+    end
+  end
 
   // hold two bytes per engine
   // Two entries let the ready toward the engine come from a register at full rate.
@@ -49,13 +58,13 @@ module top_output_merge (
         if (count[e] == 2'd2) begin
           first[e] <= second[e];
         end else begin
-          first[e] <= engine_data[e];
+          first[e] <= engine_byte[e];
         end
       end else if (push[e] & (count[e] == 2'd0)) begin
-        first[e] <= engine_data[e];
+        first[e] <= engine_byte[e];
       end
       if (push[e]) begin
-        second[e] <= engine_data[e];
+        second[e] <= engine_byte[e];
       end
     end
   end
@@ -83,10 +92,7 @@ module top_output_merge (
   end
 
   // add the engine number to the channel
-  always_comb begin
-    byte_word = first[pick];
-    byte_word[12:11] = pick;
-  end
+  assign byte_word = {2'd0, first[pick][11], pick, first[pick][10:0]};
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
