@@ -19,3 +19,6 @@ engine-route-1,tdfe_engine,detailed route and sign-off timing,-68.5,,-0.5,0,0,55
 engine-grt-1,tdfe_engine,global route and repair,0.2,0,4.2,0,,5568,43553,eb1f675,67802cf,engine-route.rst
 engine-route-1,tdfe_engine,GDS and full sign-off,-68.5,-591.3,-0.5,0,0,5568,43553,eb1f675,9d0663b,engine-route.rst
 top-cts-1,tdfe,clock tree and repair,-99.7,-232.3,15.0,,,3849,31672,93b27aa,9d0663b,top-place.rst
+top-cts-2-old,tdfe,clock tree before repair (old hooks),-681.3,-114427.1,-136.1,,,4027,27510,ffa7d58,ffa7d58,top-clock.rst
+top-cts-2-tree,tdfe,clock tree before repair,-783.7,-102070.5,-153.3,,,4037,27541,ffa7d58,ac839df,top-clock.rst
+top-cts-2,tdfe,clock tree and repair (stopped in hold repair),-319.6,-183005.8,-108.7,,,,,ffa7d58,ac839df,top-clock.rst
