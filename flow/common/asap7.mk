@@ -36,7 +36,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TDFE_ROOT)/flow/common/scan_stitch.tcl
 export TDFE_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
 
 # placement, with the supply pins of repair buffers joined after each step
-export POST_GLOBAL_PLACE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TDFE_ROOT)/flow/common/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TDFE_ROOT)/flow/common/place_post.tcl
 export POST_RESIZE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
 export GPL_TIMING_DRIVEN = 1
