@@ -14,9 +14,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
 # M8 and M9 carry the bumps' current along the strip, so they are wide and dense: M8 at its widest, and M9 at
-# twice that, which a resistor estimate puts at 1.1 to 1.4% of drop against 2.8 to 3.2% at a 21.6 um pitch.
+# nearly twice that, which a resistor estimate puts at 1.1 to 1.4% of drop against 2.8 to 3.2% at a 21.6 um pitch.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.6 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 3.6 -spacing 1.6 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
