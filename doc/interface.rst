@@ -281,7 +281,10 @@ top-level channel.
      - out
      - clk_fe
      - Bit c: channel c's FIFO has room for at least 8 more symbols. Low
-       during reset and until the memories are cleared.
+       during reset and until the memories are cleared. A symbol shows in
+       the bit three cycles after it is taken, and the top sends a symbol of
+       channel c only if the bit was high three cycles before, so at most
+       six symbols of the channel are in flight beyond what the bit counts.
    * - ``tap_avail[7:0]``
      - in
      - clk_core

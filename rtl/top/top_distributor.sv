@@ -25,9 +25,12 @@ module top_distributor (
   logic [2:0]            count;
   logic [2:0]            count_next;
   logic [22:0]           head_data;
-  logic [1:0]            head_engine;
   logic [31:0]           space;
   logic                  dispatch;
+  logic [3:0]            send;
+  logic [2:0]            remaining;
+  logic [22:0]           next_data;
+  logic                  next_dispatch;
 
   // capture the port
   always_ff @(posedge clk_fe) begin
@@ -55,10 +58,25 @@ module top_distributor (
     end
   end
 
-  // send the head when its channel has room
+  // decide the next dispatch early
+  // The send flags drive the engines' clock gates straight from flops, because those gates take an early clock at
+  // the far end of the strip. The dispatch flag repeats their OR beside the queue pointers.
   assign head_data = queue[head];
-  assign head_engine = head_data[20:19];
-  assign dispatch = (count != 3'd0) & space[head_data[20:16]];
+  assign remaining = count - {2'b00, dispatch};
+  assign next_data = (remaining == 3'd0) ? input_data : queue[head + {1'b0, dispatch}];
+  assign next_dispatch = (count_next != 3'd0) & space[next_data[20:16]];
+
+  always_ff @(posedge clk_fe) begin
+    if (!link_fe_reset_n) begin
+      dispatch <= 1'b0;
+      send <= '0;
+    end else begin
+      dispatch <= next_dispatch;
+      for (int e = 0; e < 4; e++) begin
+        send[e] <= next_dispatch & (next_data[20:19] == 2'(e));
+      end
+    end
+  end
 
   // store arriving symbols
   always_ff @(posedge clk_fe) begin
@@ -96,9 +114,7 @@ module top_distributor (
     if (!link_fe_reset_n) begin
       engine_valid <= '0;
     end else begin
-      for (int e = 0; e < 4; e++) begin
-        engine_valid[e] <= dispatch & (head_engine == 2'(e));
-      end
+      engine_valid <= send;
     end
   end
 
@@ -109,7 +125,7 @@ module top_distributor (
 
     tdfe_clock_gate u_gate (
       .clk         (clk_fe),
-      .enable      (dispatch & (head_engine == 2'(e))),
+      .enable      (send[e]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -27,6 +27,7 @@ bench() {
   [ "$result" = "BENCH PASS" ] || failed=$((failed + 1))
 }
 
+bench top_distributor_tb rtl/common/tdfe_clock_gate.sv rtl/top/top_distributor.sv tests/unit/top/top_distributor_tb.sv
 bench top_tap_staging_tb rtl/common/tdfe_sync.sv rtl/common/tdfe_clock_gate.sv rtl/common/tdfe_sram_256x64.sv \
   rtl/macros/fakeram_256x64.sv \
   rtl/top/top_tap_fifo.sv rtl/top/top_tap_staging.sv tests/unit/top/top_tap_staging_tb.sv
