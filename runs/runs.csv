@@ -22,3 +22,7 @@ top-cts-1,tdfe,clock tree and repair,-99.7,-232.3,15.0,,,3849,31672,93b27aa,9d06
 top-cts-2-old,tdfe,clock tree before repair (old hooks),-681.3,-114427.1,-136.1,,,4027,27510,ffa7d58,ffa7d58,top-clock.rst
 top-cts-2-tree,tdfe,clock tree before repair,-783.7,-102070.5,-153.3,,,4037,27541,ffa7d58,ac839df,top-clock.rst
 top-cts-2,tdfe,clock tree and repair (stopped in hold repair),-319.6,-183005.8,-108.7,,,,,ffa7d58,ac839df,top-clock.rst
+engine-cts-4,tdfe_engine,clock tree and repair (scan_en timed),-128.7,-114180.0,,,,,,eb1f675,5269a22,engine-route-2.rst
+engine-cts-5,tdfe_engine,clock tree and repair (stopped in hold repair),30.6,,-38.0,,,,,eb1f675,a53b57c,engine-route-2.rst
+engine-grt-2,tdfe_engine,global route and repair,32.5,0,20.0,0,,,,eb1f675,ace51b9,engine-route-2.rst
+engine-route-2,tdfe_engine,GDS and full sign-off,32.9,0,0.8,0,0,5946.8,44633,eb1f675,ace51b9,engine-route-2.rst
