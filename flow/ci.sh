@@ -58,6 +58,9 @@ begin top-mutants signoff run signoff/tdfe.toml --only mutants --out build/ci/to
 # line and branch coverage of both levels' RTL through the top's bench, from RTL freeze on
 begin top-coverage signoff run signoff/tdfe.toml --only coverage --out build/ci/top-coverage
 
+# control outputs known after reset, in Icarus
+step four-state scripts/four_state/run.sh
+
 # engine flow through global placement, with its checks
 step engine-gplace make engine-gplace
 step engine-check make engine-check

@@ -30,7 +30,9 @@ module top_output_merge (
   // The engine holds bits 15:14 and 12:11 low, so they are not stored.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      engine_byte[e] = {engine_data[e][13], engine_data[e][10:0]};
+      logic [15:0] word;
+      word = engine_data[e];
+      engine_byte[e] = {word[13], word[10:0]};
     end
   end
 
@@ -92,7 +94,11 @@ module top_output_merge (
   end
 
   // add the engine number to the channel
-  assign byte_word = {2'd0, first[pick][11], pick, first[pick][10:0]};
+  always_comb begin
+    logic [11:0] picked;
+    picked = first[pick];
+    byte_word = {2'd0, picked[11], pick, picked[10:0]};
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
