@@ -164,3 +164,29 @@ reason = "read data, held until the request falls and taken when the synchronize
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch where each scan chain enters an engine's chain, open while the launching clock is low, so that the engine's first flop takes the data half a cycle after the launching edge"
+
+# inputs and outputs that the interface defines as unused
+[[allow]]
+what = "unread_input"
+names = ["sym_data[23]", "sym_data[24]", "sym_data[25]", "sym_data[26]", "sym_data[27]", "sym_data[28]", "sym_data[29]",
+         "sym_data[30]", "sym_data[31]", "tap_data[61]", "tap_data[62]", "tap_data[63]"]
+reason = "reserved bits of the symbol and tap words, which the interface ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]",
+         "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]",
+         "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+         "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the only writable registers, CH_CONFIG, hold two bits, so write data bits 31:2 are never stored"
+
+[[allow]]
+what = "constant_output"
+names = ["dec_data[14]", "dec_data[15]"]
+reason = "bits 15:14 of a decoded byte word are zero"
