@@ -3,10 +3,16 @@
 include = "signoff/tdfe.limits.toml"
 design = "design.json"
 
+# flow work folder, as make's WORK, and the engine's work and sign-off report that the top was built on
+[vars]
+work = "build/flow"
+engine_work = "build/flow/tdfe_engine"
+engine_signoff = "build/signoff/tdfe_engine/report.json"
+
 [files]
-synth = "build/flow/tdfe/results/asap7/tdfe/base/1_2_yosys.v"
-odb = "build/flow/tdfe/results/asap7/tdfe/base/6_final.odb"
-gds = "build/flow/tdfe/results/asap7/tdfe/base/6_final.gds"
+synth = "$work/tdfe/results/asap7/tdfe/base/1_2_yosys.v"
+odb = "$work/tdfe/results/asap7/tdfe/base/6_final.odb"
+gds = "$work/tdfe/results/asap7/tdfe/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,12 +25,12 @@ sdc = ["flow/tdfe/shift.sdc"]
 # the hardened engine, four copies
 [[macro]]
 name = "tdfe_engine"
-lef = "build/flow/tdfe_engine/views/tdfe_engine.lef"
-gds = "build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.gds"
-lib = { slow = "build/flow/tdfe_engine/views/tdfe_engine_slow.lib", typical = "build/flow/tdfe_engine/views/tdfe_engine_typical.lib", fast = "build/flow/tdfe_engine/views/tdfe_engine_fast.lib" }
+lef = "$engine_work/views/tdfe_engine.lef"
+gds = "$engine_work/results/asap7/tdfe_engine/base/6_final.gds"
+lib = { slow = "$engine_work/views/tdfe_engine_slow.lib", typical = "$engine_work/views/tdfe_engine_typical.lib", fast = "$engine_work/views/tdfe_engine_fast.lib" }
 # Each copy draws the power of the engine's whole run at its M6 supply pins. Named here, that run is the one of
 # make signoff, and no partial run under build/signoff can stand in for it.
-report = "build/signoff/tdfe_engine/report.json"
+report = "$engine_signoff"
 
 # macros, by their own simulation models
 [[macro]]

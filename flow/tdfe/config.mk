@@ -54,5 +54,9 @@ export POST_CTS_TCL = $(TOP)/clock_post.tcl
 # routing
 export MAX_ROUTING_LAYER = M7
 
+# GDS, with the engine's layout from the same work as its views
+ENGINE_GDS ?= $(ENGINE_VIEWS)/../results/asap7/tdfe_engine/base/6_final.gds
+export ADDITIONAL_GDS = $(ENGINE_GDS)
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP)/final_pre.tcl
