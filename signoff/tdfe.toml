@@ -3,6 +3,9 @@
 include = "signoff/tdfe.limits.toml"
 design = "design.json"
 
+# tools' time-outs, three times the default for the 890 um die and its four engines
+patience = 3
+
 # flow work folder, as make's WORK, and the engine's work and sign-off report that the top was built on
 [vars]
 work = "build/flow"
