@@ -18,6 +18,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # constraints that match nothing
+# Check the constraints as sign-off reads them, with scan_en held at 0, since the flow leaves it untimed.
+unset -nocomplain ::env(TDFE_FLOW)
 utl::teeStringBegin
 read_sdc $::env(TDFE_SDC)
 set sdc_log [utl::teeStringEnd]
