@@ -106,6 +106,29 @@ capacitance lies on M1 to M4 alone. On this database the ECO would have to
 recover 86.0 ps of setup at SS and 0.6 ps of hold at FF. The whole run took
 2 minutes 9 s, of which the two extractions, run side by side, took 32 s.
 
+Engine of the second routing
+----------------------------
+
+The same script on the engine of the second routing (engine-route-2, RTL
+eb1f675, the engine of the freeze), in 156 s:
+
+.. code-block:: text
+
+   scripts/cap_margin.sh --level tdfe_engine --odb build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.odb \
+     --out build/own/cap_margin/tdfe_engine
+   cap_margin: M1_M4     41896 nets, wire capacitance 30.505 pF to 33.556 pF, x1.1000 (ground x1.1000, coupling x1.1001), 8 nets outside the range
+   cap_margin: above_M4   3686 nets, wire capacitance 25.419 pF to 26.768 pF, x1.0530 (ground x1.0560, coupling x1.0511), 1 nets outside the range
+   check     clock       WNS nom   WNS +cap      delta      TNS nom     TNS +cap      delta
+   setup/SS  clk_core       32.9       13.8      -19.1          0.0          0.0       +0.0
+   setup/SS  clk_fe        504.9      491.5      -13.4          0.0          0.0       +0.0
+   hold/FF   clk_core        0.8       -0.4       -1.2          0.0         -0.4       -0.4
+   hold/FF   clk_fe         15.1       15.7       +0.6          0.0          0.0       +0.0
+
+The nominal figures equal sign-off's on the same database (+32.9 ps and
++0.8 ps). The raised capacitance costs 19.1 ps of setup and takes hold at FF
+to -0.4 ps, so the update's ECO starts from a deficit of 36 ps against the
+50 ps setup margin and 10.4 ps against the 10 ps hold margin on this engine.
+
 Inputs that fail
 ----------------
 
