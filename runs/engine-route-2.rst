@@ -124,8 +124,12 @@ The worst setup path runs from ``u_sequencer/phase_select[2]`` to the write
 data of context macro 0, and the worst hold path at FF from
 ``u_tap_memory/word_held[51]`` to a landing register. The remaining clock
 slews are all on the tap landing banks behind their clock gates
-(``u_tap_memory/g_landing[1].slot[52]`` worst), which the flow's repair does
-not judge at the typical corner. The nine data slews are on nets that
+(``u_tap_memory/g_landing[1].slot[52]`` worst). There the tree builder's
+leaf cluster spans 50 um: ``clkbuf_4_11__f_u_tap_memory/g_landing[1].gated_clk``
+(BUFx8) drives 11 flops between x = 102 and 152 um, because each landing bank
+feeds the write data of both tap macros. A smaller cluster diameter for the
+engine's tree (``CTS_CLUSTER_DIAMETER``) is the fix for the next build; the
+flow's repair does not judge clock slew at the typical corner. The nine data slews are on nets that
 detailed routing lengthened after the last repair. Both are left for an ECO
 on this database.
 
