@@ -69,7 +69,7 @@ define level
 $(call stage,$(1),netlist,,$(3),$(3) flow/$(1)/func.sdc $(wildcard flow/$(1)/synth_*.tcl))
 $(call stage,$(1),synth,netlist,$(3),,$(4))
 $(call stage,$(1),floorplan,synth,$(3),flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/common/scan_swap.tcl)
-$(call stage,$(1),gplace,floorplan,$(3),flow/$(1)/config.mk flow/common/scan_stitch.tcl)
+$(call stage,$(1),gplace,floorplan,$(3),flow/$(1)/config.mk flow/common/scan_stitch.tcl flow/common/place_pre.tcl flow/common/place_post.tcl)
 $(call stage,$(1),place,gplace,$(3),)
 $(call stage,$(1),cts,place,$(3),flow/common/macro_clocks.tcl flow/$(1)/func.sdc)
 $(call stage,$(1),grt,cts,$(3),)

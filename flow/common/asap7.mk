@@ -30,9 +30,9 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TIE_SEPARATION = 5
 
-# scan: flops swapped after the floorplan, chains stitched by location after the first placement
+# scan: flops swapped after the floorplan, chains stitched by location after global placement
+# (flow/common/place_post.tcl), which the engine reaches with every pin already fixed
 export POST_FLOORPLAN_TCL = $(TDFE_ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TDFE_ROOT)/flow/common/scan_stitch.tcl
 export TDFE_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
 
 # placement, with the supply pins of repair buffers joined after each step

@@ -20,7 +20,8 @@ export CORE_AREA = 1.08 1.08 213.732 118.26
 export MACRO_PLACEMENT_TCL = $(ENGINE)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(ENGINE)/pdn.tcl
-export IO_CONSTRAINTS = $(ENGINE)/pins.tcl
+# Pins are placed at fixed places in the floorplan, which also makes the flow skip its pin placer.
+export FOOTPRINT_TCL = $(ENGINE)/pins.tcl
 
 # scan, one chain per clock domain, in port order
 export TDFE_SCAN_CHAINS = clk_core clk_fe
