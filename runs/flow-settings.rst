@@ -38,9 +38,23 @@ set and why.
    * - ``SKIP_CTS_REPAIR_TIMING = 1``, repair in the clock hook
      - Port budgets count from the mean clock arrival, so the SDC is read again
        with ``::clock_tree_built`` set before repair.
-   * - ``HOLD_SLACK_MARGIN = 15`` ps
-     - 10 ps of hold at FF at freeze, plus the few picoseconds that flat timing
-       loses against a block timed alone.
+   * - ``HOLD_SLACK_MARGIN = 20`` ps, ``SETUP_SLACK_MARGIN = 30`` ps
+     - 10 ps of hold at FF at freeze, plus what routing and flat timing lose
+       against a block timed alone (the first routed engine lost 5 ps of hold
+       after global routing). 25 ps ran the engine's hold repair out of
+       buffers on scan shift paths (run record engine-route-2). The setup
+       margin brought the engine to +32.9 ps at sign-off; 50 ps is the freeze
+       target, so the next build repairs to 50.
+   * - ``scan_en`` untimed and dont-touch in global placement
+     - The flow puts a false path on ``scan_en`` (sign-off holds it at 0 in the
+       functional mode), so setup repair doesn't spend itself on 5,000 scan
+       enables, and the placer's buffering, which stopped with RSZ-2008 on that
+       net at the top, leaves it to repair.
+   * - Scan chains stitched after global placement, per clock net
+     - A chain crosses between a gated and a free branch of the tree once per
+       clock gate, so shift paths need few hold buffers. The engine's pins are
+       fixed in the floorplan, which makes the flow skip placement without
+       pins, so the stitch runs after global placement at both levels.
    * - Room at the macro pin edges
      - The fakeram inputs need about five hold buffers each, so the symbol
        files face each other across 12.96 um. The tap column is 60.48 um wide,

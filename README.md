@@ -9,75 +9,94 @@ holds the register port. Each engine runs a 256-tap feedback tail over history
 decisions, a 24-tap head per trellis state, and twelve interleaved 4-state
 decoders per channel with modulo metrics and register-exchange survivors.
 
-![Top level after placement: four engines along the south edge, the keep-out in the northwest corner](runs/pictures/top-place-3.png)
+![TOP_PICTURE_CAPTION](TOP_PICTURE)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
 findings with their fixes are in [doc/design_review.rst](doc/design_review.rst).
 Run records are in [runs/](runs/), with the table of runs in
-[runs/runs.csv](runs/runs.csv).
+[runs/runs.csv](runs/runs.csv) and the sign-off figures in
+[runs/signoff.csv](runs/signoff.csv).
+
+The design is not signed off. Both levels have been through a complete
+`signoff run`, and the misses are listed in [signoff/pending](signoff/pending)
+and below.
 
 ## Targets and measured results
 
 Every figure names its run (a row of `runs/runs.csv` or a `signoff` run) and
-the RTL commit. Timing before routing uses placement parasitics, and every
-figure that involves the SRAMs rests on their typical-only views (derated 10%),
-so those are estimates. A dash means not measured yet.
+the RTL commit. Every figure that involves the SRAMs rests on their
+typical-only views (derated 10%), so those are estimates, and so are the power
+and drop figures. Engine figures come from its second routing (engine-route-2,
+RTL eb1f675), top figures from its first routing (top-route-1, RTL bddd3e2),
+which was built on the engine of the first routing (see Status).
 
 | Target | Specification | Measured | Run, RTL |
 |---|---|---|---|
-| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench, 99521ef |
-| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | signoff bench, 99521ef |
-| RTL line and branch coverage | 90% each | 100% and 100% (1211 lines, 468 branches) | signoff coverage, 99521ef |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, 99521ef |
-| Engine instances | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 42,531 after tree and repair | engine-synth-2, engine-cts-3, eb1f675 |
-| Top instances (own level) | estimate 12,000, ceiling 24,000 | 25,416 placed | top-place-3, eb1f675 |
-| Engine outline | 1.8:1 at 52% | 214.8 x 119.3 um, 51.7% | engine-cts-3, eb1f675 |
-| Engine clk_core setup at SS | met (placed within 55 ps) | +108.1 ps placed, +3.8 ps after tree and repair | engine-place-4, engine-cts-3, eb1f675 |
-| Engine hold (flow, both corners) | met | +15.0 ps after repair | engine-cts-3, eb1f675 |
-| Engine routed, sign-off setup at SS / hold at FF | met | -68.5 ps / -0.5 ps (estimate: SRAM views typical only) | engine-route-1, eb1f675 |
-| Top clk_core / clk_fe / clk_reg setup at SS, placed | within 55 / 83 / 500 ps | +105.9 / -8.3 / +4532.5 ps | top-place-3, eb1f675 |
-| Top outline and utilization | 54% | 891.5 x 231.4 um, 53.7% | top-place-3, eb1f675 |
-| Channels between engines | at most 12 um | at most 10.02 um | top-place-3 floorplan check |
-| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | empty, blocked on M1 to M7 | top-place-3 floorplan check |
-| SLVT share of instances | at most 25% | 0% at both levels | check-slvt, engine-cts-3 and top-place-3, eb1f675 |
-| Static IR drop | 1.5% engine + 1.5% top | - | - |
-| Freeze margins | 50 ps setup at SS, 10 ps hold at FF | - | - |
+| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench, a3722d5 |
+| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | signoff bench, a3722d5 |
+| RTL line and branch coverage | 90% each | 100% and 100% (1219 lines, 472 branches) | signoff coverage, bddd3e2 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, bddd3e2 (top), engine-route-2 sign-off |
+| Engine cells | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 44,633 routed | engine-route-2, eb1f675 |
+| Top cells (own level) | estimate 12,000, ceiling 24,000 | TOP_CELLS | top-route-1, bddd3e2 |
+| Engine outline and utilization | 1.8:1 at 52% | 214.8 x 119.3 um (1.800:1), 53.7% routed | engine-route-2, own floorplan check |
+| Top outline and utilization | 54% | TOP_UTIL | top-route-1, own floorplan check |
+| Engine setup at SS / hold at FF | met | +32.9 ps / +0.8 ps | engine-route-2 sign-off |
+| Top setup at SS / hold at FF | met | TOP_SLACK | top-route-1 sign-off |
+| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +32.9 / +0.8 ps (missed), top TOP_MARGIN | sign-off runs above |
+| Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.8 ps (-19.1), hold -0.4 ps (-1.2) | cap-margin on engine-route-2 |
+| Flat timing of the chip, setup at SS / hold at FF | met | FLAT_TIMING | flat-timing on top-route-1 |
+| Clock-pin slew at TT | at most 60 ps | engine 110.75 ps on 89 gated pins (missed), top TOP_CLOCK_SLEW | sign-off runs above |
+| Data slew at SS | at most 320 ps | engine 385 ps on 9 pins (missed), top TOP_SLEW | sign-off runs above |
+| Skew at port registers | within sign-off's bar | engine 31.1 ps clk_core, 35.0 ps clk_fe at SS (bars 55.5, 83.3) | engine-route-2 sign-off |
+| Engine against top registers across the boundary | balanced | PORT_SKEW | port-skew on top-route-1 |
+| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.90% VDD, 0.83% VSS; top TOP_IR | sign-off runs above |
+| Power at TT on the workload | - | engine 60.6 mW; chip TOP_POWER | sign-off runs above |
+| Channels between engines | at most 12 um | TOP_CHANNELS | top-route-1 floorplan check |
+| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | TOP_KEEPOUT | top-route-1 floorplan check |
+| SLVT share of instances | at most 25% | 0% at both levels | check-slvt on engine-route-2 and top-route-1 |
+| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass | shift_sim on engine-route-2 |
+| Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
+| DRC and LVS | no class beyond a stock block's | engine pass (LVS by connectivity, the kit has no deck); top TOP_DRC | sign-off runs above |
 
 ## Status
 
-Closed at this commit: the specification, the bit-exact reference model, the
-full RTL of both levels, and the self-checking testbench, which passes on the
-RTL with 100% line and branch coverage and passes the mutant check at both
-levels. Both levels are placed on their designed floorplans at the
-specification's clocks, within 5% of each period at the slow corner.
+RTL freeze is declared at commit a3722d5. From there on, an RTL change needs a
+reason from a report, a review or a failing test. The last changes before the
+freeze came from the runs: the head's tap and lane registers were declared
+packed, so that sign-off's rtl check pairs them by name (runs/power-ir.rst),
+the distributor decides each dispatch a cycle ahead (runs/top-dispatch.rst),
+and the output merge no longer stores the byte bits that the engine holds low.
+Line and branch coverage now runs in CI.
+
+The routed databases of this pass predate the freeze at both levels. The
+engine was routed from eb1f675, which differs from the frozen RTL only in the
+three declarations of the head, and its netlist proves equal to the frozen RTL
+in sign-off's rtl check. The top was routed from bddd3e2, which differs from
+the frozen RTL only in how two assignments of the output merge are written, so
+that Icarus can elaborate them.
 
 Open:
 
-- Nothing is signed off, and no level has been through a complete
-  `signoff run`. The engine is routed with no router violations and streamed
-  to GDS (RTL eb1f675). Sign-off's timing and layout groups on it pass
-  placement, grid, macros, routing, parasitics, corners, constraints and
-  exceptions, and fail setup at SS by 68.5 ps (18 endpoints, history window to
-  adder tree), hold at FF by 0.5 ps, clock-pin slew behind clock gates (330 ps
-  against 60 at TT) and the slew of the unbuffered `scan_en` net
-  (runs/engine-route-signoff.rst). The top is placed but not routed.
-- The top was placed with the engine's views from its clock-tree database,
-  not yet from a routed engine, and from RTL eb1f675. The early run of that
-  placement fails on 28 top flops behind the engine's constant
-  `err_data[31:25]`, which commit 052274c removes.
-- Scan chains are not in the flow yet, so both levels were placed without
-  scan flops and their area is not in the utilization figures. The swap and stitch scripts
-  (`flow/common/scan_*.tcl`) ran on copies of both levels, where scan added
-  364 um2 to the engine and 360 um2 to the top (runs/scan.rst), and the
-  engine's two chains passed the shift simulation. The top's chains have not
-  been simulated.
-- The top has 25,416 instances against the 12,000 estimate. The lock's
-  ceiling of 24,000 bounds the synthesized logic cells at 1.5 times that,
-  36,000, which 25,416 instances in all cannot exceed, but the count is
-  still twice the estimate.
-- The top's drop analysis must carry each engine's power at its supply pins
-  (review case S5); no drop analysis has run yet.
+- The engine's pins moved by up to 2.2 um between its first and second routing,
+  because the pin placer chose them inside each interface's stretch of the
+  edge. The top was placed and routed against the first routing's abstract, so
+  its sign-off names that engine (`-D engine_work=build/old-engine
+  -D engine_signoff=build/signoff-engine-full/report.json`), which has no scan
+  chains. The engine's own sign-off is on the second routing. Since f32efbf
+  every engine pin has a fixed place on an M5 track
+  (`flow/tdfe_engine/pins.tcl`), so the next pass rebuilds the engine at the
+  frozen RTL, with repair aimed at the 50 ps setup margin, and routes the top
+  on it.
+- The freeze margins are not met at the engine (+32.9 ps setup, +0.8 ps hold).
+  Its repair stopped at its 30 ps target, so the next build repairs to 50 ps.
+- Engine clock-pin slew at TT (110.75 ps on the tap landing banks' gated
+  clocks) and nine data slews (385 ps) are open, for an ECO on the routed
+  engine.
+- TOP_OPEN
+- Review case S5 (engine power in the top's drop analysis): the top's
+  sign-off takes each engine's power from the engine run that it names, at
+  the engine's M6 supply pins (runs/power-ir.rst).
 
 ## Building and testing
 
@@ -86,9 +105,14 @@ tool, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog and Python 3 with NumPy.
 
     make ci             # the test command that CI runs (ends with "N passed, N failed")
-    make engine-cts     # engine through clock tree and repair
-    make top-place      # top placement, after make engine-views
-    make signoff        # every level from a clean checkout to GDS, then sign-off
+    make engine-views   # engine from RTL to GDS and its timing views
+    make top-finish     # top from RTL to GDS, on the engine's views
+    make signoff        # both levels from a clean checkout, sign-off at each, then scripts/own_checks.sh
 
+`scripts/own_checks.sh` runs the project's own checks on the final databases:
+floorplan, scan-chain and SLVT targets, skew across the partition boundary,
+flat timing of the chip (`scripts/flat_timing.sh`), timing with M1 to M4
+capacitance raised by 10% (`scripts/cap_margin.sh`), the scan shift simulation
+through every chain and the four-state simulation of the top.
 `tests/cases/generate.py` regenerates the bench's vectors from the model.
 Build results go to `build/`, which may be a link to a cache folder.
