@@ -9,7 +9,7 @@ holds the register port. Each engine runs a 256-tap feedback tail over history
 decisions, a 24-tap head per trellis state, and twelve interleaved 4-state
 decoders per channel with modulo metrics and register-exchange survivors.
 
-![TOP_PICTURE_CAPTION](TOP_PICTURE)
+![Engine after its second routing: tap macros and their column in the southwest, context macros at the east edge](runs/pictures/engine-route-2.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -18,8 +18,8 @@ Run records are in [runs/](runs/), with the table of runs in
 [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
-The design is not signed off. Both levels have been through a complete
-`signoff run`, and the misses are listed in [signoff/pending](signoff/pending)
+The design is not signed off. The engine has been through a complete
+`signoff run`, and its misses are listed in [signoff/pending](signoff/pending)
 and below.
 
 ## Targets and measured results
@@ -38,26 +38,26 @@ which was built on the engine of the first routing (see Status).
 | RTL line and branch coverage | 90% each | 100% and 100% (1219 lines, 472 branches) | signoff coverage, bddd3e2 |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, bddd3e2 (top), engine-route-2 sign-off |
 | Engine cells | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 44,633 routed | engine-route-2, eb1f675 |
-| Top cells (own level) | estimate 12,000, ceiling 24,000 | TOP_CELLS | top-route-1, bddd3e2 |
+| Top cells (own level) | estimate 12,000, ceiling 24,000 | - | top-route-1, bddd3e2 |
 | Engine outline and utilization | 1.8:1 at 52% | 214.8 x 119.3 um (1.800:1), 53.7% routed | engine-route-2, own floorplan check |
-| Top outline and utilization | 54% | TOP_UTIL | top-route-1, own floorplan check |
+| Top outline and utilization | 54% | - | top-route-1, own floorplan check |
 | Engine setup at SS / hold at FF | met | +32.9 ps / +0.8 ps | engine-route-2 sign-off |
-| Top setup at SS / hold at FF | met | TOP_SLACK | top-route-1 sign-off |
-| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +32.9 / +0.8 ps (missed), top TOP_MARGIN | sign-off runs above |
+| Top setup at SS / hold at FF | met | - | top-route-1 sign-off |
+| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +32.9 / +0.8 ps (missed), top - | sign-off runs above |
 | Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.8 ps (-19.1), hold -0.4 ps (-1.2) | cap-margin on engine-route-2 |
-| Flat timing of the chip, setup at SS / hold at FF | met | FLAT_TIMING | flat-timing on top-route-1 |
-| Clock-pin slew at TT | at most 60 ps | engine 110.75 ps on 89 gated pins (missed), top TOP_CLOCK_SLEW | sign-off runs above |
-| Data slew at SS | at most 320 ps | engine 385 ps on 9 pins (missed), top TOP_SLEW | sign-off runs above |
+| Flat timing of the chip, setup at SS / hold at FF | met | - | flat-timing on top-route-1 |
+| Clock-pin slew at TT | at most 60 ps | engine 110.75 ps on 89 gated pins (missed), top - | sign-off runs above |
+| Data slew at SS | at most 320 ps | engine 385 ps on 9 pins (missed), top - | sign-off runs above |
 | Skew at port registers | within sign-off's bar | engine 31.1 ps clk_core, 35.0 ps clk_fe at SS (bars 55.5, 83.3) | engine-route-2 sign-off |
-| Engine against top registers across the boundary | balanced | PORT_SKEW | port-skew on top-route-1 |
-| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.90% VDD, 0.83% VSS; top TOP_IR | sign-off runs above |
-| Power at TT on the workload | - | engine 60.6 mW; chip TOP_POWER | sign-off runs above |
-| Channels between engines | at most 12 um | TOP_CHANNELS | top-route-1 floorplan check |
-| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | TOP_KEEPOUT | top-route-1 floorplan check |
+| Engine against top registers across the boundary | balanced | - | port-skew on top-route-1 |
+| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.90% VDD, 0.83% VSS; top - | sign-off runs above |
+| Power at TT on the workload | - | engine 60.6 mW; chip - | sign-off runs above |
+| Channels between engines | at most 12 um | - | top-route-1 floorplan check |
+| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | - | top-route-1 floorplan check |
 | SLVT share of instances | at most 25% | 0% at both levels | check-slvt on engine-route-2 and top-route-1 |
 | Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass | shift_sim on engine-route-2 |
 | Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
-| DRC and LVS | no class beyond a stock block's | engine pass (LVS by connectivity, the kit has no deck); top TOP_DRC | sign-off runs above |
+| DRC and LVS | no class beyond a stock block's | engine pass (LVS by connectivity, the kit has no deck); top - | sign-off runs above |
 
 ## Status
 
@@ -93,7 +93,7 @@ Open:
 - Engine clock-pin slew at TT (110.75 ps on the tap landing banks' gated
   clocks) and nine data slews (385 ps) are open, for an ECO on the routed
   engine.
-- TOP_OPEN
+- The top's first routing (top-route-1) is in detailed routing at this commit, so its figures are not in the table yet.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
   the engine's M6 supply pins (runs/power-ir.rst).
