@@ -84,7 +84,7 @@ proc engine_clock_chain {inst_name pin_name net_name} {
       set location [list [expr {$port_x + ($run < 0 ? -$along : $along)}] $lane]
     }
     insert_buffer -buffer_cell $buffer -load_pins "$inst_name/$pin_name" -location $location \
-      -buffer_name ${label}_chain -net_name ${label}_chain
+      -buffer_name ${label}_chain_buffer -net_name ${label}_chain_net
   }
   estimate_parasitics -placement
   return $location
@@ -106,8 +106,8 @@ proc delay_pins {pins location label shortfall} {
   set delay 20.0
   set missing [{*}$shortfall]
   while {$missing > $delay / 2 && $added < 40} {
-    insert_buffer -buffer_cell $buffer -load_pins $pins -location $location -buffer_name ${label}_delay \
-      -net_name ${label}_delay
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location $location -buffer_name ${label}_delay_buffer \
+      -net_name ${label}_delay_net
     estimate_parasitics -placement
     set now [{*}$shortfall]
     set delay [expr {$missing - $now}]
