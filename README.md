@@ -9,7 +9,7 @@ holds the register port. Each engine runs a 256-tap feedback tail over history
 decisions, a 24-tap head per trellis state, and twelve interleaved 4-state
 decoders per channel with modulo metrics and register-exchange survivors.
 
-![Engine after its second routing: tap macros and their column in the southwest, context macros at the east edge](runs/pictures/engine-route-2.png)
+![Top level after its first routing: four engines along the south edge, the keep-out in the northwest corner](runs/pictures/top-route-1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -38,9 +38,9 @@ which was built on the engine of the first routing (see Status).
 | RTL line and branch coverage | 90% each | 100% and 100% (1219 lines, 472 branches) | signoff coverage, bddd3e2 |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, bddd3e2 (top), engine-route-2 sign-off |
 | Engine cells | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 44,633 routed | engine-route-2, eb1f675 |
-| Top cells (own level) | estimate 12,000, ceiling 24,000 | - | top-route-1, bddd3e2 |
+| Top cells (own level) | estimate 12,000, ceiling 24,000 | 34,991 routed (7,163 of them hold buffers) | top-route-1, bddd3e2 |
 | Engine outline and utilization | 1.8:1 at 52% | 214.8 x 119.3 um (1.800:1), 53.7% routed | engine-route-2, own floorplan check |
-| Top outline and utilization | 54% | - | top-route-1, own floorplan check |
+| Top outline and utilization | 54% | 891.5 x 231.4 um, 54.3% routed | top-route-1, own floorplan check |
 | Engine setup at SS / hold at FF | met | +32.9 ps / +0.8 ps | engine-route-2 sign-off |
 | Top setup at SS / hold at FF | met | - | top-route-1 sign-off |
 | Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +32.9 / +0.8 ps (missed), top - | sign-off runs above |
@@ -52,10 +52,10 @@ which was built on the engine of the first routing (see Status).
 | Engine against top registers across the boundary | balanced | - | port-skew on top-route-1 |
 | Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.90% VDD, 0.83% VSS; top - | sign-off runs above |
 | Power at TT on the workload | - | engine 60.6 mW; chip - | sign-off runs above |
-| Channels between engines | at most 12 um | - | top-route-1 floorplan check |
-| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | - | top-route-1 floorplan check |
+| Channels between engines | at most 12 um | at most 10.02 um | top-route-1 floorplan check |
+| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | no cell, no routed net, blocked on M1 to M7 | top-route-1 floorplan check |
 | SLVT share of instances | at most 25% | 0% at both levels | check-slvt on engine-route-2 and top-route-1 |
-| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass | shift_sim on engine-route-2 |
+| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains traced (1,899, 1,895, 1,015 and 54 top flops, 8 lockup latches), not simulated | shift_sim on engine-route-2, floorplan check on top-route-1 |
 | Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
 | DRC and LVS | no class beyond a stock block's | engine pass (LVS by connectivity, the kit has no deck); top - | sign-off runs above |
 
@@ -93,7 +93,7 @@ Open:
 - Engine clock-pin slew at TT (110.75 ps on the tap landing banks' gated
   clocks) and nine data slews (385 ps) are open, for an ECO on the routed
   engine.
-- The top's first routing (top-route-1) is in detailed routing at this commit, so its figures are not in the table yet.
+- The top is routed (0 router violations, GDS merged with the engine of the first routing), and its complete sign-off run is in progress at this commit, so its timing, drop, power and layout figures are not in the table yet.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
   the engine's M6 supply pins (runs/power-ir.rst).
