@@ -26,3 +26,6 @@ engine-cts-4,tdfe_engine,clock tree and repair (scan_en timed),-128.7,-114180.0,
 engine-cts-5,tdfe_engine,clock tree and repair (stopped in hold repair),30.6,,-38.0,,,,,eb1f675,a53b57c,engine-route-2.rst
 engine-grt-2,tdfe_engine,global route and repair,32.5,0,20.0,0,,,,eb1f675,ace51b9,engine-route-2.rst
 engine-route-2,tdfe_engine,GDS and full sign-off,32.9,0,0.8,0,0,5946.8,44633,eb1f675,ace51b9,engine-route-2.rst
+top-cts-3,tdfe,clock tree and repair,37.0,,20.0,,,,,bddd3e2,2b0e398,top-route-1.rst
+top-grt-1,tdfe,global route and repair,22.8,,20.0,0,,,,bddd3e2,2b0e398,top-route-1.rst
+top-route-1,tdfe,detailed route and GDS,,,,0,0,,34991,bddd3e2,2b0e398,top-route-1.rst
