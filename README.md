@@ -42,14 +42,14 @@ which was built on the engine of the first routing (see Status).
 | Engine outline and utilization | 1.8:1 at 52% | 214.8 x 119.3 um (1.800:1), 53.7% routed | engine-route-2, own floorplan check |
 | Top outline and utilization | 54% | 891.5 x 231.4 um, 54.3% routed | top-route-1, own floorplan check |
 | Engine setup at SS / hold at FF | met | +32.9 ps / +0.8 ps | engine-route-2 sign-off |
-| Top setup at SS / hold at FF | met | - | top-route-1 sign-off |
-| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +32.9 / +0.8 ps (missed), top - | sign-off runs above |
+| Top setup at SS / hold at FF | met | -6.4 ps (13 endpoints) / -39.4 ps (8 endpoints); hold at SS -38.1 ps (missed) | top-route-1 sign-off |
+| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +32.9 / +0.8 ps, top -6.4 / -39.4 ps (missed) | sign-off runs above |
 | Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.8 ps (-19.1), hold -0.4 ps (-1.2) | cap-margin on engine-route-2 |
-| Flat timing of the chip, setup at SS / hold at FF | met | - | flat-timing on top-route-1 |
-| Clock-pin slew at TT | at most 60 ps | engine 110.75 ps on 89 gated pins (missed), top - | sign-off runs above |
-| Data slew at SS | at most 320 ps | engine 385 ps on 9 pins (missed), top - | sign-off runs above |
+| Flat timing of the chip, setup at SS / hold at FF | met | clk_core -66.4 ps, clk_fe -44.1 ps / clk_fe -45.6 ps (missed) | flat_timing on top-route-1 with the engine it was built on |
+| Clock-pin slew at TT | at most 60 ps | engine 110.75 ps on 89 gated pins, top 223.8 ps on 7 pins (missed) | sign-off runs above |
+| Data slew at SS | at most 320 ps | engine 385 ps on 9 pins, top 472 ps on 67 pins (missed) | sign-off runs above |
 | Skew at port registers | within sign-off's bar | engine 31.1 ps clk_core, 35.0 ps clk_fe at SS (bars 55.5, 83.3) | engine-route-2 sign-off |
-| Engine against top registers across the boundary | balanced | - | port-skew on top-route-1 |
+| Engine against top registers across the boundary | within sign-off's bar (55.5 ps clk_core, 83.3 ps clk_fe) | worst 167.8 ps on clk_core at SS, 73 of 96 interfaces and corners over (missed) | port_skew on top-route-1 |
 | Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.90% VDD, 0.83% VSS; top - | sign-off runs above |
 | Power at TT on the workload | - | engine 60.6 mW; chip - | sign-off runs above |
 | Channels between engines | at most 12 um | at most 10.02 um | top-route-1 floorplan check |
@@ -93,7 +93,16 @@ Open:
 - Engine clock-pin slew at TT (110.75 ps on the tap landing banks' gated
   clocks) and nine data slews (385 ps) are open, for an ECO on the routed
   engine.
-- The top is routed (0 router violations, GDS merged with the engine of the first routing), and its complete sign-off run is in progress at this commit, so its timing, drop, power and layout figures are not in the table yet.
+- The top is routed (0 router violations, GDS merged with the engine of the
+  first routing). Its complete sign-off run is in progress at this commit;
+  the misses found so far are in signoff/pending. The largest is the clock
+  skew across the engine boundary: the engines' clock chains were balanced at
+  the tree with placement parasitics and the views' mean tree path, and after
+  routing each engine's ports are clocked 60 to 140 ps before the top
+  registers that face them. That gives the top's hold misses, most of the flat
+  timing misses and the port-skew misses. The next pass balances the chains
+  against the engines' port-register insertion (`insertion.txt` of
+  `make engine-port-skew`) and checks them after routing.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
   the engine's M6 supply pins (runs/power-ir.rst).
