@@ -163,4 +163,7 @@ Second reading of the plan
      - Serious
      - Each engine's total power from its workload run is applied at its
        M6 supply pins in the top's drop analysis, with the 1.5% limit kept.
-     - The top-level drop analysis (not run yet).
+     - The top's sign-off drop analysis, fed at its M9 bumps with each
+       engine's 60 mW at the engine's M6 pins (run top-route-1): 4.29% on
+       VDD at the middle of ``u_engine1``, so the case is shown and the top's
+       grid over the engines is open.

@@ -120,3 +120,63 @@ Own checks of the routed top
 
 The flow's own drop analysis in its final report read 1.18% on VDD, fed
 over every top strap; sign-off's, fed at the bumps, is the figure that counts.
+
+Sign-off
+--------
+
+``signoff run signoff/tdfe.toml -D engine_work=build/old-engine
+-D engine_signoff=build/signoff-engine-full/report.json --record`` took 55
+minutes, 38 of them in DRC over 432 of the die's 2,160 windows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tdfe (not signed off): 20 passed; failed: equiv, rtl, crossings, ir, slack, clocks, electrical, constrained, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - Cause
+   * - slack
+     - setup -6.4 ps at SS (13 endpoints), hold -39.4 ps at FF (8), -38.1 ps at SS (115)
+     - ``err_ready`` into the error merge; the engines' reset and port inputs, clocked 60 to 140 ps before the top registers
+   * - clocks
+     - 223.8 ps of clock slew at TT on 7 pins of ``u_tap_staging``
+     - a gated branch of the staging buffer
+   * - electrical
+     - 472 ps of slew at SS on 67 pins of ``u_tap_staging``
+     - the staging's long broadcast nets after routing
+   * - ir
+     - 4.29% on VDD, 4.21% on VSS, at the middle of ``u_engine1``
+     - 240 mW of engines fed through the top's 0.544 um M7 straps every 10.8 um
+   * - constrained, crossings
+     - 8 lockup latch inputs unconstrained, 8 engine ``scan_out`` pins asynchronous
+     - the first routed engine has no scan chain, so its views have no scan arcs
+   * - equiv, rtl
+     - 8 engine ``scan_in`` pins differ from the netlist and the RTL
+     - the chains' rewiring of the engines' scan inputs, which the inserted table can't name
+   * - levels
+     - the named engine run says FAIL
+     - it is the first routed engine's, before the frozen RTL
+
+Power at TT on the workload is 281.1 mW, 272.0 mW of it in the macros and the
+four engines (60.03 mW each from their run). DRC, LVS (by connectivity),
+placement, routing, grid, macros, structure, design, bench, coverage, mutants
+and gatesim pass. Utilization is 53.9% by sign-off's count and 54.3% by the
+own check, which leaves out fill.
+
+The own checks on this database: floorplan and chain targets 18 of 18, SLVT
+0%, flat timing with the first engine's netlist and parasitics (setup
+-66.4 ps on clk_core and -44.1 ps on clk_fe at SS, hold -45.6 ps on clk_fe at
+FF), skew across the boundary (worst 167.8 ps against 55.5), and timing with
+M1 to M4 capacitance raised by 10% (runs/cap-margin.rst). The top's scan
+shift simulation was not run.
+
+Next pass
+---------
+
+Rebuild the engine at the frozen RTL with its fixed pins, balance the engine
+clock chains against the engines' port-register insertion and check them
+after routing, widen the top's M7 over the engines, and route the top on the
+new engine, so that its scan chains, crossings and levels check become real.
