@@ -18,8 +18,8 @@ Run records are in [runs/](runs/), with the table of runs in
 [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
-The design is not signed off. The engine has been through a complete
-`signoff run`, and its misses are listed in [signoff/pending](signoff/pending)
+The design is not signed off. Both levels have been through a complete
+`signoff run`, and every miss is listed in [signoff/pending](signoff/pending)
 and below.
 
 ## Targets and measured results
@@ -38,26 +38,26 @@ which was built on the engine of the first routing (see Status).
 | RTL line and branch coverage | 90% each | 100% and 100% (1219 lines, 472 branches) | signoff coverage, bddd3e2 |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, bddd3e2 (top), engine-route-2 sign-off |
 | Engine cells | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 44,633 routed | engine-route-2, eb1f675 |
-| Top cells (own level) | estimate 12,000, ceiling 24,000 | 34,991 routed (7,163 of them hold buffers) | top-route-1, bddd3e2 |
+| Top cells (own level) | estimate 12,000, ceiling 24,000 | 22,758 synthesized logic cells (at most 36,000), 34,991 routed (7,163 of them hold buffers) | top-route-1, bddd3e2 |
 | Engine outline and utilization | 1.8:1 at 52% | 214.8 x 119.3 um (1.800:1), 53.7% routed | engine-route-2, own floorplan check |
 | Top outline and utilization | 54% | 891.5 x 231.4 um, 54.3% routed | top-route-1, own floorplan check |
 | Engine setup at SS / hold at FF | met | +32.9 ps / +0.8 ps | engine-route-2 sign-off |
 | Top setup at SS / hold at FF | met | -6.4 ps (13 endpoints) / -39.4 ps (8 endpoints); hold at SS -38.1 ps (missed) | top-route-1 sign-off |
 | Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +32.9 / +0.8 ps, top -6.4 / -39.4 ps (missed) | sign-off runs above |
-| Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.8 ps (-19.1), hold -0.4 ps (-1.2) | cap-margin on engine-route-2 |
+| Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.8 ps (-19.1), hold -0.4 ps (-1.2); top clk_core -21.6 ps (-38.7), clk_fe -29.2 ps (-22.8) | cap_margin on engine-route-2 and top-route-1 |
 | Flat timing of the chip, setup at SS / hold at FF | met | clk_core -66.4 ps, clk_fe -44.1 ps / clk_fe -45.6 ps (missed) | flat_timing on top-route-1 with the engine it was built on |
 | Clock-pin slew at TT | at most 60 ps | engine 110.75 ps on 89 gated pins, top 223.8 ps on 7 pins (missed) | sign-off runs above |
 | Data slew at SS | at most 320 ps | engine 385 ps on 9 pins, top 472 ps on 67 pins (missed) | sign-off runs above |
 | Skew at port registers | within sign-off's bar | engine 31.1 ps clk_core, 35.0 ps clk_fe at SS (bars 55.5, 83.3) | engine-route-2 sign-off |
 | Engine against top registers across the boundary | within sign-off's bar (55.5 ps clk_core, 83.3 ps clk_fe) | worst 167.8 ps on clk_core at SS, 73 of 96 interfaces and corners over (missed) | port_skew on top-route-1 |
-| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.90% VDD, 0.83% VSS; top - | sign-off runs above |
-| Power at TT on the workload | - | engine 60.6 mW; chip - | sign-off runs above |
+| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.90% VDD, 0.83% VSS; top 4.29% VDD, 4.21% VSS (missed) | sign-off runs above |
+| Power at TT on the workload | - | engine 60.6 mW; chip 281.1 mW | sign-off runs above |
 | Channels between engines | at most 12 um | at most 10.02 um | top-route-1 floorplan check |
 | Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | no cell, no routed net, blocked on M1 to M7 | top-route-1 floorplan check |
 | SLVT share of instances | at most 25% | 0% at both levels | check-slvt on engine-route-2 and top-route-1 |
 | Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains traced (1,899, 1,895, 1,015 and 54 top flops, 8 lockup latches), not simulated | shift_sim on engine-route-2, floorplan check on top-route-1 |
 | Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
-| DRC and LVS | no class beyond a stock block's | engine pass (LVS by connectivity, the kit has no deck); top - | sign-off runs above |
+| DRC and LVS | no class beyond a stock block's | both levels pass (LVS by connectivity, the kit has no deck) | sign-off runs above |
 
 ## Status
 
@@ -94,15 +94,26 @@ Open:
   clocks) and nine data slews (385 ps) are open, for an ECO on the routed
   engine.
 - The top is routed (0 router violations, GDS merged with the engine of the
-  first routing). Its complete sign-off run is in progress at this commit;
-  the misses found so far are in signoff/pending. The largest is the clock
-  skew across the engine boundary: the engines' clock chains were balanced at
-  the tree with placement parasitics and the views' mean tree path, and after
-  routing each engine's ports are clocked 60 to 140 ps before the top
-  registers that face them. That gives the top's hold misses, most of the flat
-  timing misses and the port-skew misses. The next pass balances the chains
-  against the engines' port-register insertion (`insertion.txt` of
-  `make engine-port-skew`) and checks them after routing.
+  first routing) and its complete sign-off passes 20 groups, DRC and LVS
+  among them. The largest miss is the clock skew across the engine boundary:
+  the engines' clock chains were balanced at the tree with placement
+  parasitics and the views' mean tree path, and after routing each engine's
+  ports are clocked 60 to 140 ps before the top registers that face them.
+  That gives the top's hold misses, most of the flat timing misses and the
+  port-skew misses. The next pass balances the chains against the engines'
+  port-register insertion (`insertion.txt` of `make engine-port-skew`) and
+  checks them after routing.
+- The top's drop is 4.29% against its 1.5% share, at the middle of engine 1:
+  the four engines' 240 mW reach their M6 pins only through the top's
+  0.544 um M7 straps every 10.8 um. The top's grid over the engines is the
+  next change.
+- Because the top was built on the first routed engine, which has no scan
+  chains, its lockup latches are unconstrained and the engines' scan outputs
+  read as asynchronous; its equiv and rtl checks also see the engines'
+  rewired scan inputs, which sign-off's inserted table can't name (a
+  `tool:` row). The top's scan shift simulation was not run.
+- Top clock slew at TT (223.8 ps on 7 pins) and data slew at SS (472 ps on 67
+  pins), both in the tap staging, are open.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
   the engine's M6 supply pins (runs/power-ir.rst).
