@@ -72,3 +72,14 @@ A third run, from a fresh clone of 30aacff (wider tap column, ``scan_en`` free
 in the flow), again beside the engine's detailed routing, ended with
 ``9 passed, 0 failed`` in 17 minutes 12 seconds: engine-gplace 687 s, the
 mutant check 927 s beside it.
+
+From c93c5f7 on, CI also runs the four-state simulation and the line and
+branch coverage of both levels' RTL through the top's bench, beside the
+mutants. A run at c93c5f7 earlier in the session (on 9e79f38) failed one step,
+``engine-check``: the flow had just left ``scan_en`` untimed, and the check read
+the flow's constraints, so 4,934 scan enables counted as unconstrained
+endpoints. The check now reads the constraints as sign-off does (53778c5).
+A fresh clone of c93c5f7, with an empty home folder and the machine idle,
+ended with ``11 passed, 0 failed`` in 12 minutes 49 seconds: engine-gplace
+467 s, with the engine's pins fixed and the chains stitched after global
+placement, and the mutant and coverage checks 689 s beside it.
