@@ -75,7 +75,7 @@ mutant check 927 s beside it.
 
 From c93c5f7 on, CI also runs the four-state simulation and the line and
 branch coverage of both levels' RTL through the top's bench, beside the
-mutants. A run at c93c5f7 earlier in the session (on 9e79f38) failed one step,
+mutants. An earlier run, on 9e79f38, failed one step,
 ``engine-check``: the flow had just left ``scan_en`` untimed, and the check read
 the flow's constraints, so 4,934 scan enables counted as unconstrained
 endpoints. The check now reads the constraints as sign-off does (53778c5).
