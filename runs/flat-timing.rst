@@ -131,6 +131,37 @@ Each bad input stopped the run with exit 2:
 The third case was also the first real run, before the netlist was written
 without physical-only cells.
 
+Routed top
+----------
+
+The chip was timed flat on the routed top (top-route-1, RTL bddd3e2) with
+the netlist and sign-off parasitics of the engine it was built on (the first
+routed engine, RTL eb1f675), 209,241 leaf instances, in 10 minutes:
+
+.. code-block:: text
+
+   scripts/flat_timing.sh --out build/own/flat_timing --top build/signoff/tdfe/layout/final.v \
+     --top-spef build/signoff/tdfe/parasitics --engine build/signoff-engine-full/layout/final.v \
+     --engine-spef build/signoff-engine-full/parasitics
+   check     clock      WNS (ps)     TNS (ps)  endpoints
+   setup/SS  clk_core      -66.4      -2294.5         67
+   setup/SS  clk_fe        -44.1      -1045.0         31
+   setup/SS  clk_reg       750.6          0.0          0
+   hold/FF   clk_core        0.0          0.0          0
+   hold/FF   clk_fe        -45.6       -121.7          6
+   hold/FF   clk_reg        19.6          0.0          0
+   setup/SS across the engine boundary, into: worst -50.0 ps at u_engine0/u_output/g_byte[2].u_gate/u_cell/ENA
+   hold/FF across the engine boundary, into: worst -45.6 ps at u_engine1/link_fe_reset_n$_DFF_P_/D
+   flat_timing: MISS, a clock fails setup at SS or hold at FF
+
+Every parasitic was annotated (0 drivers with loads left out at either
+level). The misses sit at the boundary: the engines' clock chains clock
+their ports 60 to 140 ps away from the top registers after routing (run
+record top-route-1), which sign-off, timing the top on the engine's views,
+sees only at the ports. The engine's first routing also carries its own
+-68.5 ps setup miss into this run. Flat timing with the second engine was not
+run, because the top's pins fit only the first.
+
 Not run
 -------
 
