@@ -165,11 +165,11 @@ run, because the top's pins fit only the first.
 Not run
 -------
 
-The routed top, so no figure here covers top wires, and TT. The mean clock
+The TT corner, shift mode, and the chip with the second routed engine. The mean clock
 arrival that the port budgets count from is taken over every register in a flat
 session, the engines' included, while the top's sign-off leaves the engines
 out, so port paths at the top are judged by the top's sign-off and not here.
-The final run, once both levels have signed-off parasitics, is:
+With both levels built in one work folder and signed off, the run is:
 
 .. code-block:: text
 
