@@ -71,8 +71,9 @@ Line and branch coverage now runs in CI.
 
 The routed databases of this pass predate the freeze at both levels. The
 engine was routed from eb1f675, which differs from the frozen RTL only in the
-three declarations of the head, and its netlist proves equal to the frozen RTL
-in sign-off's rtl check. The top was routed from bddd3e2, which differs from
+three declarations of the head, and sign-off's rtl check proves its netlist
+equal to the frozen RTL (5,023 of 5,028 registers by proof, 5 by random
+runs). The top was routed from bddd3e2, which differs from
 the frozen RTL only in how two assignments of the output merge are written, so
 that Icarus can elaborate them.
 
@@ -83,13 +84,16 @@ Open:
   edge. The top was placed and routed against the first routing's abstract, so
   its sign-off names that engine (`-D engine_work=build/old-engine
   -D engine_signoff=build/signoff-engine-full/report.json`), which has no scan
-  chains. The engine's own sign-off is on the second routing. Since f32efbf
+  chains. `build/old-engine` is a copy of that routing's views, GDS and
+  netlist, made by hand, which `make` does not rebuild. The engine's own
+  sign-off is on the second routing. Since f32efbf
   every engine pin has a fixed place on an M5 track
   (`flow/tdfe_engine/pins.tcl`), so the next pass rebuilds the engine at the
   frozen RTL, with repair aimed at the 50 ps setup margin, and routes the top
   on it.
-- The freeze margins are not met at the engine (+32.9 ps setup, +0.8 ps hold).
-  Its repair stopped at its 30 ps target, so the next build repairs to 50 ps.
+- The freeze margins are not met at either level (engine +32.9 ps setup,
+  +0.8 ps hold; top -6.4 ps and -39.4 ps). The engine's repair stopped at its
+  30 ps target, so the next build repairs to 50 ps.
 - Engine clock-pin slew at TT (110.75 ps on the tap landing banks' gated
   clocks) and nine data slews (385 ps) are open, for an ECO on the routed
   engine.
@@ -116,7 +120,10 @@ Open:
   pins), both in the tap staging, are open.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
-  the engine's M6 supply pins (runs/power-ir.rst).
+  the engine's M6 supply pins (runs/power-ir.rst), and shows the case: 4.29%
+  at the top alone.
+- `make signoff` has not been run from a clean checkout. The figures above
+  come from the stage targets and the sign-off runs that the run records name.
 
 ## Building and testing
 
