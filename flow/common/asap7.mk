@@ -43,13 +43,16 @@ export POST_DETAIL_PLACE_TCL = $(TDFE_ROOT)/flow/common/supply.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+# Repair slew and load a fifth inside the limits, because detailed routing lengthens nets after the last repair.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree, repaired in each level's own hook after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
-# Repair aims past zero, toward the freeze margins of 50 ps setup at SS and 10 ps hold at FF, because the
-# first routed engine lost 5 ps of hold and 69 ps of setup from global routing to sign-off.
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 30
+# Repair aims past the freeze margins of 50 ps setup at SS and 10 ps hold at FF, because the second routed
+# engine ended 20 ps of hold short of its flow margin, and flat timing reads hold inside an engine 4 to 6 ps worse.
+export HOLD_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 60
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -14,9 +14,10 @@ export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram7_64x256.lef $(MACRO_VIEWS)/l
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram7_64x256.lib $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
 
 # floorplan
-# A 1.8:1 outline for 52% utilization, sized from synthesis (run record engine-synth).
-export DIE_AREA = 0 0 214.812 119.34
-export CORE_AREA = 1.08 1.08 213.732 118.26
+# A 1.8:1 core for 52% utilization, sized from the routed cell area of run engine-route-2 (runs/engine-route-2.rst):
+# 443 rows and 3,987 sites.
+export DIE_AREA = 0 0 217.458 121.77
+export CORE_AREA = 1.08 1.08 216.378 120.69
 export MACRO_PLACEMENT_TCL = $(ENGINE)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(ENGINE)/pdn.tcl
@@ -31,6 +32,9 @@ export PLACE_DENSITY = 0.62
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Keep leaf clusters small, because the landing banks' gated nets got 50 um clusters and 110 ps of clock slew.
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 12
 export PRE_CTS_TCL = $(ENGINE)/clock_pre.tcl
 export POST_CTS_TCL = $(ENGINE)/clock_post.tcl
 
