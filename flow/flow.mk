@@ -71,8 +71,8 @@ $(call stage,$(1),synth,netlist,$(3),,$(4))
 $(call stage,$(1),floorplan,synth,$(3),flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/common/scan_swap.tcl)
 $(call stage,$(1),gplace,floorplan,$(3),flow/$(1)/config.mk flow/common/scan_stitch.tcl flow/common/place_pre.tcl flow/common/place_post.tcl)
 $(call stage,$(1),place,gplace,$(3),)
-$(call stage,$(1),cts,place,$(3),flow/common/macro_clocks.tcl flow/$(1)/func.sdc)
-$(call stage,$(1),grt,cts,$(3),)
+$(call stage,$(1),cts,place,$(3),flow/common/macro_clocks.tcl flow/$(1)/func.sdc $(wildcard flow/$(1)/engine_clocks.tcl))
+$(call stage,$(1),grt,cts,$(3),flow/$(1)/func.sdc $(wildcard flow/$(1)/engine_clocks.tcl))
 $(call stage,$(1),route,grt,$(3),)
 $(call stage,$(1),finish,route,$(3),)
 
@@ -93,7 +93,7 @@ $(2)-check: $(WORK)/$(1)/gplace.done
 	$(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
 	  TDFE_ODB=$(CURDIR)/$(call results,$(1))/$(CHECK_STAGE).odb
 $(2)-check-floorplan: $(WORK)/$(1)/$(if $(filter 6_final,$(CHECK_STAGE)),finish,gplace).done
-	TDFE_LEVEL=$(1) TDFE_CONFIG=flow/$(1)/config.mk TDFE_LIMITS=signoff/$(1).limits.toml \
+	TDFE_LEVEL=$(1) TDFE_CONFIG=flow/$(1)/config.mk TDFE_LIMITS=signoff/$(1).limits.toml TDFE_BUMPS=signoff/tdfe.bumps.toml \
 	  TDFE_ODB=$(call results,$(1))/$(CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef
 
@@ -106,7 +106,7 @@ view_source = $(if $(filter 3_place,$(1)),place,$(if $(filter 4_cts,$(1)),cts,fi
 define views
 $(WORK)/$(1)/views.key: FORCE $(WORK)/$(1)/$(call view_source,$(VIEW_STAGE)).done
 	@ORFS_MAKE='$(call orfs,$(1),$(2))' flow/key.py $$@ generate_abstract flow/common/views.tcl flow/$(1)/func.sdc \
-	  $(call results,$(1))/$(VIEW_STAGE).odb
+	  scripts/port_skew.tcl $(call results,$(1))/$(VIEW_STAGE).odb
 
 $(WORK)/$(1)/views.done: $(WORK)/$(1)/views.key
 	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
@@ -116,6 +116,10 @@ $(WORK)/$(1)/views.done: $(WORK)/$(1)/views.key
 	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  TDFE_CORNER=fast TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
 	test -s $(WORK)/$(1)/views/$(1).lef
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
+	  TDFE_LEVEL=$(1) TDFE_ODB=$(CURDIR)/$(call results,$(1))/$(VIEW_STAGE).odb \
+	  TDFE_INSERTION=$(CURDIR)/$(WORK)/$(1)/views/$(1)_insertion.txt
+	test -s $(WORK)/$(1)/views/$(1)_insertion.txt
 	touch $$@
 endef
 
@@ -129,13 +133,12 @@ engine-views: $(WORK)/tdfe_engine/views.done
 .PHONY: FORCE
 FORCE:
 
-# clock skew at the port registers: the engine's insertion delay, then the top's registers that face it
+# clock skew at the port registers: the engine's insertion delay, written with its views, then the top's
+# registers that face it
 .PHONY: engine-port-skew top-port-skew
-engine-port-skew: $(WORK)/tdfe_engine/finish.done
-	$(call orfs,tdfe_engine,$(ENGINE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
-	  TDFE_LEVEL=tdfe_engine TDFE_ODB=$(CURDIR)/$(call results,tdfe_engine)/6_final.odb \
-	  TDFE_INSERTION=$(CURDIR)/$(WORK)/tdfe_engine/insertion.txt
-top-port-skew: engine-port-skew $(WORK)/tdfe/finish.done
+engine-port-skew: $(WORK)/tdfe_engine/views.done
+	cat $(WORK)/tdfe_engine/views/tdfe_engine_insertion.txt
+top-port-skew: $(WORK)/tdfe/finish.done
 	$(call orfs,tdfe,$(TOP_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
 	  TDFE_LEVEL=tdfe TDFE_ODB=$(CURDIR)/$(call results,tdfe)/6_final.odb \
-	  TDFE_INSERTION=$(CURDIR)/$(WORK)/tdfe_engine/insertion.txt
+	  TDFE_INSERTION=$(ENGINE_VIEWS)/tdfe_engine_insertion.txt

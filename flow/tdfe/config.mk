@@ -26,10 +26,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/tdfe_engine_typical.lib
 
 # floorplan
-# Four engines and three 10 um channels wide, and high enough for 54% utilization (run record top-place).
-# place_macro moves each engine up to 0.048 um east onto the pin tracks, so the core has 0.1 um to spare.
-export DIE_AREA = 0 0 891.54 231.39
-export CORE_AREA = 1.08 1.08 890.46 230.31
+# Four engines and three 10 um channels wide, and 870 rows high for 54% utilization on the routed cell area of
+# run top-route-1 (runs/top-route-1.rst). place_macro moves each engine up to 0.048 um east onto the pin
+# tracks, so the core has 0.1 um to spare.
+export DIE_AREA = 0 0 902.124 237.06
+export CORE_AREA = 1.08 1.08 901.044 235.98
 export MACRO_PLACEMENT_TCL = $(TOP)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TOP)/pdn.tcl
@@ -51,8 +52,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP)/clock_pre.tcl
 export POST_CTS_TCL = $(TOP)/clock_post.tcl
 
-# routing
+# routing, with the engine clock chains levelled again on a first global route
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP)/route_post.tcl
 
 # GDS, with the engine's layout from the same work as its views
 ENGINE_GDS ?= $(ENGINE_VIEWS)/../results/asap7/tdfe_engine/base/6_final.gds
