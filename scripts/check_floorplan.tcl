@@ -237,6 +237,34 @@ if {$level eq "tdfe"} {
     }
   }
   check channel_mouths [expr {![llength $astray]}] "[llength $astray] pins outside their channel [lrange $astray 0 4]"
+
+  # bump points of the drop analysis, each on an M9 strap of its own net
+  set handle [open $::env(TDFE_BUMPS)]
+  set text [read $handle]
+  close $handle
+  foreach net {VDD VSS} {
+    if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $text -> list]} { error "$::env(TDFE_BUMPS) gives no sources.$net" }
+    set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list]
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { lappend straps $box }
+      }
+    }
+    set off {}
+    foreach {match x y} $points {
+      set on 0
+      foreach box $straps {
+        if {[um [$box xMin]] <= $x && $x <= [um [$box xMax]] && [um [$box yMin]] <= $y && $y <= [um [$box yMax]]} {
+          set on 1
+          break
+        }
+      }
+      if {!$on} { lappend off "$x,$y" }
+    }
+    set count [expr {[llength $points] / 3}]
+    check "bumps $net" [expr {$count > 0 && ![llength $off]}] "$count points, [llength $off] off the $net straps [lrange $off 0 4]"
+  }
 }
 
 source [file join [file dirname [info script]] check_chains.tcl]

@@ -12,11 +12,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-# M8 and M9 carry the bumps' current along the strip, so they are wide and dense: M8 at its widest, and M9 at
-# nearly twice that, which a resistor estimate puts at 1.1 to 1.4% of drop against 2.8 to 3.2% at a 21.6 um pitch.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 3.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+# The drop analysis puts each engine's 60 mW into its M6 pins along the column through its centre, so the
+# straps above carry it sideways to the bumps. Top signals use little of M7 (0.06% of its tracks on the first
+# routing), so M7 straps stand at its widest legal width every 1.28 um. M8 is at its widest and closest for
+# that width, and M9 as wide as its pitch allows around the bumps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.5
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 4.2 -spacing 1.0 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,7 +32,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells tdfe_engine -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
-# memories, reached from the M5 straps over their M4 supply rails
+# memories, reached over their M4 supply rails by M5 straps of their own
+# With the core's M5 alone, only one or two straps crossed an 8.4 um register file.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.408 -spacing 0.312 -pitch 1.44 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

@@ -1,0 +1,78 @@
+# Flip-chip bump map of the top
+
+# Reads the top's floorplan database TDFE_ODB and prints the sources.VDD and sources.VSS lines of
+# signoff/tdfe.toml. The grid repeats with the engines: five columns to an engine pitch, one of them over each
+# engine's centre, and rows 43.2 um apart through the engines' centre line. VDD and VSS alternate like a
+# checkerboard, and each bump lands on the centre of the nearest M9 strap of its net.
+read_db $::env(TDFE_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# engine centres, west to east
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tdfe_engine"} continue
+  set box [$inst getBBox]
+  lappend centres [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set centres [lsort -real -index 0 $centres]
+if {[llength $centres] != 4} { error "bumps: expected 4 engines, found [llength $centres]" }
+set pitch [expr {([lindex $centres 3 0] - [lindex $centres 0 0]) / 3.0}]
+set column_pitch [expr {$pitch / 5.0}]
+set row_pitch 43.2
+lassign [lindex $centres 0] first_x first_y
+
+# M9 strap centres of each net
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+foreach net {VDD VSS} {
+  set straps($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps($net) [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]] [um [$box yMax]]]
+    }
+  }
+  if {![llength $straps($net)]} { error "bumps: no M9 strap on $net" }
+}
+
+# Return the centre of the strap of a net nearest to x that runs through y.
+proc nearest_strap {net x y} {
+  set best ""
+  foreach strap $::straps($net) {
+    lassign $strap centre bottom top
+    if {$y < $bottom || $y > $top} continue
+    if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+  }
+  if {$best eq ""} { error "bumps: no $net strap crosses y = $y" }
+  return $best
+}
+
+# Keep bumps 10 um inside the die.
+set margin 10.0
+set first_column [expr {-int(floor(($first_x - $margin) / $column_pitch))}]
+set first_row [expr {-int(floor(($first_y - $margin) / $row_pitch))}]
+set points [dict create VDD {} VSS {}]
+for {set column $first_column} {$first_x + $column * $column_pitch <= $die_width - $margin} {incr column} {
+  set x [expr {$first_x + $column * $column_pitch}]
+  for {set row $first_row} {$first_y + $row * $row_pitch <= $die_height - $margin} {incr row} {
+    set y [expr {$first_y + $row * $row_pitch}]
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    dict lappend points $net [format {["M9", %.2f, %.2f]} [nearest_strap $net $x $y] $y]
+  }
+}
+
+# TOML lines, six points a line
+puts [format "# written by scripts/bumps.tcl: %d VDD and %d VSS bumps, columns %.3f um and rows %.1f um apart" \
+  [llength [dict get $points VDD]] [llength [dict get $points VSS]] $column_pitch $row_pitch]
+foreach net {VDD VSS} {
+  puts "sources.$net = \["
+  set items [dict get $points $net]
+  for {set i 0} {$i < [llength $items]} {incr i 6} {
+    set line [join [lrange $items $i [expr {$i + 5}]] ", "]
+    puts "  $line[expr {$i + 6 < [llength $items] ? "," : ""}]"
+  }
+  puts "\]"
+}

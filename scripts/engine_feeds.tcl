@@ -1,0 +1,45 @@
+# Engine supply feeds from the top's grid
+
+# Reads the top's floorplan database TDFE_ODB and prints the sources.VDD and sources.VSS lines of
+# signoff/tdfe_engine.toml: one point at each V6 via by which the top's M7 straps land on u_engine0's M6 supply
+# pins, in the engine's own coordinates.
+read_db $::env(TDFE_ODB)
+set block [ord::get_db_block]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+set engine [$block findInst u_engine0]
+if {$engine eq "NULL"} { error "engine_feeds: no u_engine0" }
+if {[$engine getOrient] ne "R0"} { error "engine_feeds: u_engine0 is placed [$engine getOrient], not R0" }
+lassign [$engine getLocation] origin_x origin_y
+set outline [$engine getBBox]
+
+foreach net {VDD VSS} {
+  set points {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x <= [$outline xMin] || $x >= [$outline xMax] || $y <= [$outline yMin] || $y >= [$outline yMax]} continue
+      lappend points [list [um [expr {$x - $origin_x}]] [um [expr {$y - $origin_y}]]]
+    }
+  }
+  set points [lsort -unique -dictionary [lmap point $points { format {["M6", %.3f, %.3f]} {*}$point }]]
+  if {![llength $points]} { error "engine_feeds: no V6 via of $net over u_engine0" }
+  set feeds($net) $points
+}
+
+# TOML lines, six points a line
+puts [format "# written by scripts/engine_feeds.tcl: %d VDD and %d VSS feeds" [llength $feeds(VDD)] [llength $feeds(VSS)]]
+foreach net {VDD VSS} {
+  puts "sources.$net = \["
+  set items $feeds($net)
+  for {set i 0} {$i < [llength $items]} {incr i 6} {
+    set line [join [lrange $items $i [expr {$i + 5}]] ", "]
+    puts "  $line[expr {$i + 6 < [llength $items] ? "," : ""}]"
+  }
+  puts "\]"
+}
