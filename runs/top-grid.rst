@@ -78,6 +78,10 @@ tried only to find the cause (M7 accepts widths up to 0.544 um, M8 at most
      - e8 with the bumps of e7 (VSS run too)
      - 7.87 mV, 1.12%; VSS 8.62 mV, 1.23%
      - engines
+   * - e10
+     - e9 with the memories' M5 straps 0.12 um wide, as the core's
+     - 7.87 mV; VSS 8.62 mV
+     - engines
 
 The two findings are that the register files of the error return were fed by
 only one or two of the core's M5 straps each, and that the engines' drop
@@ -88,7 +92,9 @@ little routing.
 Change
 ------
 
-``flow/tdfe/pdn.tcl`` now has the grid of e8, and the bumps of e9 are written
+``flow/tdfe/pdn.tcl`` now has the grid of e10, whose memory straps keep the
+via arrays of the core's M5 straps, which passed DRC on the first top. The
+bumps of e9 are written
 by ``scripts/bumps.tcl`` from the floorplan into ``signoff/tdfe.bumps.toml``:
 five columns to an engine pitch, one over each engine's centre, and rows
 43.2 um apart through the engines' centre line. VDD and VSS alternate like a

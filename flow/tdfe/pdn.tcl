@@ -36,6 +36,6 @@ add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 # With the core's M5 alone, only one or two straps crossed an 8.4 um register file.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.408 -spacing 0.312 -pitch 1.44 -offset 0.3
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
