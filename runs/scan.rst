@@ -155,6 +155,53 @@ its longest chain 11,326 cycles, which would take Icarus well over an hour;
 the script takes the engines' netlist and chain list with
 ``--partition tdfe_engine:NETLIST:CHAINS``.
 
+Verilator
+~~~~~~~~~
+
+The script now runs Verilator by default (``--simulator icarus`` keeps the old
+path). Its cell models come from Yosys ``read_liberty`` on the kit's RVT TT
+Liberty files. ``read_liberty`` leaves out the clock gates, so the script
+writes a model of each ICG cell: a latch open while ``CLK`` is low holds
+``ENA | SE``, and ``GCLK`` is ``CLK`` and the latch. The flops carry no delay,
+because Verilator settles the clock tree and the gates before it updates any
+flop. Each partition module is compiled once for all its instances.
+
+On the engine routed from a3722d5 (9:45 netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator
+     - Compile
+     - Shift
+     - Result
+   * - Verilator
+     - 105 s
+     - 0.1 s
+     - both chains pass (4,573 and 305 stages)
+   * - Icarus
+     - 5 s
+     - 398 s
+     - both chains pass
+   * - Verilator, one link cut
+     - 108 s
+     - 0.2 s
+     - chain 0 fails, exit 1
+
+With the ``SI`` of ``u_adder_tree/partial_rows[21]`` (flop 2,286 of chain 0)
+tied low:
+
+::
+
+    shift_sim: chain 0 FAILS: 126 of 256 bits wrong, first at cycle 4575 (1); no delay up to the expected length matches
+    shift_sim: chain 1 passes: 4524 bits out after 305 stages
+    shift_sim: FAIL 1 of 2 chains
+
+As a trial, the first routed top with the engine of its second routing
+(older netlists, not a matched pair) passed all four chains (11,045, 11,041,
+2,235 and 54 stages) in 265 s of compile and 0.24 s of shift. The top's own
+check runs on the next routed top.
+
 Four-state simulation
 ---------------------
 

@@ -2,8 +2,7 @@
 # Targets that sign-off does not measure, on the final databases of both levels
 
 # Run from the project's root after both levels are finished and signed off once, since flat timing reads
-# the sign-off parasitics. WORK names the flow's work folder. SKIP_TOP_SHIFT=1 leaves out the top's scan
-# shift simulation, which runs for hours, and counts it as failed.
+# the sign-off parasitics. WORK names the flow's work folder.
 set -uo pipefail
 WORK=${WORK:-build/flow}
 OUT=${OUT:-build/own_checks}
@@ -56,14 +55,9 @@ check flat-cap-margin scripts/flat_timing.sh --out "$OUT/flat_timing_raised" \
 # scan shift through every chain, and the four-state run of the top
 check engine-shift python3 scripts/scan/shift_sim.py --netlist "$engine/6_final.v" --top tdfe_engine \
   --chains "$WORK/tdfe_engine/reports/asap7/tdfe_engine/base/scan_chains.txt" --work "$OUT/shift/engine"
-if [ "${SKIP_TOP_SHIFT:-0}" = 1 ]; then
-  echo "own_checks: top-shift FAILED: not run (SKIP_TOP_SHIFT=1)"
-  failed=$((failed + 1))
-else
-  check top-shift python3 scripts/scan/shift_sim.py --netlist "$top/6_final.v" --top tdfe \
-    --chains "$WORK/tdfe/reports/asap7/tdfe/base/scan_chains.txt" --work "$OUT/shift/top" \
-    --partition "tdfe_engine:$engine/6_final.v:$WORK/tdfe_engine/reports/asap7/tdfe_engine/base/scan_chains.txt"
-fi
+check top-shift python3 scripts/scan/shift_sim.py --netlist "$top/6_final.v" --top tdfe \
+  --chains "$WORK/tdfe/reports/asap7/tdfe/base/scan_chains.txt" --work "$OUT/shift/top" \
+  --partition "tdfe_engine:$engine/6_final.v:$WORK/tdfe_engine/reports/asap7/tdfe_engine/base/scan_chains.txt"
 check four-state scripts/four_state/run.sh
 
 echo "own_checks: $passed passed, $failed failed"

@@ -2,15 +2,31 @@
 # Scan shift simulation
 
 import argparse
+import glob
+import gzip
 import os
 import random
 import re
 import subprocess
 import sys
+import time
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELLS = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
+LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "../.."))
+
+# clock gate model for the ICG cells
+CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+  always @*
+    if (!CLK)
+      enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
 
 
 def fail(message):
@@ -51,6 +67,50 @@ def input_ports(netlist, top):
     return ports
 
 
+def icarus_models(work):
+    """The kit's Verilog models, with a copy of the sequential ones."""
+    # The kit's models give flops no clock-to-output delay, so a flop behind a clock gate would sample
+    # its neighbour's new value. The copy gives flop and latch outputs 20 ps.
+    with open(os.path.join(CELLS, "asap7sc7p5t_SEQ_RVT_TT_220101.v")) as file:
+        sequential = file.read()
+    sequential = re.sub(r"buf \((QN?), (int_fwire_IQN?)\);", r"buf #0.02 (\1, \2);", sequential)
+    sequential_copy = os.path.join(work, "sequential_delayed.v")
+    with open(sequential_copy, "w") as file:
+        file.write(sequential)
+    models = [os.path.join(CELLS, name) for name in sorted(os.listdir(CELLS))
+              if name.endswith(".v") and name not in ("dff.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
+    return models + [sequential_copy]
+
+
+def verilator_models(work):
+    """Behavioural models from the RVT Liberty files, which Verilator accepts."""
+    libraries = sorted(glob.glob(os.path.join(LIBERTY, "*RVT_TT*.lib*")))
+    if not libraries:
+        fail(f"no RVT TT Liberty files in {LIBERTY}")
+    commands = []
+    clock_gates = set()
+    for library in libraries:
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as file:
+            clock_gates.update(re.findall(r"^\s*cell\s*\(\s*\"?(ICG\w+)", file.read(), re.M))
+        commands.append(f"read_liberty -ignore_miss_func {library}")
+    cells = os.path.join(work, "cells_liberty.v")
+    commands.append(f"write_verilog -noattr {cells}")
+    result = subprocess.run(["yosys", "-q", "-p", "; ".join(commands)], capture_output=True, text=True)
+    if result.returncode:
+        print(result.stdout[-4000:] + result.stderr[-4000:])
+        fail("yosys stopped")
+
+    # write the clock gates, which read_liberty skips for want of a latch function
+    gates = os.path.join(work, "cells_icg.v")
+    with open(gates, "w") as file:
+        for name in sorted(clock_gates):
+            file.write(CLOCK_GATE.format(name=name))
+
+    # fillers, taps and decaps come from the kit's empty modules
+    return [cells, gates, os.path.join(CELLS, "empty.v")]
+
+
 # arguments
 parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
 parser.add_argument("--netlist", required=True, help="scanned netlist")
@@ -60,6 +120,7 @@ parser.add_argument("--partition", action="append", default=[],
                     help="MODULE:NETLIST:CHAINS for a partition that the chains pass through")
 parser.add_argument("--work", required=True, help="folder for the simulation")
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--simulator", choices=("icarus", "verilator"), default="verilator")
 args = parser.parse_args()
 os.makedirs(args.work, exist_ok=True)
 
@@ -89,8 +150,6 @@ count = max(chains) + 1
 cycles = max(length for length, _ in expected.values()) + 256
 
 # netlists with every cell on the RVT models
-# The kit's models give flops no clock-to-output delay, so a flop behind a clock gate would sample its
-# neighbour's new value. A copy of the sequential models gives flop and latch outputs 20 ps.
 sources = []
 for number, netlist in enumerate(netlists):
     if not os.path.exists(netlist):
@@ -101,15 +160,10 @@ for number, netlist in enumerate(netlists):
     with open(copy, "w") as file:
         file.write(text)
     sources.append(copy)
-with open(os.path.join(CELLS, "asap7sc7p5t_SEQ_RVT_TT_220101.v")) as file:
-    sequential = file.read()
-sequential = re.sub(r"buf \((QN?), (int_fwire_IQN?)\);", r"buf #0.02 (\1, \2);", sequential)
-sequential_copy = os.path.join(args.work, "sequential_delayed.v")
-with open(sequential_copy, "w") as file:
-    file.write(sequential)
-models = [os.path.join(CELLS, name) for name in sorted(os.listdir(CELLS))
-          if name.endswith(".v") and name not in ("dff.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
-models.append(sequential_copy)
+
+# cell and macro models
+print(f"shift_sim: preparing cell models for {args.simulator}")
+models = icarus_models(args.work) if args.simulator == "icarus" else verilator_models(args.work)
 macros = [os.path.join(ROOT, "rtl/macros", name) for name in sorted(os.listdir(os.path.join(ROOT, "rtl/macros")))]
 
 # patterns
@@ -166,18 +220,42 @@ with open(bench_file, "w") as file:
     file.write(bench)
 
 # compile and run
-print(f"shift_sim: compiling {len(sources)} netlists with the kit's models")
-binary = os.path.join(args.work, "shift_tb.vvp")
-command = ["iverilog", "-g2012", "-o", binary, "-s", "shift_tb", bench_file] + sources + models + macros
+print(f"shift_sim: compiling {len(sources)} netlists with {args.simulator}")
+sys.stdout.flush()
+started = time.monotonic()
+if args.simulator == "icarus":
+    binary = os.path.join(args.work, "shift_tb.vvp")
+    command = ["iverilog", "-g2012", "-o", binary, "-s", "shift_tb", bench_file] + sources + models + macros
+    run = ["vvp", "-n", binary]
+else:
+    # keep each partition one module, compiled once for all its instances
+    control = os.path.join(args.work, "shift_tb.vlt")
+    with open(control, "w") as file:
+        file.write("`verilator_config\n")
+        for module in partition_chains:
+            file.write(f'no_inline -module "{module}"\n')
+
+    # Sequential models carry no delay here. Verilator settles the clock tree and clock gates before
+    # it updates any flop, so a flop behind a clock gate still samples its neighbour's old value.
+    # Start-up code is compiled without optimization, which saves a third of the compile time.
+    build = os.path.join(args.work, "verilator")
+    command = ["verilator", "--binary", "-O3", "-j", "4", "--top-module", "shift_tb", "--Mdir", build,
+               "-o", "shift_tb", "--timescale", "1ns/10ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-UNOPTFLAT", "-MAKEFLAGS", "OPT_FAST=-O2", "-MAKEFLAGS", "OPT_SLOW=-O0",
+               control, bench_file] + sources + models + macros
+    run = [os.path.join(build, "shift_tb")]
 result = subprocess.run(command, capture_output=True, text=True)
 if result.returncode:
     print(result.stdout[-4000:] + result.stderr[-4000:])
-    fail("iverilog stopped")
+    fail(f"{command[0]} stopped")
+print(f"shift_sim: compiled in {time.monotonic() - started:.1f} s")
 print(f"shift_sim: shifting {cycles} cycles")
 sys.stdout.flush()
-result = subprocess.run(["vvp", "-n", binary])
+started = time.monotonic()
+result = subprocess.run(run)
 if result.returncode:
-    fail("vvp stopped")
+    fail(f"{os.path.basename(run[0])} stopped")
+print(f"shift_sim: simulated in {time.monotonic() - started:.1f} s")
 
 # compare each chain's output with its input, the chain's length later
 with open(os.path.join(args.work, "samples.txt")) as file:
