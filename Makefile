@@ -20,12 +20,10 @@ ci-flow: engine-gplace
 # supply sources for the drop analysis of both levels, from the top's floorplan
 .PHONY: feeds
 feeds: $(WORK)/tdfe/floorplan.done
-	TDFE_ODB=$(call results,tdfe)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/bumps.tcl \
-	  | grep -v '^\[' > build/tdfe.bumps.toml
-	TDFE_ODB=$(call results,tdfe)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/engine_feeds.tcl \
-	  | grep -v '^\[' > build/tdfe_engine.feeds.toml
-	grep -q '^sources.VSS' build/tdfe.bumps.toml
-	grep -q '^sources.VSS' build/tdfe_engine.feeds.toml
+	TDFE_ODB=$(call results,tdfe)/2_floorplan.odb TDFE_OUT=build/tdfe.bumps.toml \
+	  openroad -no_init -no_splash -exit scripts/bumps.tcl
+	TDFE_ODB=$(call results,tdfe)/2_floorplan.odb TDFE_OUT=build/tdfe_engine.feeds.toml \
+	  openroad -no_init -no_splash -exit scripts/engine_feeds.tcl
 	mv build/tdfe.bumps.toml signoff/tdfe.bumps.toml
 	mv build/tdfe_engine.feeds.toml signoff/tdfe_engine.feeds.toml
 

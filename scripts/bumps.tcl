@@ -1,6 +1,6 @@
 # Flip-chip bump map of the top
 
-# Reads the top's floorplan database TDFE_ODB and prints the sources.VDD and sources.VSS lines of
+# Reads the top's floorplan database TDFE_ODB and writes the sources.VDD and sources.VSS lines to TDFE_OUT for
 # signoff/tdfe.toml. The grid repeats with the engines: five columns to an engine pitch, one of them over each
 # engine's centre, and rows 43.2 um apart through the engines' centre line. VDD and VSS alternate like a
 # checkerboard, and each bump lands on the centre of the nearest M9 strap of its net.
@@ -65,14 +65,17 @@ for {set column $first_column} {$first_x + $column * $column_pitch <= $die_width
 }
 
 # TOML lines, six points a line
-puts [format "# written by scripts/bumps.tcl: %d VDD and %d VSS bumps, columns %.3f um and rows %.1f um apart" \
+set out [open $::env(TDFE_OUT) w]
+puts $out [format "# written by scripts/bumps.tcl: %d VDD and %d VSS bumps, columns %.3f um and rows %.1f um apart" \
   [llength [dict get $points VDD]] [llength [dict get $points VSS]] $column_pitch $row_pitch]
+puts $out "\[power\]"
 foreach net {VDD VSS} {
-  puts "sources.$net = \["
+  puts $out "sources.$net = \["
   set items [dict get $points $net]
   for {set i 0} {$i < [llength $items]} {incr i 6} {
     set line [join [lrange $items $i [expr {$i + 5}]] ", "]
-    puts "  $line[expr {$i + 6 < [llength $items] ? "," : ""}]"
+    puts $out "  $line[expr {$i + 6 < [llength $items] ? "," : ""}]"
   }
-  puts "\]"
+  puts $out "\]"
 }
+close $out

@@ -1,7 +1,7 @@
 # Engine supply feeds from the top's grid
 
-# Reads the top's floorplan database TDFE_ODB and prints the sources.VDD and sources.VSS lines of
-# signoff/tdfe_engine.toml: one point at each V6 via by which the top's M7 straps land on u_engine0's M6 supply
+# Reads the top's floorplan database TDFE_ODB and writes the sources.VDD and sources.VSS lines to TDFE_OUT for
+# signoff/tdfe_engine.toml, one point at each V6 via by which the top's M7 straps land on u_engine0's M6 supply
 # pins, in the engine's own coordinates.
 read_db $::env(TDFE_ODB)
 set block [ord::get_db_block]
@@ -33,13 +33,16 @@ foreach net {VDD VSS} {
 }
 
 # TOML lines, six points a line
-puts [format "# written by scripts/engine_feeds.tcl: %d VDD and %d VSS feeds" [llength $feeds(VDD)] [llength $feeds(VSS)]]
+set out [open $::env(TDFE_OUT) w]
+puts $out [format "# written by scripts/engine_feeds.tcl: %d VDD and %d VSS feeds" [llength $feeds(VDD)] [llength $feeds(VSS)]]
+puts $out "\[power\]"
 foreach net {VDD VSS} {
-  puts "sources.$net = \["
+  puts $out "sources.$net = \["
   set items $feeds($net)
   for {set i 0} {$i < [llength $items]} {incr i 6} {
     set line [join [lrange $items $i [expr {$i + 5}]] ", "]
-    puts "  $line[expr {$i + 6 < [llength $items] ? "," : ""}]"
+    puts $out "  $line[expr {$i + 6 < [llength $items] ? "," : ""}]"
   }
-  puts "\]"
+  puts $out "\]"
 }
+close $out

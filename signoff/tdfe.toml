@@ -1,6 +1,6 @@
 # tdfe sign-off
 
-include = "signoff/tdfe.limits.toml"
+include = ["signoff/tdfe.limits.toml", "signoff/tdfe.bumps.toml"]
 design = "design.json"
 
 # tools' time-outs, three times the default for the 890 um die and its four engines
@@ -88,10 +88,10 @@ output_ns = [0.0, 5.0]
 
 # scan flops and chains come after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and their chains are added after synthesis"
+reason = "scan flops and their chains are added after synthesis; the chains enter each engine's scan_in pins, which synthesis ties low, through lockup latches added with them"
 
 # resets from outside pins, each into its own synchronizer
 [[crossing]]
@@ -106,31 +106,7 @@ workload = "test=workload"
 from_ns = 14200
 to_ns = 156000
 
-# flip-chip bumps on M9
-# A 43.2 um bump grid, two M9 strap pitches, with VDD and VSS alternating like a checkerboard. Each bump is one
-# point at its centre on its net's strap, which leaves out the spread of its landing pad.
-sources.VDD = [
-  ["M9", 8.28, 29.3], ["M9", 94.68, 29.3], ["M9", 181.08, 29.3], ["M9", 267.48, 29.3], ["M9", 353.88, 29.3], ["M9", 440.28, 29.3],
-  ["M9", 526.68, 29.3], ["M9", 613.08, 29.3], ["M9", 699.48, 29.3], ["M9", 785.88, 29.3], ["M9", 872.28, 29.3], ["M9", 51.48, 72.5],
-  ["M9", 137.88, 72.5], ["M9", 224.28, 72.5], ["M9", 310.68, 72.5], ["M9", 397.08, 72.5], ["M9", 483.48, 72.5], ["M9", 569.88, 72.5],
-  ["M9", 656.28, 72.5], ["M9", 742.68, 72.5], ["M9", 829.08, 72.5], ["M9", 8.28, 115.7], ["M9", 94.68, 115.7], ["M9", 181.08, 115.7],
-  ["M9", 267.48, 115.7], ["M9", 353.88, 115.7], ["M9", 440.28, 115.7], ["M9", 526.68, 115.7], ["M9", 613.08, 115.7], ["M9", 699.48, 115.7],
-  ["M9", 785.88, 115.7], ["M9", 872.28, 115.7], ["M9", 51.48, 158.9], ["M9", 137.88, 158.9], ["M9", 224.28, 158.9], ["M9", 310.68, 158.9],
-  ["M9", 397.08, 158.9], ["M9", 483.48, 158.9], ["M9", 569.88, 158.9], ["M9", 656.28, 158.9], ["M9", 742.68, 158.9], ["M9", 829.08, 158.9],
-  ["M9", 8.28, 202.1], ["M9", 94.68, 202.1], ["M9", 181.08, 202.1], ["M9", 267.48, 202.1], ["M9", 353.88, 202.1], ["M9", 440.28, 202.1],
-  ["M9", 526.68, 202.1], ["M9", 613.08, 202.1], ["M9", 699.48, 202.1], ["M9", 785.88, 202.1], ["M9", 872.28, 202.1]
-]
-sources.VSS = [
-  ["M9", 48.28, 29.3], ["M9", 134.68, 29.3], ["M9", 221.08, 29.3], ["M9", 307.48, 29.3], ["M9", 393.88, 29.3], ["M9", 480.28, 29.3],
-  ["M9", 566.68, 29.3], ["M9", 653.08, 29.3], ["M9", 739.48, 29.3], ["M9", 825.88, 29.3], ["M9", 5.08, 72.5], ["M9", 91.48, 72.5],
-  ["M9", 177.88, 72.5], ["M9", 264.28, 72.5], ["M9", 350.68, 72.5], ["M9", 437.08, 72.5], ["M9", 523.48, 72.5], ["M9", 609.88, 72.5],
-  ["M9", 696.28, 72.5], ["M9", 782.68, 72.5], ["M9", 869.08, 72.5], ["M9", 48.28, 115.7], ["M9", 134.68, 115.7], ["M9", 221.08, 115.7],
-  ["M9", 307.48, 115.7], ["M9", 393.88, 115.7], ["M9", 480.28, 115.7], ["M9", 566.68, 115.7], ["M9", 653.08, 115.7], ["M9", 739.48, 115.7],
-  ["M9", 825.88, 115.7], ["M9", 5.08, 158.9], ["M9", 91.48, 158.9], ["M9", 177.88, 158.9], ["M9", 264.28, 158.9], ["M9", 350.68, 158.9],
-  ["M9", 437.08, 158.9], ["M9", 523.48, 158.9], ["M9", 609.88, 158.9], ["M9", 696.28, 158.9], ["M9", 782.68, 158.9], ["M9", 869.08, 158.9],
-  ["M9", 48.28, 202.1], ["M9", 134.68, 202.1], ["M9", 221.08, 202.1], ["M9", 307.48, 202.1], ["M9", 393.88, 202.1], ["M9", 480.28, 202.1],
-  ["M9", 566.68, 202.1], ["M9", 653.08, 202.1], ["M9", 739.48, 202.1], ["M9", 825.88, 202.1]
-]
+# Flip-chip bumps on M9 are the supply sources (signoff/tdfe.bumps.toml, written by make feeds).
 
 # resets in shift mode, where the reset pins are held by the tester and reach only their synchronizers
 [[crossing]]
