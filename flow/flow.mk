@@ -12,16 +12,18 @@ RTL_DIR ?= rtl
 ENGINE_RTL ?= $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/engine/*.sv))
 TOP_RTL ?= $(ENGINE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
-# The top reads the engine views of the same work folder.
+# The top reads the engine views of the same work folder, and merges the layout they come from.
 ENGINE_VIEWS ?= $(CURDIR)/$(WORK)/tdfe_engine/views
+ENGINE_GDS ?= $(CURDIR)/$(WORK)/tdfe_engine/results/asap7/tdfe_engine/$(VIEW_VARIANT)/6_final.gds
 
 # ORFS make command for a level
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK)/$(1) TDFE_ROOT=$(CURDIR) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(2))" \
-  ENGINE_VIEWS=$(ENGINE_VIEWS)
+  ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_GDS=$(ENGINE_GDS)
 results = $(WORK)/$(1)/results/asap7/$(1)/base
+eco_results = $(WORK)/$(1)/results/asap7/$(1)/eco
 
 # result, ORFS targets and ORFS stage names of each stage
 netlist_result = 1_2_yosys.v
@@ -71,8 +73,8 @@ $(call stage,$(1),synth,netlist,$(3),,$(4))
 $(call stage,$(1),floorplan,synth,$(3),flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/common/scan_swap.tcl)
 $(call stage,$(1),gplace,floorplan,$(3),flow/$(1)/config.mk flow/common/scan_stitch.tcl flow/common/place_pre.tcl flow/common/place_post.tcl)
 $(call stage,$(1),place,gplace,$(3),)
-$(call stage,$(1),cts,place,$(3),flow/common/macro_clocks.tcl flow/$(1)/func.sdc $(wildcard flow/$(1)/engine_clocks.tcl))
-$(call stage,$(1),grt,cts,$(3),flow/$(1)/func.sdc $(wildcard flow/$(1)/engine_clocks.tcl))
+$(call stage,$(1),cts,place,$(3),flow/common/macro_clocks.tcl flow/common/clock_sinks.tcl flow/$(1)/func.sdc $(wildcard flow/$(1)/engine_clocks.tcl))
+$(call stage,$(1),grt,cts,$(3),$(wildcard flow/$(1)/engine_clocks.tcl))
 $(call stage,$(1),route,grt,$(3),)
 $(call stage,$(1),finish,route,$(3),)
 
@@ -99,35 +101,57 @@ endef
 
 CHECK_STAGE ?= 3_3_place_gp
 
-# Views of a level for the one above, from the database of VIEW_STAGE, one corner per session.
+# eco LEVEL RTL: timing repair on the finished database, rerouted and reported again in the flow variant eco
+define eco
+$(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/finish.done
+	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/clock_sinks.tcl \
+	  $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef
+
+$(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
+	mkdir -p $(call eco_results,$(1))
+	cp $(call results,$(1))/6_final.odb $(call eco_results,$(1))/eco_input.odb
+	cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/eco_input.sdc
+	cp $(call results,$(1))/6_final.spef $(call eco_results,$(1))/eco_input.spef
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(call eco_results,$(1))/6_final.gds
+	touch $$@
+endef
+
+# Views of a level for the one above, from the database of VIEW_STAGE, one corner per session. The engine's
+# come from its ECO.
 VIEW_STAGE ?= 6_final
-view_source = $(if $(filter 3_place,$(1)),place,$(if $(filter 4_cts,$(1)),cts,finish))
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),eco,base)
+VIEW_RESULTS = $(WORK)/tdfe_engine/results/asap7/tdfe_engine/$(VIEW_VARIANT)
+view_source = $(if $(filter 3_place,$(1)),place,$(if $(filter 4_cts,$(1)),cts,eco))
 
 define views
 $(WORK)/$(1)/views.key: FORCE $(WORK)/$(1)/$(call view_source,$(VIEW_STAGE)).done
-	@ORFS_MAKE='$(call orfs,$(1),$(2))' flow/key.py $$@ generate_abstract flow/common/views.tcl flow/$(1)/func.sdc \
-	  scripts/port_skew.tcl $(call results,$(1))/$(VIEW_STAGE).odb
+	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT)' flow/key.py $$@ generate_abstract \
+	  flow/common/views.tcl flow/$(1)/func.sdc scripts/port_skew.tcl $(VIEW_RESULTS)/$(VIEW_STAGE).odb
 
 $(WORK)/$(1)/views.done: $(WORK)/$(1)/views.key
-	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  TDFE_CORNER=slow TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
-	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
-	  TDFE_CORNER=typical TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
-	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  TDFE_CORNER=fast TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=views_slow TDFE_CORNER=slow TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=views_typical TDFE_CORNER=typical TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=views_fast TDFE_CORNER=fast TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
 	test -s $(WORK)/$(1)/views/$(1).lef
-	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
-	  TDFE_LEVEL=$(1) TDFE_ODB=$(CURDIR)/$(call results,$(1))/$(VIEW_STAGE).odb \
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl \
+	  RUN_LOG_NAME_STEM=port_skew TDFE_LEVEL=$(1) TDFE_ODB=$(CURDIR)/$(VIEW_RESULTS)/$(VIEW_STAGE).odb \
 	  TDFE_INSERTION=$(CURDIR)/$(WORK)/$(1)/views/$(1)_insertion.txt
 	test -s $(WORK)/$(1)/views/$(1)_insertion.txt
 	touch $$@
 endef
 
 $(eval $(call level,tdfe_engine,engine,$(ENGINE_RTL)))
+$(eval $(call eco,tdfe_engine,$(ENGINE_RTL)))
 $(eval $(call views,tdfe_engine,$(ENGINE_RTL)))
 $(eval $(call level,tdfe,top,$(TOP_RTL),$(WORK)/tdfe_engine/views.done))
 
-.PHONY: engine-views
+.PHONY: engine-eco engine-views
+engine-eco: $(WORK)/tdfe_engine/eco.done
 engine-views: $(WORK)/tdfe_engine/views.done
 
 .PHONY: FORCE

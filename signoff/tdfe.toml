@@ -6,10 +6,11 @@ design = "design.json"
 # tools' time-outs, three times the default for the 890 um die and its four engines
 patience = 3
 
-# flow work folder, as make's WORK, and the engine's work and sign-off report that the top was built on
+# flow work folder, as make's WORK, and the engine's work, flow variant and sign-off report that the top was built on
 [vars]
 work = "build/flow"
 engine_work = "build/flow/tdfe_engine"
+engine_variant = "eco"
 engine_signoff = "build/signoff/tdfe_engine/report.json"
 
 [files]
@@ -29,7 +30,7 @@ sdc = ["flow/tdfe/shift.sdc"]
 [[macro]]
 name = "tdfe_engine"
 lef = "$engine_work/views/tdfe_engine.lef"
-gds = "$engine_work/results/asap7/tdfe_engine/base/6_final.gds"
+gds = "$engine_work/results/asap7/tdfe_engine/$engine_variant/6_final.gds"
 lib = { slow = "$engine_work/views/tdfe_engine_slow.lib", typical = "$engine_work/views/tdfe_engine_typical.lib", fast = "$engine_work/views/tdfe_engine_fast.lib" }
 # Each copy draws the power of the engine's whole run at its M6 supply pins. Named here, that run is the one of
 # make signoff, and no partial run under build/signoff can stand in for it.

@@ -6,14 +6,15 @@ design = "designs/tdfe_engine.json"
 # tools' time-outs, three times the default for 43,000 cells and eight macros
 patience = 3
 
-# flow work folder, as make's WORK
+# flow work folder, as make's WORK, and the flow variant of the final database: eco after the timing ECO
 [vars]
 work = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$work/tdfe_engine/results/asap7/tdfe_engine/base/1_2_yosys.v"
-odb = "$work/tdfe_engine/results/asap7/tdfe_engine/base/6_final.odb"
-gds = "$work/tdfe_engine/results/asap7/tdfe_engine/base/6_final.gds"
+odb = "$work/tdfe_engine/results/asap7/tdfe_engine/$variant/6_final.odb"
+gds = "$work/tdfe_engine/results/asap7/tdfe_engine/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

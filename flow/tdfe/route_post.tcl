@@ -6,7 +6,7 @@ set chain_ends [find_engine_chains]
 report_engine_lags "on the stock global routes"
 global_route -start_incremental
 balance_engine_clocks $chain_ends -global_routing
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
 global_connect

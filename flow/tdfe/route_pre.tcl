@@ -1,9 +1,18 @@
 # Top global routing, before the stock step
 
+# The stock repair that follows aims hold at the top's 20 ps, as the tree's repair does.
+set ::env(HOLD_SLACK_MARGIN) 20
+
 # Read the constraints again for the port budget procedures, which the flow's own SDC copy leaves out.
 set ::clock_tree_built 1
 read_sdc $::env(TDFE_SDC)
+# The chain procedures take their buffer from the tree's list, which this stage clears from the environment.
+set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 source $::env(TDFE_ROOT)/flow/tdfe/engine_clocks.tcl
+
+# Only add delay buffers on the routes. Taking six out of the clk_core root in incremental routing broke the
+# router's edge usage (GRT-0228) and then the parasitics (EST-0104), so no delay buffer counts as removable here.
+proc delay_buffers {label} { return {} }
 set chain_ends [find_engine_chains]
 
 # Route once, and level the chains again on the routes' parasitics, ahead of the stock repair.

@@ -7,6 +7,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TDFE_SDC)
 estimate_parasitics -placement
 
+# Give registers that hang more than 20 um from their tree buffer a buffer of their own. In the third routing,
+# leaf nets of the landing banks' gated clocks spread four registers over 44 um despite the 20 um cluster
+# limit, with 138 ps of clock slew at TT.
+source $::env(TDFE_ROOT)/flow/common/clock_sinks.tcl
+buffer_far_sinks 20 BUFx8_ASAP7_75t_L
+estimate_parasitics -placement
+
 # Hold repair on the macros' 50 ps hold needs more buffers than the default fifth of the cells.
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
