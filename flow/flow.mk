@@ -24,6 +24,9 @@ orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_GDS=$(ENGINE_GDS)
 results = $(WORK)/$(1)/results/asap7/$(1)/base
 eco_results = $(WORK)/$(1)/results/asap7/$(1)/eco
+# the stage and results folder of a level's final database: the engine's comes from its timing ECO
+final_stage = $(if $(filter tdfe_engine,$(1)),eco,finish)
+final_results = $(if $(filter tdfe_engine,$(1)),$(call eco_results,$(1)),$(call results,$(1)))
 
 # result, ORFS targets and ORFS stage names of each stage
 netlist_result = 1_2_yosys.v
@@ -94,9 +97,10 @@ $(2)-finish: $(WORK)/$(1)/finish.done
 $(2)-check: $(WORK)/$(1)/gplace.done
 	$(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
 	  TDFE_ODB=$(CURDIR)/$(call results,$(1))/$(CHECK_STAGE).odb
-$(2)-check-floorplan: $(WORK)/$(1)/$(if $(filter 6_final,$(CHECK_STAGE)),finish,gplace).done
+$(2)-check-floorplan: $(WORK)/$(1)/$(if $(filter 6_final,$(CHECK_STAGE)),$(call final_stage,$(1)),gplace).done
 	TDFE_LEVEL=$(1) TDFE_CONFIG=flow/$(1)/config.mk TDFE_LIMITS=signoff/$(1).limits.toml TDFE_BUMPS=signoff/tdfe.bumps.toml \
-	  TDFE_ODB=$(call results,$(1))/$(CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	  TDFE_ODB=$(if $(filter 6_final,$(CHECK_STAGE)),$(call final_results,$(1)),$(call results,$(1)))/$(CHECK_STAGE).odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef
 
 CHECK_STAGE ?= 3_3_place_gp

@@ -6,7 +6,8 @@
 set -uo pipefail
 WORK=${WORK:-build/flow}
 OUT=${OUT:-build/own_checks}
-engine=$WORK/tdfe_engine/results/asap7/tdfe_engine/base
+# The engine's final database is the one of its timing ECO (flow variant eco).
+engine=$WORK/tdfe_engine/results/asap7/tdfe_engine/eco
 top=$WORK/tdfe/results/asap7/tdfe/base
 mkdir -p "$OUT"
 passed=0
