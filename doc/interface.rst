@@ -130,7 +130,8 @@ Top-level ports
    * - ``scan_out[3:0]``
      - out
      - shift
-     - Scan chain outputs.
+     - Scan chain outputs, read only while ``scan_en`` is high. In
+       functional operation they carry no data and have no setup budget.
 
 Symbol word
 ~~~~~~~~~~~

@@ -86,12 +86,13 @@ set_input_delay {*}$reg -max 5000 [get_ports {scan_in[3]}]
 set_input_delay {*}$reg -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$reg -max 5000 [get_ports {scan_out[3]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[3]}]
-# The tester reads scan_out only while scan_en is high, and those paths are timed in shift mode (shift.sdc).
-# Here scan_en is held at 0, which already leaves the scan_in paths untimed at each chain's first scan flop,
-# but a chain's last register drives scan_out in every mode. Chain 1 ends in engine 3, about 700 um from
-# scan_out[1]: timed as a function-mode output it missed setup by 1,132 ps after the tree, on a path that
-# carries no function-mode data.
-set_false_path -to [get_ports {scan_out[*]}]
+# The interface specification gives scan_out to shift mode alone (Top-level ports): the tester reads it only
+# while scan_en is high, and those paths are timed in shift mode (shift.sdc).
+# At sign-off this mode holds scan_en at 0, which already leaves the scan_in paths untimed at each chain's
+# first scan flop, but a chain's last register drives scan_out in every mode. Chain 1 ends in engine 3, about
+# 700 um from scan_out[1]: timed as a function-mode output it missed setup by 1,132 ps after the tree, on a
+# path that carries no function-mode data. Hold stays timed, as for every clocked port.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # resets
 # The reset ports are asynchronous and each reaches only its reset synchronizer, which releases on its own clock.
