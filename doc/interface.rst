@@ -126,7 +126,8 @@ Top-level ports
    * - ``scan_in[3:0]``
      - in
      - shift
-     - Scan chain inputs.
+     - Scan chain inputs, sampled only while ``scan_en`` is high. In
+       functional operation they carry no data and have no setup budget.
    * - ``scan_out[3:0]``
      - out
      - shift

@@ -86,12 +86,14 @@ set_input_delay {*}$reg -max 5000 [get_ports {scan_in[3]}]
 set_input_delay {*}$reg -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$reg -max 5000 [get_ports {scan_out[3]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[3]}]
-# The interface specification gives scan_out to shift mode alone (Top-level ports): the tester reads it only
-# while scan_en is high, and those paths are timed in shift mode (shift.sdc).
-# At sign-off this mode holds scan_en at 0, which already leaves the scan_in paths untimed at each chain's
-# first scan flop, but a chain's last register drives scan_out in every mode. Chain 1 ends in engine 3, about
-# 700 um from scan_out[1]: timed as a function-mode output it missed setup by 1,132 ps after the tree, on a
-# path that carries no function-mode data. Hold stays timed, as for every clocked port.
+# The interface specification gives the scan ports to shift mode alone (Top-level ports): the tester drives
+# scan_in and reads scan_out only while scan_en is high, and those paths are timed in shift mode (shift.sdc).
+# Holding scan_en at 0 does not untime them here, since the scan flops' SI setup check has no condition. The
+# chains start and end far from their ports: scan_out[1] leaves engine 3 about 700 um away, and scan_in[2]
+# crosses the die to the tap FIFO. Timed for setup as function-mode ports, they missed by 1,132 ps after the
+# tree and by 152 ps at global routing, on paths that carry no function-mode data. Hold stays timed, as for
+# every clocked port.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # resets
