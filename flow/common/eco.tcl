@@ -67,15 +67,71 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+# Also route again the nets of unchanged cells that stand within 2 um of a changed one in the same row, whose
+# pin access the new neighbour changes. On the first try the router stopped 50 minutes in with DRT-1231 (a pin
+# without access point) on such an untouched register.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  foreach entry $changed {
+    lassign $entry cx0 cy0 cx1 cy1
+    if {$y0 < $cy1 && $y1 > $cy0 && $x0 < $cx1 + $reach && $x1 > $cx0 - $reach} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+      }
+      break
+    }
+  }
+}
+puts "ECO: $neighbours cells beside [llength $changed] changed ones"
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+destroy_wires [dict values $touched]
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# detailed routing of the destroyed nets, then fill
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# Detailed routing of the destroyed nets. Should the router still find a pin without access point (DRT-1231),
+# destroy that pin's net as well and route again, at most three more times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {$attempt > 3 || ![llength $pins]} { error "ECO: detailed routing failed: $message" }
+  set nets {}
+  foreach {match pin} $pins {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: no net on $pin" }
+    lappend nets [$iterm getNet]
+  }
+  puts "ECO: routing attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access point;\
+    destroying their nets' wires and routing again"
+  destroy_wires $nets
+}
+
+# fill
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
