@@ -29,3 +29,10 @@ engine-route-2,tdfe_engine,GDS and full sign-off,32.9,0,0.8,0,0,5946.8,44633,eb1
 top-cts-3,tdfe,clock tree and repair,37.0,,20.0,,,,,bddd3e2,2b0e398,top-route-1.rst
 top-grt-1,tdfe,global route and repair,22.8,,20.0,0,,,,bddd3e2,2b0e398,top-route-1.rst
 top-route-1,tdfe,detailed route and GDS,,,,0,0,,34991,bddd3e2,2b0e398,top-route-1.rst
+engine-route-3,tdfe_engine,GDS and full sign-off (databases lost with the machine),-48.2,,8.0,0,0,6427.1,50363,a3722d5,80ef6d8,engine-route-3.rst
+engine-cts-6,tdfe_engine,clock tree and repair,62.1,,30.0,,,,,a3722d5,3669077,engine-route-4.rst
+engine-grt-4,tdfe_engine,global route and repair,60.3,0,30.0,0,,,,a3722d5,3669077,engine-route-4.rst
+engine-route-4,tdfe_engine,GDS and full sign-off,41.5,0,15.1,0,0,6388.6,49784,a3722d5,3669077,engine-route-4.rst
+engine-eco-1,tdfe_engine,timing ECO (stopped in detailed route: DRT-1231),62.0,,,,,,,a3722d5,d0a0635,engine-route-4.rst
+top-cts-4,tdfe,clock tree and repair (tree-stage engine views),3.2,,20.0,,,,,a3722d5,a9eefbb,top-grt-2.rst
+top-grt-2,tdfe,global route and repair (tree-stage engine views),-152.2,-152.2,19.6,0,,,,a3722d5,e649e87,top-grt-2.rst

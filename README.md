@@ -27,35 +27,35 @@ and below.
 Every figure names its run (a row of `runs/runs.csv` or a `signoff` run) and
 the RTL commit. Every figure that involves the SRAMs rests on their
 typical-only views (derated 10%), so those are estimates, and so are the power
-and drop figures. Engine figures come from its second routing (engine-route-2,
-RTL eb1f675), top figures from its first routing (top-route-1, RTL bddd3e2),
-which was built on the engine of the first routing (see Status).
+and drop figures. Engine figures come from its fourth routing (engine-route-4,
+RTL a3722d5, the frozen RTL), top figures from its first routing (top-route-1,
+RTL bddd3e2), which was built on the engine of the first routing (see Status).
 
 | Target | Specification | Measured | Run, RTL |
 |---|---|---|---|
 | Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench, a3722d5 |
 | Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | signoff bench, a3722d5 |
 | RTL line and branch coverage | 90% each | 100% and 100% (1219 lines, 472 branches) | signoff coverage, bddd3e2 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, bddd3e2 (top), engine-route-2 sign-off |
-| Engine cells | estimate 24,000, ceiling 48,000 | 37,968 synthesized, 44,633 routed | engine-route-2, eb1f675 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%, engine 93.3% / 95% | signoff mutants, bddd3e2 (top), engine-route-4 sign-off |
+| Engine cells | estimate 24,000, ceiling 48,000 | 38,032 synthesized, 49,784 routed standard cells (34,070 by sign-off's count, buffers and ties aside) | engine-route-4, a3722d5 |
 | Top cells (own level) | estimate 12,000, ceiling 24,000 | 22,758 synthesized logic cells (at most 36,000), 34,991 routed (7,163 of them hold buffers) | top-route-1, bddd3e2 |
-| Engine outline and utilization | 1.8:1 at 52% | 214.8 x 119.3 um (1.800:1), 53.7% routed | engine-route-2, own floorplan check |
+| Engine outline and utilization | 1.8:1 at 52% | 217.5 x 121.8 um die (1.786:1; core 1.8:1), 53.7% routed | engine-route-4, own floorplan check |
 | Top outline and utilization | 54% | 891.5 x 231.4 um, 54.3% routed | top-route-1, own floorplan check |
-| Engine setup at SS / hold at FF | met | +32.9 ps / +0.8 ps | engine-route-2 sign-off |
+| Engine setup at SS / hold at FF | met | +41.5 ps / +15.1 ps | engine-route-4 sign-off |
 | Top setup at SS / hold at FF | met | -6.4 ps (13 endpoints) / -39.4 ps (8 endpoints); hold at SS -38.1 ps (missed) | top-route-1 sign-off |
-| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +32.9 / +0.8 ps, top -6.4 / -39.4 ps (missed) | sign-off runs above |
+| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +41.5 / +15.1 ps (setup missed by 8.5 ps), top -6.4 / -39.4 ps (missed) | sign-off runs above |
 | Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.8 ps (-19.1), hold -0.4 ps (-1.2); top clk_core -21.6 ps (-38.7), clk_fe -29.2 ps (-22.8) | cap_margin on engine-route-2 and top-route-1 |
 | Flat timing of the chip, setup at SS / hold at FF | met | clk_core -66.4 ps, clk_fe -44.1 ps / clk_fe -45.6 ps (missed) | flat_timing on top-route-1 with the engine it was built on |
-| Clock-pin slew at TT | at most 60 ps | engine 110.75 ps on 89 gated pins, top 223.8 ps on 7 pins (missed) | sign-off runs above |
-| Data slew at SS | at most 320 ps | engine 385 ps on 9 pins, top 472 ps on 67 pins (missed) | sign-off runs above |
-| Skew at port registers | within sign-off's bar | engine 31.1 ps clk_core, 35.0 ps clk_fe at SS (bars 55.5, 83.3) | engine-route-2 sign-off |
+| Clock-pin slew at TT | at most 60 ps | engine 100.9 ps on 21 pins beside the register files' write clocks, top 223.8 ps on 7 pins (missed) | sign-off runs above |
+| Data slew at SS | at most 320 ps | engine 546 ps on 7 pins, top 472 ps on 67 pins (missed) | sign-off runs above |
+| Skew at port registers | within sign-off's bar | engine 34.6 ps clk_core, 48.6 ps clk_fe at SS (bars 55.5, 83.3) | engine-route-4 sign-off |
 | Engine against top registers across the boundary | within sign-off's bar (55.5 ps clk_core, 83.3 ps clk_fe) | worst 167.8 ps on clk_core at SS, 73 of 96 interfaces and corners over (missed) | port_skew on top-route-1 |
-| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.90% VDD, 0.83% VSS; top 4.29% VDD, 4.21% VSS (missed) | sign-off runs above |
-| Power at TT on the workload | - | engine 60.6 mW; chip 281.1 mW | sign-off runs above |
+| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.68% VDD, 0.69% VSS; top 4.29% VDD, 4.21% VSS (missed) | sign-off runs above |
+| Power at TT on the workload | - | engine 60.5 mW; chip 281.1 mW | sign-off runs above |
 | Channels between engines | at most 12 um | at most 10.02 um | top-route-1 floorplan check |
 | Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | no cell, no routed net, blocked on M1 to M7 | top-route-1 floorplan check |
-| SLVT share of instances | at most 25% | 0% at both levels | check-slvt on engine-route-2 and top-route-1 |
-| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains traced (1,899, 1,895, 1,015 and 54 top flops, 8 lockup latches), not simulated | shift_sim on engine-route-2, floorplan check on top-route-1 |
+| SLVT share of instances | at most 25% | 0% at both levels | check-slvt on engine-route-4 and top-route-1 |
+| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains traced (1,899, 1,895, 1,015 and 54 top flops, 8 lockup latches), not simulated | shift_sim on engine-route-4, floorplan check on top-route-1 |
 | Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
 | DRC and LVS | no class beyond a stock block's | both levels pass (LVS by connectivity, the kit has no deck) | sign-off runs above |
 
@@ -69,59 +69,59 @@ the distributor decides each dispatch a cycle ahead (runs/top-dispatch.rst),
 and the output merge no longer stores the byte bits that the engine holds low.
 Line and branch coverage now runs in CI.
 
-The routed databases of this pass predate the freeze at both levels. The
-engine was routed from eb1f675, which differs from the frozen RTL only in the
-three declarations of the head, and sign-off's rtl check proves its netlist
-equal to the frozen RTL (5,023 of 5,028 registers by proof, 5 by random
-runs). The top was routed from bddd3e2, which differs from
-the frozen RTL only in how two assignments of the output merge are written, so
-that Icarus can elaborate them.
+The engine is routed at the frozen RTL (engine-route-4, runs/engine-route-4.rst):
+0 router violations, GDS, and a complete `signoff run` that ends OPEN with 25
+groups passing, setup +41.5 ps at SS and hold +15.1 ps at FF. The top's
+routed database (top-route-1) is older: it was routed from bddd3e2, which
+differs from the frozen RTL only in how two assignments of the output merge
+are written, on the engine of the first routing.
 
 Open:
 
-- The engine's pins moved by up to 2.2 um between its first and second routing,
-  because the pin placer chose them inside each interface's stretch of the
-  edge. The top was placed and routed against the first routing's abstract, so
-  its sign-off names that engine (`-D engine_work=build/old-engine
-  -D engine_signoff=build/signoff-engine-full/report.json`), which has no scan
-  chains. `build/old-engine` is a copy of that routing's views, GDS and
-  netlist, made by hand, which `make` does not rebuild. The engine's own
-  sign-off is on the second routing. Since f32efbf
-  every engine pin has a fixed place on an M5 track
-  (`flow/tdfe_engine/pins.tcl`), so the next pass rebuilds the engine at the
-  frozen RTL, with repair aimed at the 50 ps setup margin, and routes the top
-  on it.
-- The freeze margins are not met at either level (engine +32.9 ps setup,
-  +0.8 ps hold; top -6.4 ps and -39.4 ps). The engine's repair stopped at its
-  30 ps target, so the next build repairs to 50 ps.
-- Engine clock-pin slew at TT (110.75 ps on the tap landing banks' gated
-  clocks) and nine data slews (385 ps) are open, for an ECO on the routed
-  engine.
-- The top is routed (0 router violations, GDS merged with the engine of the
-  first routing) and its complete sign-off passes 20 groups, DRC and LVS
-  among them. The largest miss is the clock skew across the engine boundary:
-  the engines' clock chains were balanced at the tree with placement
-  parasitics and the views' mean tree path, and after routing each engine's
-  ports are clocked 60 to 140 ps before the top registers that face them.
-  That gives the top's hold misses, most of the flat timing misses and the
-  port-skew misses. The next pass balances the chains against the engines'
-  port-register insertion (`insertion.txt` of `make engine-port-skew`) and
-  checks them after routing.
-- The top's drop is 4.29% against its 1.5% share, at the middle of engine 1:
-  the four engines' 240 mW reach their M6 pins only through the top's
-  0.544 um M7 straps every 10.8 um. The top's grid over the engines is the
-  next change.
-- Because the top was built on the first routed engine, which has no scan
-  chains, its lockup latches are unconstrained and the engines' scan outputs
-  read as asynchronous; its equiv and rtl checks also see the engines'
-  rewired scan inputs, which sign-off's inserted table can't name (a
-  `tool:` row). The top's scan shift simulation was not run.
-- Top clock slew at TT (223.8 ps on 7 pins) and data slew at SS (472 ps on 67
-  pins), both in the tap staging, are open.
+- Engine clock-pin slew at TT: 100.9 ps on 21 pins. The flow hangs each
+  macro's clock pin on the nearest leaf of the register tree after the tree
+  is built, and the symbol buffer's two register files (25 fF each at wclk)
+  landed on one BUFx8 leaf with 9 registers. The landing banks' gated leaves,
+  the cause in the earlier routings, pass since the tree step gives
+  registers over 20 um from their tree buffer a buffer of their own.
+- Engine data slew at SS: 546 ps on 7 pins, on nets that detailed routing
+  lengthened after the last repair. The ECO stage (`make engine-eco`) repairs
+  them on the routed parasitics, but its first run stopped in detailed
+  routing with DRT-1231 (a pin without access point) on an untouched
+  register. The stage now also reroutes the nets of cells beside each
+  changed one and retries on that message; no run of it has finished yet.
+  `make engine-views`, `make signoff` and the sign-off files name the ECO's
+  database, so the engine's sign-off figures above come from a run on the
+  routed database before the ECO (`-D variant=base`), with views written
+  from it by the views recipe's commands.
+- The engine misses the 50 ps setup freeze margin by 8.5 ps.
+- The top is to be rebuilt on the engine's final views. A build of it on the
+  engine's tree-stage views reached global routing with 0 overflow
+  (runs/top-grt-2.rst). It showed that levelling the engine clock chains
+  again in an incremental global route stops the stock repair (EST-0104), so
+  the chains now stay as the tree step levels them, and that scan_in[2]
+  missed setup by 152 ps in function mode, where the scan ports are now
+  timed for hold only. Its detailed routing was stopped, unfinished, to stay
+  within the session.
+- top-route-1 stands as the top's last sign-off. Its misses are in
+  signoff/pending: the clock skew across the engine boundary (the engines'
+  chains were balanced with placement parasitics and the views' mean tree
+  path; each engine's ports were clocked 60 to 140 ps before the top
+  registers that face them after routing), which gives the top's hold
+  misses, most of the flat timing misses and the port-skew misses; the drop
+  of 4.29% against the 1.5% share; the tap staging's clock slew (223.8 ps
+  on 7 pins) and data slew (472 ps on 67 pins); and, since that top was
+  built on an engine without scan chains, its unconstrained lockup latches,
+  the engines' scan outputs read as asynchronous and the rewired scan
+  inputs that its equiv and rtl checks see (`tool:` rows). The top's grid
+  has changed since (dense M7, wider M8 and M9, bumps lined up with the
+  engines, runs/top-grid.rst, whose probes read 1.12% on VDD), and the
+  chains are now balanced against the engines' port-register insertion;
+  neither has been signed off on a routed top.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
   the engine's M6 supply pins (runs/power-ir.rst), and shows the case: 4.29%
-  at the top alone.
+  at the top alone on top-route-1.
 - `make signoff` has not been run from a clean checkout. The figures above
   come from the stage targets and the sign-off runs that the run records name.
 
