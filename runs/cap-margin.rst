@@ -191,3 +191,27 @@ has not run. The freeze runs, on the final databases, are:
 
 The engine's views stay nominal in the second run, so its figure covers the
 top's wires alone, and the flat run covers both levels.
+
+Fourth engine routing, at the frozen RTL
+----------------------------------------
+
+``scripts/cap_margin.sh --level tdfe_engine --odb
+build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.odb`` on the
+engine of runs/engine-route-4.rst (RTL a3722d5, 2026-12-21), 205 s:
+
+.. code-block:: text
+
+   cap_margin: M1_M4     46066 nets, wire capacitance 30.100 pF to 33.111 pF, x1.1000 (ground x1.1000, coupling x1.1001), 6 nets outside the range
+   cap_margin: above_M4   4856 nets, wire capacitance 30.325 pF to 31.897 pF, x1.0518 (ground x1.0553, coupling x1.0495), 1 nets outside the range
+   check     clock       WNS nom   WNS +cap      delta      TNS nom     TNS +cap      delta
+   setup/SS  clk_core       41.5       20.5      -21.0          0.0          0.0       +0.0
+   setup/SS  clk_fe        537.6      536.3       -1.3          0.0          0.0       +0.0
+   setup/SS  all            41.5       20.5      -21.0          0.0          0.0       +0.0
+   hold/FF   clk_core       15.1       17.2       +2.1          0.0          0.0       +0.0
+   hold/FF   clk_fe         22.9       23.3       +0.4          0.0          0.0       +0.0
+   hold/FF   all            15.1       17.2       +2.1          0.0          0.0       +0.0
+
+The nominal figures equal sign-off's (+41.5 ps setup at SS, +15.1 ps hold at
+FF). With M1 to M4 raised, the engine keeps +20.5 ps of setup and +17.2 ps of
+hold. This is the ECO's input database, before its repair; the top was not
+timed this way in this build.

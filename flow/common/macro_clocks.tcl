@@ -68,4 +68,19 @@ proc attach_macro_clocks {} {
     $iterm connect $best
     puts "Clock of $inst_name/$pin_name on [$best getName]"
   }
+  # Each macro clock pin loads 25 fF, against under 1 fF for a register's. On the engine's fourth routing two
+  # register files shared a BUFx8 leaf with 9 registers, whose clock pins then saw 100.9 ps of slew at TT (at
+  # most 60), so each macro pin gets a buffer of its own beside it.
+  # insert_buffer needs the parasitics estimated in the new state (else EST-0104).
+  estimate_parasitics -placement
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
+    set label [string map {/ _ [ _ ] _ . _} $inst_name]_$pin_name
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list $inst_name/$pin_name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${label}_clock_buffer -net_name ${label}_clock
+  }
+  puts "Buffered [llength $::macro_clock_pins] macro clock pins"
 }

@@ -44,7 +44,7 @@ RTL bddd3e2), which was built on the engine of the first routing (see Status).
 | Engine setup at SS / hold at FF | met | +41.5 ps / +15.1 ps | engine-route-4 sign-off |
 | Top setup at SS / hold at FF | met | -6.4 ps (13 endpoints) / -39.4 ps (8 endpoints); hold at SS -38.1 ps (missed) | top-route-1 sign-off |
 | Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +41.5 / +15.1 ps (setup missed by 8.5 ps), top -6.4 / -39.4 ps (missed) | sign-off runs above |
-| Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.8 ps (-19.1), hold -0.4 ps (-1.2); top clk_core -21.6 ps (-38.7), clk_fe -29.2 ps (-22.8) | cap_margin on engine-route-2 and top-route-1 |
+| Timing with M1 to M4 capacitance +10% | known before the update | engine setup +20.5 ps (-21.0), hold +17.2 ps (+2.1); top clk_core -21.6 ps (-38.7), clk_fe -29.2 ps (-22.8) | cap_margin on engine-route-4 and top-route-1 |
 | Flat timing of the chip, setup at SS / hold at FF | met | clk_core -66.4 ps, clk_fe -44.1 ps / clk_fe -45.6 ps (missed) | flat_timing on top-route-1 with the engine it was built on |
 | Clock-pin slew at TT | at most 60 ps | engine 100.9 ps on 21 pins beside the register files' write clocks, top 223.8 ps on 7 pins (missed) | sign-off runs above |
 | Data slew at SS | at most 320 ps | engine 546 ps on 7 pins, top 472 ps on 67 pins (missed) | sign-off runs above |
