@@ -83,7 +83,11 @@ Open:
   is built, and the symbol buffer's two register files (25 fF each at wclk)
   landed on one BUFx8 leaf with 9 registers. The landing banks' gated leaves,
   the cause in the earlier routings, pass since the tree step gives
-  registers over 20 um from their tree buffer a buffer of their own.
+  registers over 20 um from their tree buffer a buffer of their own. Since
+  7380018 each macro clock pin gets a buffer of its own too; a trial of the
+  tree step on a copy of the placement had no clock pin over 60 ps at TT on
+  placement parasitics (worst 38.7 ps), but no routing has been built with
+  it.
 - Engine data slew at SS: 546 ps on 7 pins, on nets that detailed routing
   lengthened after the last repair. The ECO stage (`make engine-eco`) repairs
   them on the routed parasitics, but its first run stopped in detailed
