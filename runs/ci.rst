@@ -83,3 +83,8 @@ A fresh clone of c93c5f7, with an empty home folder and the machine idle,
 ended with ``11 passed, 0 failed`` in 12 minutes 49 seconds: engine-gplace
 467 s, with the engine's pins fixed and the chains stitched after global
 placement, and the mutant and coverage checks 689 s beside it.
+
+A fresh clone of 3669077, with an empty home folder, beside the engine's ECO
+run (5 threads) and its own checks, ended with ``11 passed, 0 failed`` in
+19 minutes 55 seconds: the mutant and coverage checks took 1,088 s beside the
+flow steps, and engine-gplace 758 s.
