@@ -235,3 +235,29 @@ The flow does not call the scripts yet, so no routed database has scan, and
 sign-off's shift mode still sees the RTL's open chains. The top's shift SDC
 constrains every scan port against clk_core, while chains 2 and 3 shift on
 clk_fe and clk_reg.
+
+Top chains through the routed engine
+------------------------------------
+
+The top's globally routed netlist of the build on the engine's tree-stage
+views (runs/top-grt-2.rst, written from ``5_1_grt.odb`` with taps and fill
+left out) was shifted with the fourth routed engine's netlist
+(runs/engine-route-4.rst) in each engine instance, 2026-12-21:
+
+.. code-block:: text
+
+   python3 scripts/scan/shift_sim.py --netlist build/probe/top_grt2.v --top tdfe \
+     --chains build/flow-early/tdfe/reports/asap7/tdfe/base/scan_chains.txt --work build/own/shift/top-grt2 \
+     --partition "tdfe_engine:build/flow/tdfe_engine/results/asap7/tdfe_engine/base/6_final.v:build/flow/tdfe_engine/reports/asap7/tdfe_engine/base/scan_chains.txt"
+
+   shift_sim: chain 0 passes: 256 bits out after 11046 stages
+   shift_sim: chain 1 passes: 262 bits out after 11040 stages
+   shift_sim: chain 2 passes: 9067 bits out after 2235 stages
+   shift_sim: chain 3 passes: 11248 bits out after 54 stages
+   shift_sim: PASS, 4 chains
+
+Verilator compiled the two netlists in 511 s and shifted 11,302 cycles in
+0.4 s. Chains 0 to 2 pass through the engines' own chains and the top's
+lockup latches. This is the first shift of the top's chains, but not of a
+final netlist: the routed top of record (top-route-1) was built on an
+engine without chains.
