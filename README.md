@@ -55,7 +55,7 @@ RTL bddd3e2), which was built on the engine of the first routing (see Status).
 | Channels between engines | at most 12 um | at most 10.02 um | top-route-1 floorplan check |
 | Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | no cell, no routed net, blocked on M1 to M7 | top-route-1 floorplan check |
 | SLVT share of instances | at most 25% | 0% at both levels | check-slvt on engine-route-4 and top-route-1 |
-| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains traced (1,899, 1,895, 1,015 and 54 top flops, 8 lockup latches), not simulated | shift_sim on engine-route-4, floorplan check on top-route-1 |
+| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains (11,046, 11,040, 2,235 and 54 stages through the engines) pass on the globally routed top of top-grt-2, not on a routed top | shift_sim on engine-route-4 and top-grt-2 |
 | Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
 | DRC and LVS | no class beyond a stock block's | both levels pass (LVS by connectivity, the kit has no deck) | sign-off runs above |
 
