@@ -136,7 +136,8 @@ tool, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog and Python 3 with NumPy.
 
     make ci             # the test command that CI runs (ends with "N passed, N failed")
-    make engine-views   # engine from RTL to GDS and its timing views
+    make engine-eco     # engine from RTL to GDS, then the timing ECO on its routed database (flow variant eco)
+    make engine-views   # the engine's timing views and abstract, one corner a session, from the ECO's database
     make top-finish     # top from RTL to GDS, on the engine's views
     make signoff        # both levels from a clean checkout, sign-off at each, then scripts/own_checks.sh
 
