@@ -198,3 +198,25 @@ so the chain items and ``keepout_wires`` have not been seen to pass on a
 routed level. The top's chains were checked on the scanned trial copy only.
 The make targets still run the checks on ``3_3_place_gp`` unless
 ``CHECK_STAGE`` names another stage, and ``make signoff`` does not run them.
+
+Trace depth
+-----------
+
+On the top's globally routed database of runs/top-grt-2.rst the check failed
+chain 2 (``0 links after u_tap_staging/u_fifo/write_pointer[2]``) and the
+cover item, while the shift simulation of the same netlist passed all four
+chains (runs/scan.rst). The walk from one chain stage to the next followed at
+most 16 buffers and inverters, and the tree step's hold repair had put longer
+strings of BUFx2 on some ``SI`` links. The walk now follows up to 64, in both
+directions, and that database passes 19 of 19 items (2026-12-21).
+
+The same check, run on a copy of the fourth routed engine
+(runs/engine-route-4.rst) with the ``SI`` pin of
+``u_context_memory/decoder_context[100]`` disconnected, still fails:
+
+.. code-block:: text
+
+   check_floorplan: FAIL chain 0 (clk_core, 3328 flops, 0 lockup latches; 0 links after u_context_memory/decoder_context\[96\]$_DFF_P_; never reaches scan_out[0])
+   check_floorplan: pass chain 1 (clk_fe, 305 flops, 0 lockup latches)
+   check_floorplan: FAIL chains cover (3633 of 4878 scan flops on a chain ...)
+   11 passed, 2 failed                                                     exit 1

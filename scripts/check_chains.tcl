@@ -28,7 +28,7 @@ proc chain_domain {net} {
 
 # Flop that drives a net, through buffers and inverters.
 proc chain_source_flop {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
@@ -49,7 +49,7 @@ proc chain_source_flop {net} {
 proc chain_links {net} {
   set links {}
   set pending [list $net]
-  for {set depth 0} {$depth < 16 && [llength $pending]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $pending]} {incr depth} {
     set next {}
     foreach net $pending {
       if {$net eq "NULL"} continue
