@@ -35,7 +35,7 @@ Results
        buffers; setup -152.2 ps on 3 endpoints, hold +19.6 ps
    * - detailed route on 6 threads
      - stopped after about 2 h 35 min, in its first iteration (12,992 violations
-       after the 0th), because it could not end within the session
+       after the 0th), unfinished
 
 .. image:: pictures/top-grt-2.png
 

@@ -105,8 +105,8 @@ Open:
   again in an incremental global route stops the stock repair (EST-0104), so
   the chains now stay as the tree step levels them, and that scan_in[2]
   missed setup by 152 ps in function mode, where the scan ports are now
-  timed for hold only. Its detailed routing was stopped, unfinished, to stay
-  within the session.
+  timed for hold only. Its detailed routing was stopped unfinished after
+  2 h 35 min.
 - top-route-1 stands as the top's last sign-off. Its misses are in
   signoff/pending: the clock skew across the engine boundary (the engines'
   chains were balanced with placement parasitics and the views' mean tree
