@@ -110,6 +110,30 @@ retries routing up to three times with the nets of any pin that DRT-1231
 names destroyed too (3669077). Its rerun (484 neighbouring cells, 976 nets)
 was still in detailed routing when this record was written.
 
-Not done in this build: the ECO's sign-off, the views written by
-``make engine-views`` from the ECO database, and the clock-slew fix, which
-is to give the register files' clock pins a buffer of their own.
+Tree and global routing with macro clock buffers
+------------------------------------------------
+
+Since 7380018 each macro clock pin gets a BUFx8 of its own once it hangs on
+the register tree. ``make NUM_CORES=9 engine-grt`` ran the tree step and
+global routing again on the same placement (2026-12-21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - tree and repair
+     - 12 macro clock pins buffered, 153 far sinks; 5,060 hold buffers;
+       setup +62.6 ps, hold +30.0 ps on placement parasitics
+     - 7.6 min
+   * - global route and repair
+     - 0 overflow, 173 slew buffers, 147 hold buffers (646 before);
+       setup +60.0 ps, hold +30.1 ps
+     - 17.5 min
+
+Detailed routing of this database has not been run, so the routed figures
+above are still those of the build without the macro clock buffers.
+
+Not done in this build: an ECO run to its end, the ECO's sign-off and the
+views written by ``make engine-views`` from the ECO database.
