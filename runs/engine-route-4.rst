@@ -126,11 +126,11 @@ global routing again on the same placement (2026-12-21):
    * - tree and repair
      - 12 macro clock pins buffered, 153 far sinks; 5,060 hold buffers;
        setup +62.6 ps, hold +30.0 ps on placement parasitics
-     - 7.6 min
+     - 8.9 min
    * - global route and repair
      - 0 overflow, 173 slew buffers, 147 hold buffers (646 before);
        setup +60.0 ps, hold +30.1 ps
-     - 17.5 min
+     - 15.3 min
 
 Detailed routing of this database has not been run, so the routed figures
 above are still those of the build without the macro clock buffers.
