@@ -86,8 +86,9 @@ Open:
   registers over 20 um from their tree buffer a buffer of their own. Since
   7380018 each macro clock pin gets a buffer of its own too; a trial of the
   tree step on a copy of the placement had no clock pin over 60 ps at TT on
-  placement parasitics (worst 38.7 ps), but no routing has been built with
-  it.
+  placement parasitics (worst 38.7 ps), and the engine's tree step and global
+  routing have been run with it (setup +60.0 ps, hold +30.1 ps, 0 overflow),
+  but not its detailed routing.
 - Engine data slew at SS: 546 ps on 7 pins, on nets that detailed routing
   lengthened after the last repair. The ECO stage (`make engine-eco`) repairs
   them on the routed parasitics, but its first run stopped in detailed
