@@ -108,7 +108,14 @@ on a register that the ECO had not touched. The stage now also routes again
 the nets of unchanged cells within 2 um of a changed one in its row, and
 retries routing up to three times with the nets of any pin that DRT-1231
 names destroyed too (3669077). Its rerun (484 neighbouring cells, 976 nets)
-was still in detailed routing when this record was written.
+stopped again with DRT-1231 on the same pin, after about 95 minutes and three
+optimization iterations (986 violations left), and the retry then failed to
+find that pin: the message prints the name with its brackets escaped, as the
+database keeps it, and the retry looked it up with the escapes removed. The
+lookup now tries the printed name first, which finds the pin's net
+(u_channel_state/_0031_) on the ECO's input database; no ECO run has
+reached the retry since. Routing the neighbours' nets again did not prevent
+the miss.
 
 Tree and global routing with macro clock buffers
 ------------------------------------------------

@@ -38,3 +38,4 @@ top-cts-4,tdfe,clock tree and repair (tree-stage engine views),3.2,,20.0,,,,,a37
 top-grt-2,tdfe,global route and repair (tree-stage engine views),-152.2,-152.2,19.6,0,,,,a3722d5,e649e87,top-grt-2.rst
 engine-cts-7,tdfe_engine,clock tree and repair (macro clock buffers),62.6,,30.0,,,,,a3722d5,7380018,engine-route-4.rst
 engine-grt-5,tdfe_engine,global route and repair (macro clock buffers),60.0,0,30.1,0,,,,a3722d5,7380018,engine-route-4.rst
+engine-eco-2,tdfe_engine,timing ECO with neighbours rerouted (stopped in detailed route: DRT-1231),62.0,,,,,,,a3722d5,3669077,engine-route-4.rst

@@ -122,7 +122,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 3 || ![llength $pins]} { error "ECO: detailed routing failed: $message" }
   set nets {}
   foreach {match pin} $pins {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    # The message prints the database's own name, brackets escaped as the database keeps them.
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: no net on $pin" }
     lappend nets [$iterm getNet]
   }

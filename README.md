@@ -94,7 +94,9 @@ Open:
   them on the routed parasitics, but its first run stopped in detailed
   routing with DRT-1231 (a pin without access point) on an untouched
   register. The stage now also reroutes the nets of cells beside each
-  changed one and retries on that message; no run of it has finished yet.
+  changed one and retries on that message. Its second run stopped on the
+  same pin, and the retry could not name the pin's net (an escaped name); the
+  lookup is fixed, but no ECO run has finished yet.
   `make engine-views`, `make signoff` and the sign-off files name the ECO's
   database, so the engine's sign-off figures above come from a run on the
   routed database before the ECO (`-D variant=base`), with views written
