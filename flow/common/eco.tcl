@@ -39,7 +39,7 @@ repair_design_helper
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 
-# Legalize the new and resized cells alone, so that few nets need routing again.
+# Legalize the new and resized cells alone, so that the placement around them stands.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -54,83 +54,38 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Destroy the wires of every net on a new, resized or moved cell.
-set touched [dict create]
+# Count the new, resized and moved cells.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
   }
 }
+puts "ECO: $changed new, resized or moved cells"
 
-# Also route again the nets of unchanged cells that stand within 2 um of a changed one in the same row, whose
-# pin access the new neighbour changes. On the first try the router stopped 50 minutes in with DRT-1231 (a pin
-# without access point) on such an untouched register.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-  foreach entry $changed {
-    lassign $entry cx0 cy0 cx1 cy1
-    if {$y0 < $cy1 && $y1 > $cy0 && $x0 < $cx1 + $reach && $x1 > $cx0 - $reach} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-      }
-      break
+# Route every signal net again from the incremental global route's guides. Two earlier runs destroyed only the
+# wires of the changed cells' nets, and of their neighbours' (976 nets). The router still worked through the
+# whole block, with as much CPU time in its first pass as a full routing (2 h 49 min against 3 h 00 min), and
+# stopped both times with DRT-1231 (a pin without access point) on a register that no change stood next to.
+# With no wire left, detailed routing runs as in the routing stage, which ended clean.
+if {$changed > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-}
-puts "ECO: $neighbours cells beside [llength $changed] changed ones"
-
-proc destroy_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-destroy_wires [dict values $touched]
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# Detailed routing of the destroyed nets. Should the router still find a pin without access point (DRT-1231),
-# destroy that pin's net as well and route again, at most three more times.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {$attempt > 3 || ![llength $pins]} { error "ECO: detailed routing failed: $message" }
-  set nets {}
-  foreach {match pin} $pins {
-    # The message prints the database's own name, brackets escaped as the database keeps them.
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: no net on $pin" }
-    lappend nets [$iterm getNet]
-  }
-  puts "ECO: routing attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access point;\
-    destroying their nets' wires and routing again"
-  destroy_wires $nets
+  puts "ECO: wires of $destroyed nets destroyed"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+} else {
+  global_route -end_incremental
+  puts "ECO: no cell changed, the routing stands"
 }
 
 # fill
