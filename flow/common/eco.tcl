@@ -81,7 +81,10 @@ if {$changed > 0} {
   }
   puts "ECO: wires of $destroyed nets destroyed"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  # The fifth routing reached its last 2 violations (M3 spacing of a clock net's double-spacing rule to a VDD
+  # via pad) at its 8th iteration and was still on them at its 43rd, an hour later: stop at the 15th.
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 15 \
+    -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 } else {
   global_route -end_incremental
