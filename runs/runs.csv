@@ -39,3 +39,7 @@ top-grt-2,tdfe,global route and repair (tree-stage engine views),-152.2,-152.2,1
 engine-cts-7,tdfe_engine,clock tree and repair (macro clock buffers),62.6,,30.0,,,,,a3722d5,7380018,engine-route-4.rst
 engine-grt-5,tdfe_engine,global route and repair (macro clock buffers),60.0,0,30.1,0,,,,a3722d5,7380018,engine-route-4.rst
 engine-eco-2,tdfe_engine,timing ECO with neighbours rerouted (stopped in detailed route: DRT-1231),62.0,,,,,,,a3722d5,3669077,engine-route-4.rst
+top-cts-5,tdfe,clock tree and repair (fourth engine's routed views),64.4,,20.0,,,,,a3722d5,9214664,top-route-2.rst
+top-grt-3,tdfe,global route and repair (fourth engine's routed views),30.0,,15.3,0,,,,a3722d5,9214664,top-route-2.rst
+top-route-2,tdfe,detailed route (stopped in its 1st iteration),,,,,,,,a3722d5,9214664,top-route-2.rst
+engine-route-5,tdfe_engine,detailed route (stopped in its 53rd iteration at 2 violations),,,,,2,,,a3722d5,9214664,engine-route-5.rst

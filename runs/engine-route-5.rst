@@ -1,0 +1,41 @@
+Engine with macro clock buffers, fifth and sixth routing
+========================================================
+
+Both routings start from the tree step and global routing that were run
+with a buffer on each macro clock pin (7380018, runs/engine-route-4.rst,
+engine-cts-7 and engine-grt-5), on the fourth routing's placement (RTL
+a3722d5).
+
+Fifth routing
+-------------
+
+``make NUM_CORES=12 engine-finish`` at 9214664, 2026-12-21, beside the top's
+build on the fourth engine (runs/top-route-2.rst), on 3 and then 8 threads.
+
+.. code-block:: text
+
+   iteration    0      1     2    3   4   5   6   7   8   9 ... 52
+   violations 14,465 3,098 2,430 259  86  74  12  12   2   2 ...  2
+
+Pin access and iterations 0 to 8 took 82 minutes. The last 2 violations are M3
+spacings between clknet_0_u_tap_memory/g_landing[3].gated_clk, which has the
+tree's double-spacing rule, and a VDD via pad (at 98.69, 26.71 and 98.69,
+27.25 um). The router spent its stubborn-tile iterations on them, each
+longer than the one before. The run was stopped in its 53rd iteration, after
+2 h 30 min at 2 violations, without writing a database. The flow now stops
+detailed routing at its 15th iteration at both levels (0ac0d2c), and the ECO
+stage's routing does too (625380e). The fourth routing reached 0 at its
+15th.
+
+Slew misses that the ECO is for
+-------------------------------
+
+The fourth routing's 7 data slew misses at SS all lie on one net and its
+neighbours in the context memory. u_context_memory/net4068 runs from a
+placement buffer (place4072, BUFx2) 86 um east to one AO32 input. On the
+routed database it has 40.9 fF of wire, routed as a staircase of about 300
+M2 and M3 segments with a few on M4 to M6, and 546 ps of slew at the AO32
+pin. On the fifth routing's placement-stage estimate (placement parasitics
+on the globally routed database, the same placement) the same pin has
+146 ps, so the repair before routing, with its 20% slew margin, could not
+see it. The ECO's repair reads the routed parasitics.
