@@ -47,6 +47,8 @@ Times on 3 threads beside the engine's detailed routing on 12.
        under its 20 ps margin); setup +30.0 ps, hold +15.3 ps
      - 24 min
 
+.. image:: pictures/top-grt-3.png
+
 The engine clock lags on the stock global routes, against the top
 registers that face each engine:
 
