@@ -39,3 +39,20 @@ pin. On the fifth routing's placement-stage estimate (placement parasitics
 on the globally routed database, the same placement) the same pin has
 146 ps, so the repair before routing, with its 20% slew margin, could not
 see it. The ECO's repair reads the routed parasitics.
+
+ECO stage reworked
+------------------
+
+Both earlier ECO runs (engine-eco-1 and engine-eco-2) stopped with DRT-1231
+on u_channel_state/g_channel[3].kept[36]$_DFF_P_/D. A probe ran the ECO
+script up to its legalization on the fourth routing's database
+(``build/probe/eco_probe.tcl``, not committed) and listed the cells within
+2 um and one row of that register: none was new, resized or moved. The
+router's first pass in the second run took 2 h 49 min of CPU time, against
+3 h 00 min for the full routing's first pass, so destroying only the
+changed nets' wires did not save time either.
+
+Since dcd3af0 the stage destroys every signal wire after its repair and
+routes the block again from the incremental global route's guides, as the
+routing stage does, and it keeps the routing as it is when the repair
+changes no cell. It has not been run yet.

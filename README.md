@@ -78,25 +78,28 @@ are written, on the engine of the first routing.
 
 Open:
 
-- Engine clock-pin slew at TT: 100.9 ps on 21 pins. The flow hangs each
-  macro's clock pin on the nearest leaf of the register tree after the tree
-  is built, and the symbol buffer's two register files (25 fF each at wclk)
-  landed on one BUFx8 leaf with 9 registers. The landing banks' gated leaves,
-  the cause in the earlier routings, pass since the tree step gives
-  registers over 20 um from their tree buffer a buffer of their own. Since
-  7380018 each macro clock pin gets a buffer of its own too; a trial of the
-  tree step on a copy of the placement had no clock pin over 60 ps at TT on
-  placement parasitics (worst 38.7 ps), and the engine's tree step and global
-  routing have been run with it (setup +60.0 ps, hold +30.1 ps, 0 overflow),
-  but not its detailed routing.
-- Engine data slew at SS: 546 ps on 7 pins, on nets that detailed routing
-  lengthened after the last repair. The ECO stage (`make engine-eco`) repairs
-  them on the routed parasitics, but its first run stopped in detailed
-  routing with DRT-1231 (a pin without access point) on an untouched
-  register. The stage now also reroutes the nets of cells beside each
-  changed one and retries on that message. Its second run stopped on the
-  same pin, and the retry could not name the pin's net (an escaped name); the
-  lookup is fixed, but no ECO run has finished yet.
+- Engine clock-pin slew at TT: 100.9 ps on 21 pins of engine-route-4. The
+  flow hangs each macro's clock pin on the nearest leaf of the register tree
+  after the tree is built, and the symbol buffer's two register files (25 fF
+  each at wclk) landed on one BUFx8 leaf with 9 registers. The landing banks'
+  gated leaves, the cause in the earlier routings, pass since the tree step
+  gives registers over 20 um from their tree buffer a buffer of their own.
+  Since 7380018 each macro clock pin gets a buffer of its own too, and the
+  tree step and global routing were run with it (setup +60.0 ps, hold
+  +30.1 ps, 0 overflow). Its fifth routing reached 2 violations at the 8th
+  iteration and then spun on them for 2 h 30 min until it was stopped
+  (runs/engine-route-5.rst); detailed routing now stops at its 15th
+  iteration, and the sixth routing runs with that limit.
+- Engine data slew at SS: 546 ps on 7 pins of engine-route-4, on one
+  86 um net from a BUFx2 that detailed routing laid as an M2/M3 staircase
+  (40.9 fF of wire; 146 ps on the placement estimate that the last repair
+  before routing saw). The ECO stage (`make engine-eco`) repairs such nets
+  on the routed parasitics. Its two runs so far stopped in detailed routing
+  with DRT-1231 (a pin without access point) on an untouched register, after
+  the router had worked through the whole block anyway. The stage now
+  destroys every signal wire after its repair and routes the block again
+  from fresh guides, as the routing stage does, and leaves the routing
+  alone when the repair changes no cell (dcd3af0); it has not been run since.
   `make engine-views`, `make signoff` and the sign-off files name the ECO's
   database, so the engine's sign-off figures above come from a run on the
   routed database before the ECO (`-D variant=base`), with views written
@@ -108,8 +111,12 @@ Open:
   again in an incremental global route stops the stock repair (EST-0104), so
   the chains now stay as the tree step levels them, and that scan_in[2]
   missed setup by 152 ps in function mode, where the scan ports are now
-  timed for hold only. Its detailed routing was stopped unfinished after
-  2 h 35 min.
+  timed for hold only. A second build, on the fourth routed engine's views,
+  reached global routing with setup +30.0 ps, hold +15.3 ps and 0 overflow
+  (runs/top-route-2.rst). The detailed routing of both was stopped
+  unfinished: the top's router works through about 26 million power-grid
+  cuts (V1, and V6 to V8 under the dense M7 straps), and its first pass
+  took 1 h 35 min on 8 threads.
 - top-route-1 stands as the top's last sign-off. Its misses are in
   signoff/pending: the clock skew across the engine boundary (the engines'
   chains were balanced with placement parasitics and the views' mean tree
