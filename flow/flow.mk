@@ -17,13 +17,14 @@ ENGINE_VIEWS ?= $(CURDIR)/$(WORK)/tdfe_engine/views
 ENGINE_GDS ?= $(CURDIR)/$(WORK)/tdfe_engine/results/asap7/tdfe_engine/$(VIEW_VARIANT)/6_final.gds
 
 # ORFS make command for a level
-# The platform overwrites DONT_USE_CELLS, so it goes on the command line. Detailed routing stops at its 15th
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. The engine's final report first makes
+# its names legal for the SPEF reader (the top's final_pre.tcl does the same). Detailed routing stops at its 15th
 # iteration: the fifth engine routing had its last 2 violations at the 8th, and was stopped in its 53rd, 2 h 30 min
 # later, with the same 2.
 orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK)/$(1) TDFE_ROOT=$(CURDIR) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(addprefix $(CURDIR)/,$(2))" \
-  DETAILED_ROUTE_END_ITERATION=15 \
+  DETAILED_ROUTE_END_ITERATION=15 $(if $(filter tdfe_engine,$(1)),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/final_names.tcl) \
   ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_GDS=$(ENGINE_GDS)
 results = $(WORK)/$(1)/results/asap7/$(1)/base
 eco_results = $(WORK)/$(1)/results/asap7/$(1)/eco
