@@ -27,6 +27,20 @@ detailed routing at its 15th iteration at both levels (0ac0d2c), and the ECO
 stage's routing does too (625380e). The fourth routing reached 0 at its
 15th.
 
+Sixth routing
+-------------
+
+``make NUM_CORES=12 engine-finish`` at 0ac0d2c, alone on the machine after
+the first 20 minutes. The router gave the fifth routing's counts exactly,
+and stopped at its 15th iteration with the same 2 violations, after 1 h 22
+min (11 h 50 min of CPU time). The final stage then stopped in its report:
+OpenSTA's SPEF reader rejected the name of a macro clock buffer's net,
+``u_symbol_buffer_g_macro\_1\__u_regfile_u_macro_rclk_clock`` (STA-1670),
+whose escapes macro_clocks.tcl kept when it mapped the brackets to '_'.
+Since e21b24f the final reports of both levels drop such escapes (24 net
+and instance names on the engine), and the final stage runs again on the
+same routed database.
+
 Slew misses that the ECO is for
 -------------------------------
 

@@ -88,8 +88,11 @@ Open:
   tree step and global routing were run with it (setup +60.0 ps, hold
   +30.1 ps, 0 overflow). Its fifth routing reached 2 violations at the 8th
   iteration and then spun on them for 2 h 30 min until it was stopped
-  (runs/engine-route-5.rst); detailed routing now stops at its 15th
-  iteration, and the sixth routing runs with that limit.
+  (runs/engine-route-5.rst). Detailed routing now stops at its 15th
+  iteration. The sixth routing stopped there with the same 2 violations
+  (M3 spacings of a clock net's double-spacing rule to a VDD via pad), and
+  its final stage runs again after a name fix for the SPEF reader; it has
+  no sign-off yet.
 - Engine data slew at SS: 546 ps on 7 pins of engine-route-4, on one
   86 um net from a BUFx2 that detailed routing laid as an M2/M3 staircase
   (40.9 fF of wire; 146 ps on the placement estimate that the last repair
