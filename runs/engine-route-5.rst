@@ -38,8 +38,10 @@ OpenSTA's SPEF reader rejected the name of a macro clock buffer's net,
 ``u_symbol_buffer_g_macro\_1\__u_regfile_u_macro_rclk_clock`` (STA-1670),
 whose escapes macro_clocks.tcl kept when it mapped the brackets to '_'.
 Since e21b24f the final reports of both levels drop such escapes (24 net
-and instance names on the engine), and the final stage runs again on the
-same routed database.
+and instance names on the engine). The final stage then ran again on the
+same routed database and wrote the GDS (8 minutes); its report gives no
+slack, since the flow skips the report metrics, and no sign-off has run on
+it.
 
 Slew misses that the ECO is for
 -------------------------------

@@ -43,4 +43,4 @@ top-cts-5,tdfe,clock tree and repair (fourth engine's routed views),64.4,,20.0,,
 top-grt-3,tdfe,global route and repair (fourth engine's routed views),30.0,,15.3,0,,,,a3722d5,9214664,top-route-2.rst
 top-route-2,tdfe,detailed route (stopped in its 1st iteration),,,,,,,,a3722d5,9214664,top-route-2.rst
 engine-route-5,tdfe_engine,detailed route (stopped in its 53rd iteration at 2 violations),,,,,2,,,a3722d5,9214664,engine-route-5.rst
-engine-route-6,tdfe_engine,detailed route (stopped at its 15th iteration; final report stopped on a SPEF name),,,,,2,,,a3722d5,0ac0d2c,engine-route-5.rst
+engine-route-6,tdfe_engine,detailed route to its 15th iteration and GDS (final report rerun after a SPEF name fix),,,,,2,,,a3722d5,0ac0d2c,engine-route-5.rst

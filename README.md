@@ -91,8 +91,8 @@ Open:
   (runs/engine-route-5.rst). Detailed routing now stops at its 15th
   iteration. The sixth routing stopped there with the same 2 violations
   (M3 spacings of a clock net's double-spacing rule to a VDD via pad), and
-  its final stage runs again after a name fix for the SPEF reader; it has
-  no sign-off yet.
+  its final stage, run again after a name fix for the SPEF reader, wrote
+  the GDS; it has no sign-off and no timing figure yet.
 - Engine data slew at SS: 546 ps on 7 pins of engine-route-4, on one
   86 um net from a BUFx2 that detailed routing laid as an M2/M3 staircase
   (40.9 fF of wire; 146 ps on the placement estimate that the last repair
