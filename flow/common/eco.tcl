@@ -64,11 +64,15 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $changed new, resized or moved cells"
 
-# Route every signal net again from the incremental global route's guides. Two earlier runs destroyed only the
-# wires of the changed cells' nets, and of their neighbours' (976 nets). The router still worked through the
-# whole block, with as much CPU time in its first pass as a full routing (2 h 49 min against 3 h 00 min), and
-# stopped both times with DRT-1231 (a pin without access point) on a register that no change stood next to.
-# With no wire left, detailed routing runs as in the routing stage, which ended clean.
+# Route every signal net again from fresh guides. Two earlier runs destroyed only the wires of the changed
+# cells' nets, and of their neighbours' (976 nets). The router still worked through the whole block, with as
+# much CPU time in its first pass as a full routing (2 h 49 min against 3 h 00 min), and stopped both times with
+# DRT-1231 (a pin without access point) on a register that no change stood next to. With no wire left, detailed
+# routing runs as in the routing stage, which ended clean.
+# The incremental global route closes on the repaired nets alone. With every net dirty it spent over 30 minutes
+# single-threaded in maze routing without an end, where the full global route of the stage takes 2.5 minutes, so
+# the guides come from a full global route with the stage's arguments.
+global_route -end_incremental
 if {$changed > 0} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -80,14 +84,13 @@ if {$changed > 0} {
     }
   }
   puts "ECO: wires of $destroyed nets destroyed"
-  global_route -end_incremental
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   # The fifth routing reached its last 2 violations (M3 spacing of a clock net's double-spacing rule to a VDD
   # via pad) at its 8th iteration and was still on them at its 43rd, an hour later: stop at the 15th.
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 15 \
     -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 } else {
-  global_route -end_incremental
   puts "ECO: no cell changed, the routing stands"
 }
 

@@ -24,9 +24,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # V6 and V8 cuts at the platform's default pitch break the spacing rules, so they get a wider one.
+# Full via arrays put about 180 V7 cuts on each M7/M8 crossing (9.9 million in all) and about 630 V8 cuts on each
+# M8/M9 crossing (4.1 million), and the detailed router loads every one of them. Each crossing carries tens of
+# microamperes (an engine's 86 mA over some 3,400 VDD crossings above it), so 2 x 2 V7 and 4 x 4 V8 cuts serve.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # engines, joined from the M7 straps to their M6 supply pins
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells tdfe_engine -halo {1.0 1.0 1.0 1.0}
