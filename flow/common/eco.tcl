@@ -5,6 +5,9 @@
 # steps run again. Repair sees the routed parasitics of every net that it does not touch.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
+# The flow's stages bar these cells themselves (load_design does not). Without it, the fourth ECO run's
+# repair_design buffered long nets with HB1xp67, which gave 0.62 ns of slew at SS and a 48 ps setup miss.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(TDFE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
