@@ -44,3 +44,5 @@ top-grt-3,tdfe,global route and repair (fourth engine's routed views),30.0,,15.3
 top-route-2,tdfe,detailed route (stopped in its 1st iteration),,,,,,,,a3722d5,9214664,top-route-2.rst
 engine-route-5,tdfe_engine,detailed route (stopped in its 53rd iteration at 2 violations),,,,,2,,,a3722d5,9214664,engine-route-5.rst
 engine-route-6,tdfe_engine,detailed route to its 15th iteration and GDS (final report rerun after a SPEF name fix),,,,,2,,,a3722d5,0ac0d2c,engine-route-5.rst
+engine-eco-3,tdfe_engine,timing ECO with full reroute (stopped in incremental global route),42.6,,18.1,,,,,a3722d5,478e84d,engine-eco.rst
+engine-eco-4,tdfe_engine,timing ECO with full reroute and sign-off (stopped after its timing groups),-47.9,-49.5,8.5,0,0,,,a3722d5,c36c414,engine-eco.rst

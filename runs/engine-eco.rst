@@ -1,0 +1,102 @@
+Engine timing ECO on the sixth routing
+======================================
+
+The ECO stage (``make engine-eco``, flow/common/eco.tcl) repairs the routed
+engine on its routed parasitics, legalizes only the new and resized cells,
+and routes the block again. Its input is the sixth routing
+(runs/engine-route-5.rst, engine-route-6, RTL a3722d5), whose detailed
+routing stopped at its 15th iteration with 2 violations and whose final
+stage wrote the GDS.
+
+Third run (engine-eco-3): stopped in global routing
+---------------------------------------------------
+
+``make NUM_CORES=11 engine-eco`` at 478e84d, 2026-12-22, beside the top's
+build on 4 threads. The repair on the routed parasitics, from setup
++42.61 ps and hold +18.10 ps (flow's view, slow and fast corners loaded with
+one SPEF each):
+
+.. code-block:: text
+
+   repair_design   52 slew misses: 43 buffers in 49 nets, 10 resized
+   repair_timing   16 endpoints under the 50 ps setup margin, 8 resized
+                   (3 up, 5 Vt), 1 pin swap; worst 47.98 ps
+   hold            no endpoint under the 15 ps margin
+   legalization    60 new, resized or moved cells
+
+The stage then destroyed the wires of 50,994 signal nets and closed the
+incremental global route, which then held every net as dirty. It spent over
+30 minutes single-threaded in FastRoute's maze routing (a debugger's stack
+showed ``mazeRouteMSMD`` under ``GlobalRouter::endIncremental``) without an
+end in sight, where the routing stage's full global route of the same block
+takes 2 min 28 s. The run was stopped. Since c36c414 the incremental route
+closes on the repaired nets alone, before the wires are destroyed, and a
+full global route with the stage's arguments gives the guides.
+
+Fourth run (engine-eco-4)
+-------------------------
+
+``make NUM_CORES=11 engine-eco`` at c36c414, beside the top's build (4
+threads, then 10 in its detailed routing). The repair repeated the third
+run's figures exactly (60 changed cells). Then:
+
+.. code-block:: text
+
+   wires destroyed        50,891 signal nets
+   global route           0 overflow, 411,080 um, 2 min 00 s
+   detailed route
+     iteration    0      1     2    3    4   5   6
+     violations 14,780 3,286 2,372 194  132  58   0
+   elapsed / CPU          1 h 38 min / 11 h 36 min, peak 22.0 GB
+   antennas               0 nets, 0 pins
+   final report and GDS   5 min 13 s
+
+The block routed clean at its 6th iteration, where the sixth routing's
+router, from the routing stage's guides, had stopped at 2 violations. The
+router ran beside the top's detailed routing on 10 threads, so its time is
+not comparable with the routing stage's 1 h 22 min alone.
+
+.. image:: pictures/engine-eco-4.png
+
+The views (``make engine-views``, one corner a session) written from the
+ECO's database keep every pin of the sixth routing's views. The abstract's
+cell obstructions on the implant layers and M1 to M6 start at 0.103 um from
+the bottom edge, against 0.139 um before.
+
+Sign-off of the fourth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine -j 4
+--record`` at c36c414. The run was stopped after 33 minutes, in its drc,
+rtl, gatesim and mutants groups, once its timing groups had shown the cause
+below; it recorded nothing. Groups that had ended:
+
+.. code-block:: text
+
+   PASS   lock placement size structure grid design equiv lvs parasitics
+          corners crossings power macros constrained exceptions sdc routing
+          bench ir coverage
+   FAIL   slack       setup at SS -47.9 ps, 2 of 11,253 endpoints
+   FAIL   electrical  slew at SS 0.624 ns on 47 pins, at TT 0.403 ns on 22;
+                      capacitance 26.2 fF (at most 23.04) on 6 pins
+   OPEN   clocks      slew at TT 62.7 ps on 1 of 4,878 clock pins
+                      (u_tap_memory/g_landing[2].slot[51])
+
+The macro clock buffers took the clock-pin slew from 100.9 ps on 21 pins
+(engine-route-4) to 62.7 ps on one landing-bank register. Every data slew
+and capacitance miss but one lies in the context memory, on the nets of
+buffers that the ECO's repair_design had added (wire17767 to wire17796 and
+load_slew17792), each an HB1xp67. The setup miss runs through one of them:
+
+.. code-block:: text
+
+   u_context_memory/place4201/Y   BUFx2     3.96 fF  0.036 ns  0.048 ns
+   u_context_memory/wire17769/Y   HB1xp67  23.37 fF  0.546 ns  0.251 ns
+   u_context_memory/_2538_/Y      AND3x1    9.28 fF  0.152 ns  0.216 ns
+   .../g_macro[0].u_sram/u_macro/wd_in[210]                      -47.9 ps
+
+The flow bars every '*xp*' cell (DONT_USE_CELLS), but its stages apply that
+with set_dont_use themselves, and the ECO script did not. Since 28d7154 it
+does. One pin outside the context memory missed as well:
+g_unit[28].u_tap_unit/_078_/A at 0.3226 ns at SS, on a net that the ECO did
+not touch and that the new routing laid differently.
