@@ -100,3 +100,54 @@ with set_dont_use themselves, and the ECO script did not. Since 28d7154 it
 does. One pin outside the context memory missed as well:
 g_unit[28].u_tap_unit/_078_/A at 0.3226 ns at SS, on a net that the ECO did
 not touch and that the new routing laid differently.
+
+Fifth run (engine-eco-5)
+------------------------
+
+``make NUM_CORES=8 engine-eco`` at 28d7154, beside the top's detailed
+routing on 10 threads. With the don't-use list applied the repair gave:
+
+.. code-block:: text
+
+   repair_design   52 slew misses: 44 buffers in 50 nets, 9 resized
+   repair_timing   16 endpoints under the 50 ps setup margin, 9 resized
+                   (4 up, 5 Vt), 1 pin swap
+   hold            no endpoint under the 15 ps margin
+   legalization    60 new, resized or moved cells
+   wires destroyed 50,919 signal nets
+   global route    0 overflow, 2 min 23 s
+   detailed route
+     iteration    0      1     2    3   4   5   6   7   8   9  10 11 12
+     violations 14,662 3,109 2,345 159  55  46  29  17  13  13   3  3  0
+   elapsed / CPU   2 h 10 min / 12 h 02 min, peak 20.4 GB
+   antennas        0 nets, 0 pins
+
+A count of the routed database's masters finds no cell of the barred '*xp*'
+pattern (probe on 6_final.odb, tap, fill and decap cells aside).
+
+Sign-off of the fifth run, at 28d7154 (``signoff run
+signoff/tdfe_engine.toml --out build/signoff/tdfe_engine -j 6 --record``),
+beside the views and the top's routing. Groups that had ended when this
+record was written, 16 minutes in:
+
+.. code-block:: text
+
+   PASS   lock placement size structure grid design crossings lvs equiv
+          parasitics corners macros
+   FAIL   slack       setup at SS -19.0 ps, 7 of 11,253 endpoints (-79.2 ps
+                      in all), u_adder_tree/tail[9] to u_head/base[22];
+                      hold +36.8 ps at SS, +23.0 at TT, +8.1 at FF
+   OPEN   electrical  slew at SS 0.5685 ns on 16 pins, at TT 0.488 ns on 7,
+                      at FF 0.451 ns on 6, all in the context memory
+                      (u_context_memory/_2868_/A2, then _2802_/A2);
+                      capacitance passes
+
+No pin is on an '*xp*' cell now, and the capacitance misses are gone. The
+slews and the setup miss lie on nets that the repair did not touch and the
+full reroute laid out again: the setup path's u_adder_tree/_0666_ (INVx1)
+drives 20.96 fF with 0.336 ns of slew into the head. The ECO's repair sees
+the old routing, and the reroute of every net makes new long nets of its own
+in the context memory and beside it: 47, then 16 slew pins, and setup from
++48.0 ps on the repair's view to -19.0 ps. A second repair on the new
+routing, or a pre-route repair with a wire-length bound that keeps such
+nets short, is the next step; neither has been run.

@@ -78,48 +78,42 @@ are written, on the engine of the first routing.
 
 Open:
 
-- Engine clock-pin slew at TT: 100.9 ps on 21 pins of engine-route-4. The
-  flow hangs each macro's clock pin on the nearest leaf of the register tree
-  after the tree is built, and the symbol buffer's two register files (25 fF
-  each at wclk) landed on one BUFx8 leaf with 9 registers. The landing banks'
-  gated leaves, the cause in the earlier routings, pass since the tree step
-  gives registers over 20 um from their tree buffer a buffer of their own.
-  Since 7380018 each macro clock pin gets a buffer of its own too, and the
-  tree step and global routing were run with it (setup +60.0 ps, hold
-  +30.1 ps, 0 overflow). Its fifth routing reached 2 violations at the 8th
-  iteration and then spun on them for 2 h 30 min until it was stopped
-  (runs/engine-route-5.rst). Detailed routing now stops at its 15th
-  iteration. The sixth routing stopped there with the same 2 violations
-  (M3 spacings of a clock net's double-spacing rule to a VDD via pad), and
-  its final stage, run again after a name fix for the SPEF reader, wrote
-  the GDS; it has no sign-off and no timing figure yet.
-- Engine data slew at SS: 546 ps on 7 pins of engine-route-4, on one
-  86 um net from a BUFx2 that detailed routing laid as an M2/M3 staircase
-  (40.9 fF of wire; 146 ps on the placement estimate that the last repair
-  before routing saw). The ECO stage (`make engine-eco`) repairs such nets
-  on the routed parasitics. Its two runs so far stopped in detailed routing
-  with DRT-1231 (a pin without access point) on an untouched register, after
-  the router had worked through the whole block anyway. The stage now
-  destroys every signal wire after its repair and routes the block again
-  from fresh guides, as the routing stage does, and leaves the routing
-  alone when the repair changes no cell (dcd3af0); it has not been run since.
-  `make engine-views`, `make signoff` and the sign-off files name the ECO's
-  database, so the engine's sign-off figures above come from a run on the
-  routed database before the ECO (`-D variant=base`), with views written
-  from it by the views recipe's commands.
-- The engine misses the 50 ps setup freeze margin by 8.5 ps.
-- The top is to be rebuilt on the engine's final views. A build of it on the
-  engine's tree-stage views reached global routing with 0 overflow
-  (runs/top-grt-2.rst). It showed that levelling the engine clock chains
-  again in an incremental global route stops the stock repair (EST-0104), so
-  the chains now stay as the tree step levels them, and that scan_in[2]
-  missed setup by 152 ps in function mode, where the scan ports are now
-  timed for hold only. A second build, on the fourth routed engine's views,
-  reached global routing with setup +30.0 ps, hold +15.3 ps and 0 overflow
-  (runs/top-route-2.rst). The detailed routing of both was stopped
-  unfinished: the top's router works through about 26 million power-grid
-  cuts (V1, and V6 to V8 under the dense M7 straps), and its first pass
-  took 1 h 35 min on 8 threads.
+- Engine clock-pin slew at TT: 100.9 ps on 21 pins of engine-route-4, on
+  the leaves to which the flow hung the register files' write clocks. Since
+  7380018 each macro clock pin gets a buffer of its own. The sixth routing
+  (engine-route-6, runs/engine-route-5.rst) carries it, and the ECO's
+  fourth run on it gave 62.7 ps on one landing-bank register at TT
+  (engine-eco-4, runs/engine-eco.rst).
+- Engine data slew and the ECO stage (`make engine-eco`, runs/engine-eco.rst).
+  The stage repairs the routed engine on its routed parasitics, then
+  destroys every signal wire and routes the block again from a full global
+  route (c36c414; the incremental global route with every net dirty did not
+  end in 30 minutes). Its fourth run routed clean at the 6th iteration, but
+  its sign-off, stopped after the timing groups, gave setup -47.9 ps at SS
+  and 0.62 ns of slew on 47 context-memory pins. All but one of those pins
+  sit on buffers that the repair had taken from the barred HB1xp67, since
+  the ECO script never applied the flow's don't-use list. 28d7154 applies
+  it. The fifth run (engine-eco-5) routed clean at its 12th iteration with
+  no barred cell, and its sign-off, not complete at the landing, gave setup
+  -19.0 ps at SS on 7 endpoints, hold +8.1 ps at FF and 0.5685 ns of slew
+  on 16 context-memory pins at SS, with capacitance passing. Those nets
+  are ones that the repair did not touch: the full reroute lays every net
+  out again, so the ECO's repair cannot see the slews and delays that the
+  new routing makes. A second repair on the new routing, or a pre-route
+  wire-length bound that keeps such nets short, has not been run.
+- The engine misses the 50 ps setup freeze margin (by 8.5 ps on
+  engine-route-4). Hold at FF was +8.5 ps on engine-eco-4, under the 10 ps
+  freeze margin.
+- The top is to be rebuilt on the engine's final views. A third build, on
+  the sixth engine routing's views with 2 x 2 V7 and 4 x 4 V8 cuts on each
+  strap crossing (c36c414), reached global routing with setup +60.2 ps,
+  hold +19.8 ps and 0 overflow (top-route-3, runs/top-route-3.rst). The
+  fewer cuts took the router's peak memory from 20.0 to 15.4 GB but left
+  its first pass's CPU time at 9 h 28 min (9 h 42 min before), so the
+  grid's cuts do not make the top route slowly. Its detailed routing (12,738,
+  1,778 and 1,293 violations after the first three passes, 249 at 90% of
+  the fourth) was stopped unfinished at the landing, after 4 h 10 min on 10
+  threads beside the engine's ECO.
 - top-route-1 stands as the top's last sign-off. Its misses are in
   signoff/pending: the clock skew across the engine boundary (the engines'
   chains were balanced with placement parasitics and the views' mean tree
