@@ -128,12 +128,16 @@ pattern (probe on 6_final.odb, tap, fill and decap cells aside).
 Sign-off of the fifth run, at 28d7154 (``signoff run
 signoff/tdfe_engine.toml --out build/signoff/tdfe_engine -j 6 --record``),
 beside the views and the top's routing. Groups that had ended when this
-record was written, 16 minutes in:
+record was written, 25 minutes in (drc, rtl, gatesim, mutants, ir and the
+record were still running and end with the session):
 
 .. code-block:: text
 
    PASS   lock placement size structure grid design crossings lvs equiv
-          parasitics corners macros
+          parasitics corners macros routing coverage constrained
+          exceptions sdc power bench
+   OPEN   clocks      slew at TT 69.1 ps on 2 of 4,878 clock pins
+                      (u_tap_memory/g_landing[2].slot[51], as on engine-eco-4)
    FAIL   slack       setup at SS -19.0 ps, 7 of 11,253 endpoints (-79.2 ps
                       in all), u_adder_tree/tail[9] to u_head/base[22];
                       hold +36.8 ps at SS, +23.0 at TT, +8.1 at FF

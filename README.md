@@ -95,8 +95,9 @@ Open:
   the ECO script never applied the flow's don't-use list. 28d7154 applies
   it. The fifth run (engine-eco-5) routed clean at its 12th iteration with
   no barred cell, and its sign-off, not complete at the landing, gave setup
-  -19.0 ps at SS on 7 endpoints, hold +8.1 ps at FF and 0.5685 ns of slew
-  on 16 context-memory pins at SS, with capacitance passing. Those nets
+  -19.0 ps at SS on 7 endpoints, hold +8.1 ps at FF, 0.5685 ns of slew
+  on 16 context-memory pins at SS and 69.1 ps of clock slew on 2 pins at
+  TT, with capacitance, LVS, equiv, power and bench passing. Those nets
   are ones that the repair did not touch: the full reroute lays every net
   out again, so the ECO's repair cannot see the slews and delays that the
   new routing makes. A second repair on the new routing, or a pre-route
