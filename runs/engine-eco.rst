@@ -155,3 +155,39 @@ in the context memory and beside it: 47, then 16 slew pins, and setup from
 +48.0 ps on the repair's view to -19.0 ps. A second repair on the new
 routing, or a pre-route repair with a wire-length bound that keeps such
 nets short, is the next step; neither has been run.
+
+Complete sign-off of the fifth run
+----------------------------------
+
+The sign-off was run again from the start on the same database, at f29916a
+(``signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine -j 6
+--record``, 33 min, beside the top's build on 9 threads). It ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tdfe_engine (not signed off): 24 passed; open: slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   goals, faults, record
+
+   PASS   lock placement size structure grid design equiv crossings lvs
+          parasitics corners macros routing bench coverage constrained
+          exceptions sdc power rtl ir gatesim drc mutants
+   OPEN   slack       setup at SS -19.0 ps, 7 of 11,253 endpoints, as above;
+                      hold +36.8 ps at SS, +23.0 at TT, +8.06 at FF;
+                      setup +223.4 ps at TT, +293.5 at FF; shift mode
+                      setup +4.27 ns at SS
+   OPEN   clocks      slew at TT 69.1 ps on 2 of 4,878 clock pins, as above
+   OPEN   electrical  slew on 16 pins at SS, 7 at TT, 6 at FF, as above
+
+   power        60.55 mW at TT on the workload (46.71 mW macros, 2.69 mW
+                clock)
+   ir           0.69% (4.83 mV) worst drop
+   drc          0 violations (24,525 stock markers, as before)
+   mutants      93.3% of all, 95% of control
+   coverage     100% lines, 100% branches
+   port skew    29.9 ps worst; clock arrival at SS 285.8 ps clk_core,
+                169.4 ps clk_fe
+   wire         339,519 um, 483,379 vias, 60.92 pF
+
+Every miss is one that the rows of signoff/pending give, and the rows name
+this run.

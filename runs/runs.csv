@@ -46,7 +46,7 @@ engine-route-5,tdfe_engine,detailed route (stopped in its 53rd iteration at 2 vi
 engine-route-6,tdfe_engine,detailed route to its 15th iteration and GDS (final report rerun after a SPEF name fix),,,,,2,,,a3722d5,0ac0d2c,engine-route-5.rst
 engine-eco-3,tdfe_engine,timing ECO with full reroute (stopped in incremental global route),42.6,,18.1,,,,,a3722d5,478e84d,engine-eco.rst
 engine-eco-4,tdfe_engine,timing ECO with full reroute and sign-off (stopped after its timing groups),-47.9,-49.5,8.5,0,0,,,a3722d5,c36c414,engine-eco.rst
-engine-eco-5,tdfe_engine,timing ECO with full reroute and sign-off (sign-off not complete),-19.0,-79.2,8.1,0,0,,,a3722d5,28d7154,engine-eco.rst
+engine-eco-5,tdfe_engine,timing ECO with full reroute and complete sign-off (OPEN: slack clocks electrical),-19.0,-79.2,8.1,0,0,,,a3722d5,28d7154,engine-eco.rst
 top-cts-6,tdfe,clock tree and repair (sixth engine's routed views),60.4,,20.0,,,,,a3722d5,c36c414,top-route-3.rst
 top-grt-4,tdfe,global route and repair (sixth engine's routed views),60.2,,19.8,0,,,,a3722d5,c36c414,top-route-3.rst
 top-route-3,tdfe,detailed route (stopped in its 4th iteration),,,,,,,,a3722d5,c36c414,top-route-3.rst
