@@ -215,3 +215,27 @@ The nominal figures equal sign-off's (+41.5 ps setup at SS, +15.1 ps hold at
 FF). With M1 to M4 raised, the engine keeps +20.5 ps of setup and +17.2 ps of
 hold. This is the ECO's input database, before its repair; the top was not
 timed this way in this build.
+
+ECO's fifth run, the engine's final database
+--------------------------------------------
+
+``scripts/cap_margin.sh --level tdfe_engine --odb
+build/flow/tdfe_engine/results/asap7/tdfe_engine/eco/6_final.odb`` on the
+engine of engine-eco-5 (runs/engine-eco.rst, RTL a3722d5, flow 28d7154),
+208 s, run at 381c649:
+
+.. code-block:: text
+
+   cap_margin: M1_M4     46102 nets, wire capacitance 30.533 pF to 33.588 pF, x1.1000 (ground x1.1000, coupling x1.1001), 9 nets outside the range
+   cap_margin: above_M4   4936 nets, wire capacitance 30.386 pF to 31.984 pF, x1.0526 (ground x1.0553, coupling x1.0508), 1 nets outside the range
+   check     clock       WNS nom   WNS +cap      delta      TNS nom     TNS +cap      delta
+   setup/SS  clk_core      -19.0      -49.4      -30.4        -79.2       -368.1     -288.9
+   setup/SS  clk_fe        549.5      548.1       -1.4          0.0          0.0       +0.0
+   setup/SS  all           -19.0      -49.4      -30.4        -79.2       -368.1     -288.9
+   hold/FF   clk_core        8.1        8.2       +0.1          0.0          0.0       +0.0
+   hold/FF   clk_fe         25.7       26.8       +1.1          0.0          0.0       +0.0
+   hold/FF   all             8.1        8.2       +0.1          0.0          0.0       +0.0
+
+The nominal figures equal sign-off's on the same database (-19.0 ps setup at
+SS, +8.1 ps hold at FF). With M1 to M4 raised, setup at SS falls by 30.4 ps to
+-49.4 ps; hold does not fall.
