@@ -50,3 +50,4 @@ engine-eco-5,tdfe_engine,timing ECO with full reroute and complete sign-off (OPE
 top-cts-6,tdfe,clock tree and repair (sixth engine's routed views),60.4,,20.0,,,,,a3722d5,c36c414,top-route-3.rst
 top-grt-4,tdfe,global route and repair (sixth engine's routed views),60.2,,19.8,0,,,,a3722d5,c36c414,top-route-3.rst
 top-route-3,tdfe,detailed route (stopped in its 4th iteration),,,,,,,,a3722d5,c36c414,top-route-3.rst
+top-route-4,tdfe,detailed route and complete sign-off (FAIL: crossings drc slack constrained),,,-25.3,0,0,,,a3722d5,381c649,top-route-4.rst

@@ -1,19 +1,19 @@
 name,figure,value
 tdfe,bench_cycles,153010
 tdfe,bench_engine_msym_s,108.52
-tdfe,cell_area_um2,4521.64
-tdfe,core_area_um2,203873
-tdfe,die_area_um2,206293
-tdfe,excepted_endpoints,780
-tdfe,exceptions,22
-tdfe,hold_slack_ns,-0.039356
+tdfe,cell_area_um2,4607.8
+tdfe,core_area_um2,211402
+tdfe,die_area_um2,213858
+tdfe,excepted_endpoints,788
+tdfe,exceptions,24
+tdfe,hold_slack_ns,-0.025283
 tdfe,max_delays_ns,11.111
 tdfe,period_ns,1.111
-tdfe,power_mw,281.083
-tdfe,setup_slack_ns,-0.00644
+tdfe,power_mw,283.602
+tdfe,setup_slack_ns,0.019709
 tdfe,synth_cells,24388
-tdfe,timed_endpoints,22048
-tdfe,wire_length_um,425712
+tdfe,timed_endpoints,22072
+tdfe,wire_length_um,422367
 tdfe_engine,bench_cycles,153010
 tdfe_engine,bench_engine_msym_s,108.52
 tdfe_engine,cell_area_um2,6398.75
