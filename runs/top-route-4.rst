@@ -18,3 +18,13 @@ constrained and clocks details were not read before the landing, and
 signoff/pending was not yet brought up to this run. Own checks: top
 floorplan 20 of 20 (utilization 54.0%, widest channel 10.014 um, keep-out
 clear), SLVT 0%.
+
+signoff/pending after this run: the rows for setup at SS, the unconstrained
+lockup latches, the engines' asynchronous scan outputs and the two 'tool:'
+rows of equiv and rtl are removed, and so is the [[crossing]] entry for the
+engines' scan outputs in signoff/tdfe.toml, which matched nothing once the
+engines' views carried their scan arcs. crossings, slack and constrained
+failed on these; that is read from the groups' pass counts and the pending
+rows, not from the checks' details, which were lost with the build folder
+when the machine was replaced. The hold, slew, clock-slew, drop and levels
+rows now name this run.

@@ -176,11 +176,3 @@ reason = "the only writable registers, CH_CONFIG, hold two bits, so write data b
 what = "constant_output"
 names = ["dec_data[14]", "dec_data[15]"]
 reason = "bits 15:14 of a decoded byte word are zero"
-
-# scan chain ends of the engines
-[[crossing]]
-scheme = "other"
-from = ["u_engine*.scan_out"]
-to = ["scan_lockup_*", "scan_out"]
-modes = ["func"]
-reason = "each engine's scan chain output feeds only the next lockup latch or a scan_out pin, which carry shift data alone; an engine view without scan arcs shows the pin as asynchronous"
