@@ -3,6 +3,12 @@
 # Runs in the ECO variant's results folder, where the make recipe has copied the finished database as
 # eco_input.odb with its SDC and SPEF. Writes 6_1_fill.odb, from which the flow's own final report and GDS
 # steps run again. Repair sees the routed parasitics of every net that it does not touch.
+#
+# The stage routes every signal net again after its repair (see below), and a new routing lays some nets out
+# longer than the one that the repair saw: on the ECO's fifth run a 5.6 fF net to the head came back as 21 fF
+# (setup from +48 to -19 ps at SS) and context-memory nets from under 256 ps of slew to 0.57 ns. So the repair
+# before the routing keeps a wide margin, and a last pass on the new routing's extracted parasitics swaps
+# cells from RVT to LVT, which the kit draws with the same footprint and pins, so that the routing stands.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 # The flow's stages bar these cells themselves (load_design does not). Without it, the fourth ECO run's
@@ -15,6 +21,119 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
 }
 set block [ord::get_db_block]
+
+# Clock sinks with slew over slow_ps at SS on the routed parasitics, and the register and gate sinks of their net
+# over near_ps (tree buffers, tree loads and macros aside), get a buffer of their own halfway between the net's driver and them, which halves both wires. On the sixth
+# routing these are three leaves: u_adder_tree/tail[17] (74.0 ps) and two landing-bank nets (69.7 and 53.4 ps);
+# the ECO's fifth run ended with 69.1 ps at TT on the second.
+proc buffer_slow_sinks {slow_ps near_ps buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $slow_ps} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  set moved 0
+  set count 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+      set pin_name [string cat [$inst getName] / [[$iterm getMTerm] getName]]
+      if {[get_property [get_pins $pin_name] slew_max] <= $near_ps} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend pins $pin_name
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set n [llength $pins]
+    set x [expr {($driver_x + $sum_x / double($n)) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / double($n)) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name ${name}_slow_buffer -net_name ${name}_slow_net
+    puts "Slow clock sinks: $n pins of $name at ([format %.2f $x], [format %.2f $y]): $pins"
+    incr moved $n
+    incr count
+  }
+  puts "Slow clock sinks: $moved pins on $count nets given a buffer of their own"
+}
+
+# Swap RVT cells to LVT, same footprint and pins: the drivers of pins whose slew exceeds slew_ps, then the cells
+# of paths with setup slack under setup_ps, in rounds until no path gains. A cell whose output has under hold_ps of
+# hold slack stays, and so does a cell that the flow bars.
+proc vt_twin {inst} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return "" }
+  set twin ${base}_ASAP7_75t_L
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin]} { return "" }
+  }
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} { return "" }
+  return $twin
+}
+proc vt_swap {inst hold_ps} {
+  set twin [vt_twin $inst]
+  if {$twin eq ""} { return 0 }
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $hold_ps} { return 0 }
+  }
+  replace_cell $inst $twin
+  return 1
+}
+# replace_cell leaves the swapped cells' nets without their SPEF annotation in this session (worst setup slack
+# read -1202 ps after a probe's swaps, +55.6 ps from a fresh session on the written database), so the pass reads
+# the SPEF again after each round.
+proc read_routed_spef {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+proc vt_swap_pass {slew_ps setup_ps hold_ps spef} {
+  set swapped 0
+  foreach pin [get_pins -hierarchical -filter "direction==input" *] {
+    if {[get_property $pin slew_max] <= $slew_ps} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      incr swapped [vt_swap [get_cells -of_objects $driver] $hold_ps]
+    }
+  }
+  puts "Vt pass: $swapped slew drivers swapped to LVT"
+  read_routed_spef $spef
+  for {set round 1} {$round <= 8} {incr round} {
+    # Collect the names first: a swap updates timing, which frees the path objects.
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_ps]
+    set npaths [llength $paths]
+    set names [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst ne ""} { dict set names [get_full_name $inst] 1 }
+      }
+    }
+    set count 0
+    foreach name [dict keys $names] {
+      incr count [vt_swap [get_cells $name] $hold_ps]
+    }
+    puts "Vt pass round $round: $npaths paths under $setup_ps ps, $count cells swapped to LVT"
+    read_routed_spef $spef
+    incr swapped $count
+    if {$count == 0} break
+  }
+  puts "Vt pass: $swapped cells swapped to LVT"
+}
+
 report_worst_slack -max
 report_worst_slack -min
 
@@ -35,10 +154,14 @@ detailed_placement
 # spread four registers over 44 um, with 138 ps of clock slew at TT.
 source $::env(TDFE_ROOT)/flow/common/clock_sinks.tcl
 buffer_far_sinks 20 BUFx8_ASAP7_75t_L
+buffer_slow_sinks 48 40 BUFx8_ASAP7_75t_L
 
+# Slew and load are repaired to half their limits, not to the flow's four fifths: the fifth run's new routing
+# took slews on nets that the repair had left under four fifths to 1.8 times the limit. On the sixth routing
+# this margin gives about 800 buffers and 240 resized cells, against 44 and 9 (probes on its database).
 # Hold is repaired to the freeze margin of 10 ps and 5 ps more, not to the flow's 30 ps: on the routed engine
 # that would have touched 628 endpoints instead of one.
-repair_design_helper
+repair_design -verbose -slew_margin 50 -cap_margin 50
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 
@@ -96,6 +219,24 @@ if {$changed > 0} {
 } else {
   puts "ECO: no cell changed, the routing stands"
 }
+
+# Last pass on the new routing: extract it as the final report does, then swap RVT cells to LVT on the drivers
+# of slews near the limit and on paths under the setup margin. Swapped cells keep their footprint and pins, so no
+# wire changes.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_routed.spef
+file delete $::env(DESIGN_NAME).totCap
+read_routed_spef $::env(RESULTS_DIR)/eco_routed.spef
+puts "ECO: on the new routing"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+vt_swap_pass 304 15 20 $::env(RESULTS_DIR)/eco_routed.spef
+puts "ECO: after the Vt pass"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # fill
 filler_placement $::env(FILL_CELLS)
