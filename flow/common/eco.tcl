@@ -6,9 +6,11 @@
 #
 # The stage routes every signal net again after its repair (see below), and a new routing lays some nets out
 # longer than the one that the repair saw: on the ECO's fifth run a 5.6 fF net to the head came back as 21 fF
-# (setup from +48 to -19 ps at SS) and context-memory nets from under 256 ps of slew to 0.57 ns. So the repair
-# before the routing keeps a wide margin, and a last pass on the new routing's extracted parasitics swaps
-# cells from RVT to LVT, which the kit draws with the same footprint and pins, so that the routing stands.
+# (setup from +48 to -19 ps at SS) and context-memory nets from under 256 ps of slew to 0.57 ns. A last pass on
+# the new routing's extracted parasitics swaps cells from RVT to LVT, which the kit draws with the same footprint
+# and pins, so that the routing stands. A wider repair before the routing made things worse (engine-eco-6,
+# runs/engine-eco.rst): repair to half the slew and load limits gave 805 buffers and 232 resized cells, whose
+# new nets the repair timed without parasitics, and the new routing ended at -90 ps of setup and -25 ps of hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 # The flow's stages bar these cells themselves (load_design does not). Without it, the fourth ECO run's
@@ -21,52 +23,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
 }
 set block [ord::get_db_block]
-
-# Clock sinks with slew over slow_ps at SS on the routed parasitics, and the register and gate sinks of their net
-# over near_ps (tree buffers, tree loads and macros aside), get a buffer of their own halfway between the net's driver and them, which halves both wires. On the sixth
-# routing these are three leaves: u_adder_tree/tail[17] (74.0 ps) and two landing-bank nets (69.7 and 53.4 ps);
-# the ECO's fifth run ended with 69.1 ps at TT on the second.
-proc buffer_slow_sinks {slow_ps near_ps buffer} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set nets [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $slow_ps} {
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      dict set nets [$net getName] $net
-    }
-  }
-  set moved 0
-  set count 0
-  dict for {name net} $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-      set pin_name [string cat [$inst getName] / [[$iterm getMTerm] getName]]
-      if {[get_property [get_pins $pin_name] slew_max] <= $near_ps} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend pins $pin_name
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set n [llength $pins]
-    set x [expr {($driver_x + $sum_x / double($n)) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / double($n)) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name ${name}_slow_buffer -net_name ${name}_slow_net
-    puts "Slow clock sinks: $n pins of $name at ([format %.2f $x], [format %.2f $y]): $pins"
-    incr moved $n
-    incr count
-  }
-  puts "Slow clock sinks: $moved pins on $count nets given a buffer of their own"
-}
 
 # Swap RVT cells to LVT, same footprint and pins: the drivers of pins whose slew exceeds slew_ps, then the cells
 # of paths with setup slack under setup_ps, in rounds until no path gains. A cell whose output has under hold_ps of
@@ -154,14 +110,10 @@ detailed_placement
 # spread four registers over 44 um, with 138 ps of clock slew at TT.
 source $::env(TDFE_ROOT)/flow/common/clock_sinks.tcl
 buffer_far_sinks 20 BUFx8_ASAP7_75t_L
-buffer_slow_sinks 48 40 BUFx8_ASAP7_75t_L
 
-# Slew and load are repaired to half their limits, not to the flow's four fifths: the fifth run's new routing
-# took slews on nets that the repair had left under four fifths to 1.8 times the limit. On the sixth routing
-# this margin gives about 800 buffers and 240 resized cells, against 44 and 9 (probes on its database).
 # Hold is repaired to the freeze margin of 10 ps and 5 ps more, not to the flow's 30 ps: on the routed engine
 # that would have touched 628 endpoints instead of one.
-repair_design -verbose -slew_margin 50 -cap_margin 50
+repair_design_helper
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 
@@ -232,7 +184,7 @@ puts "ECO: on the new routing"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
-vt_swap_pass 304 15 20 $::env(RESULTS_DIR)/eco_routed.spef
+vt_swap_pass 304 25 20 $::env(RESULTS_DIR)/eco_routed.spef
 puts "ECO: after the Vt pass"
 report_worst_slack -max
 report_worst_slack -min
