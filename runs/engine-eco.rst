@@ -191,3 +191,55 @@ The sign-off was run again from the start on the same database, at f29916a
 
 Every miss is one that the rows of signoff/pending give, and the rows name
 this run.
+
+Rebuild on a new machine (engine-route-7)
+-----------------------------------------
+
+The machine was replaced before this run, and the build folder came back
+empty. ``make NUM_CORES=15 engine-finish`` at 934ad37 (flow as at
+28d7154 for every stage up to the finish) rebuilt the engine from RTL in
+44 minutes, alone on the machine: 147 hold buffers at global routing, as on
+the sixth routing, and detailed routing 14,465, 3,098, 2,430, 259, 86, 74,
+12, 12, then 2 violations to its 15th iteration (26 min 30 s, 4 h 33 min
+CPU, peak 21.9 GB), the sixth routing's counts exactly. The ECO's repair on
+this database, run as a probe without its reroute, gave the fifth run's
+counts exactly (44 buffers in 50 nets, 9 resized, 16 setup endpoints under
+the margin, 9 resized), from setup +42.6 ps and hold +18.1 ps on its SPEF.
+
+Sixth run (engine-eco-6)
+------------------------
+
+``make NUM_CORES=15 engine-eco`` at 4058d8d, with three changes:
+
+- repair_design to half the slew and load limits (the flow's margin is a
+  fifth): 639 slew and 5 load misses, 805 buffers in 503 nets, 232 resized;
+- a buffer halfway between the tree buffer and any clock sink with over
+  48 ps of slew at SS on the routed parasitics (14 pins on 3 nets, among
+  them u_adder_tree/tail[17] at 74.0 ps and the landing-bank register of
+  the fifth run's clock-slew miss at 69.7 ps);
+- after the reroute, an extraction of the new routing and a pass that swaps
+  RVT cells to LVT (same footprint and pins in the kit's LEF, the threshold
+  implant aside, so the routing stands) on drivers of slews over 304 ps and
+  on paths under 15 ps of setup, leaving a cell whose output has under
+  20 ps of hold slack.
+
+.. code-block:: text
+
+   legalization    1,048 new, resized or moved cells
+   detailed route  14,673  3,206  2,451  203  63  2  2  10  0   (23 min 25 s)
+   new routing     setup -90.3 ps, hold -25.5 ps (flow's STA, RCX)
+   Vt pass         12 slew drivers, then 23, 7, 4, 3, 1 and 0 path cells
+   after the pass  setup -27.1 ps at SS (2 endpoints), hold -25.4 ps at FF
+                   (13 endpoints, u_tap_memory/g_macro[1] wd_in pins)
+                   slew 545.7 ps on 14 pins (u_adder_tree/u_first and the
+                   context memory); clock-pin slew at most 64.4 ps at SS
+
+The wider repair made things worse: its 805 buffers drive new nets that the
+repair timed without parasitics (the ECO has the routed SPEF only for nets
+that existed, EST-0027), and the new routing gave them their real load. The
+hold miss lies on a landing-bank register into an SRAM's write data, whose
+clock reaches the SRAM 90 ps after the register; the repair had found no
+hold path under 15 ps before the reroute. No sign-off ran on this run; its
+figures are the flow's own STA on the final database with the final
+report's SPEF (a probe). 73c9267 goes back to the fifth run's repair before
+the reroute and keeps the Vt pass, to 25 ps of setup.

@@ -51,3 +51,5 @@ top-cts-6,tdfe,clock tree and repair (sixth engine's routed views),60.4,,20.0,,,
 top-grt-4,tdfe,global route and repair (sixth engine's routed views),60.2,,19.8,0,,,,a3722d5,c36c414,top-route-3.rst
 top-route-3,tdfe,detailed route (stopped in its 4th iteration),,,,,,,,a3722d5,c36c414,top-route-3.rst
 top-route-4,tdfe,detailed route and complete sign-off (FAIL: crossings drc slack constrained),,,-25.3,0,0,,,a3722d5,381c649,top-route-4.rst
+engine-route-7,tdfe_engine,rebuild from RTL on a new machine to detailed route (15th iteration) and GDS,42.6,,18.1,0,2,,,a3722d5,934ad37,engine-eco.rst
+engine-eco-6,tdfe_engine,timing ECO with half-limit repair and full reroute then LVT swap pass (flow STA only),-27.1,,-25.4,0,0,,,a3722d5,4058d8d,engine-eco.rst
