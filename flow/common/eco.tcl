@@ -6,11 +6,12 @@
 #
 # The stage routes every signal net again after its repair (see below), and a new routing lays some nets out
 # longer than the one that the repair saw: on the ECO's fifth run a 5.6 fF net to the head came back as 21 fF
-# (setup from +48 to -19 ps at SS) and context-memory nets from under 256 ps of slew to 0.57 ns. A last pass on
-# the new routing's extracted parasitics swaps cells from RVT to LVT, which the kit draws with the same footprint
-# and pins, so that the routing stands. A wider repair before the routing made things worse (engine-eco-6,
-# runs/engine-eco.rst): repair to half the slew and load limits gave 805 buffers and 232 resized cells, whose
-# new nets the repair timed without parasitics, and the new routing ended at -90 ps of setup and -25 ps of hold.
+# (setup from +48 to -19 ps at SS) and context-memory nets from under 256 ps of slew to 0.57 ns. The make
+# recipe then extracts the new routing (eco_extract.tcl) and swaps cells from RVT to LVT on its parasitics
+# (eco_vt.tcl), each in a session of its own. A wider repair before the routing made things worse
+# (engine-eco-6, runs/engine-eco.rst): repair to half the slew and load limits gave 805 buffers and 232 resized
+# cells, whose new nets the repair timed without parasitics, and the new routing ended at -90 ps of setup and
+# -25 ps of hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 # The flow's stages bar these cells themselves (load_design does not). Without it, the fourth ECO run's
@@ -23,72 +24,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
 }
 set block [ord::get_db_block]
-
-# Swap RVT cells to LVT, same footprint and pins: the drivers of pins whose slew exceeds slew_ps, then the cells
-# of paths with setup slack under setup_ps, in rounds until no path gains. A cell whose output has under hold_ps of
-# hold slack stays, and so does a cell that the flow bars.
-proc vt_twin {inst} {
-  set master [get_property $inst ref_name]
-  if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return "" }
-  set twin ${base}_ASAP7_75t_L
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $twin]} { return "" }
-  }
-  if {[llength [get_lib_cells -quiet */$twin]] == 0} { return "" }
-  return $twin
-}
-proc vt_swap {inst hold_ps} {
-  set twin [vt_twin $inst]
-  if {$twin eq ""} { return 0 }
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $hold_ps} { return 0 }
-  }
-  replace_cell $inst $twin
-  return 1
-}
-# replace_cell leaves the swapped cells' nets without their SPEF annotation in this session (worst setup slack
-# read -1202 ps after a probe's swaps, +55.6 ps from a fresh session on the written database), so the pass reads
-# the SPEF again after each round.
-proc read_routed_spef {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-proc vt_swap_pass {slew_ps setup_ps hold_ps spef} {
-  set swapped 0
-  foreach pin [get_pins -hierarchical -filter "direction==input" *] {
-    if {[get_property $pin slew_max] <= $slew_ps} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
-      incr swapped [vt_swap [get_cells -of_objects $driver] $hold_ps]
-    }
-  }
-  puts "Vt pass: $swapped slew drivers swapped to LVT"
-  read_routed_spef $spef
-  for {set round 1} {$round <= 8} {incr round} {
-    # Collect the names first: a swap updates timing, which frees the path objects.
-    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_ps]
-    set npaths [llength $paths]
-    set names [dict create]
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set inst [get_cells -quiet -of_objects $pin]
-        if {$inst ne ""} { dict set names [get_full_name $inst] 1 }
-      }
-    }
-    set count 0
-    foreach name [dict keys $names] {
-      incr count [vt_swap [get_cells $name] $hold_ps]
-    }
-    puts "Vt pass round $round: $npaths paths under $setup_ps ps, $count cells swapped to LVT"
-    read_routed_spef $spef
-    incr swapped $count
-    if {$count == 0} break
-  }
-  puts "Vt pass: $swapped cells swapped to LVT"
-}
 
 report_worst_slack -max
 report_worst_slack -min
@@ -171,24 +106,6 @@ if {$changed > 0} {
 } else {
   puts "ECO: no cell changed, the routing stands"
 }
-
-# Last pass on the new routing: extract it as the final report does, then swap RVT cells to LVT on the drivers
-# of slews near the limit and on paths under the setup margin. Swapped cells keep their footprint and pins, so no
-# wire changes.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_routed.spef
-file delete $::env(DESIGN_NAME).totCap
-read_routed_spef $::env(RESULTS_DIR)/eco_routed.spef
-puts "ECO: on the new routing"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-vt_swap_pass 304 25 20 $::env(RESULTS_DIR)/eco_routed.spef
-puts "ECO: after the Vt pass"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 
 # fill
 filler_placement $::env(FILL_CELLS)
