@@ -243,3 +243,45 @@ hold path under 15 ps before the reroute. No sign-off ran on this run; its
 figures are the flow's own STA on the final database with the final
 report's SPEF (a probe). 73c9267 goes back to the fifth run's repair before
 the reroute and keeps the Vt pass, to 25 ps of setup.
+
+Seventh run (engine-eco-7)
+--------------------------
+
+``make NUM_CORES=15 engine-eco`` at 73c9267: the fifth run's repair before
+the reroute, then the LVT swap pass on the new routing to 25 ps of setup.
+The repair and the routing repeat the fifth run's exactly (60 changed cells;
+14,662, 3,109, 2,345, 159, 55, 46, 29, 17, 13, 13, 3, 3, then 0 violations,
+24 min 37 s on 15 threads), and so does the new routing's timing before the
+pass (setup -19.00 ps at SS, hold +8.06 ps at FF, the fifth run's sign-off
+figures).
+
+.. code-block:: text
+
+   Vt pass         13 slew drivers, then 15 path cells in one round; 28 in all
+   after the pass  setup +44.72 ps at SS, hold +8.06 ps (flow's STA, RCX)
+                   slew over 320 ps on 7 pins, 523.2 ps worst
+                   (u_context_memory/_2868_/A2, as on the fifth run)
+
+The swaps move no wire, so the pass repairs setup on the routing that
+sign-off sees. The seven slews lie on nets that run 1.6 times the limit and
+more, beyond what a change of threshold gives.
+
+Its sign-off (``signoff run signoff/tdfe_engine.toml --out
+build/signoff/tdfe_engine -j 8 --record``, stopped after 12 minutes once the
+cause was plain) failed routing (5 of 19: 15,048 M2 minimum-area markers,
+3,706 M3 corner spacings and more), drc (2 of 9: 17,632 V1 enclosures by
+M2, 1,725 M3 corner spacings) and lvs (6 wires of the database missing from
+the GDS); slack, clocks and electrical gave the figures above (clock-pin
+slew 69.068 ps at TT on 2 pins, as on the fifth run; setup +44.7 ps at SS,
+so slack failed only on the pending row of the fifth run's setup miss, now
+removed). The cause: the pass
+ran OpenRCX's extract_parasitics in the ECO's own session, and OpenRCX
+rewrites the wires that it reads. A probe wrote the routed engine's DEF
+before and after an extraction: 1,175,733 lines, then 415,704. The flow's
+final report writes its database before it extracts. Since 440ccd2 the
+extraction (flow/common/eco_extract.tcl) runs in a session that writes no
+database, and the pass (flow/common/eco_vt.tcl) reads the ECO's database
+and that SPEF in a session of its own; a probe of the two on the sixth
+routing's database changed 15 masters in its DEF and no other line. The
+seventh run's sign-off was stopped and its figures are not recorded in
+runs/signoff.csv beyond what --record had written.
