@@ -285,3 +285,47 @@ and that SPEF in a session of its own; a probe of the two on the sixth
 routing's database changed 15 masters in its DEF and no other line. The
 seventh run's sign-off was stopped and its figures are not recorded in
 runs/signoff.csv beyond what --record had written.
+
+Eighth run (engine-eco-8)
+-------------------------
+
+``make NUM_CORES=15 engine-eco`` at 440ccd2, then ``make NUM_CORES=6
+engine-views``: the seventh run's repair, routing and LVT pass, with the
+extraction and the pass in sessions of their own. Repair, routing and the
+pass repeat the seventh run's figures exactly (28 cells swapped to LVT;
+setup -19.00 ps before the pass and +44.72 ps after it, hold +8.06 ps, in
+the flow's STA). Stage and views took 33 minutes. Picture:
+runs/pictures/engine-eco-8.png.
+
+Complete sign-off at 440ccd2 (``signoff run signoff/tdfe_engine.toml --out
+build/signoff/tdfe_engine -j 8 --record``, 12 minutes, beside the top's
+flow on 6 threads):
+
+.. code-block:: text
+
+   SIGNOFF OPEN tdfe_engine (not signed off): 25 passed; open: clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, goals,
+   faults, record
+
+   PASS   lock placement size structure grid design crossings equiv
+          parasitics corners slack macros lvs routing bench coverage power
+          gatesim rtl exceptions constrained sdc ir drc mutants
+   OPEN   clocks      slew at TT 69.068 ps on 2 of 4,878 clock pins
+                      (u_tap_memory/g_landing[2].slot[51], as on the fifth run)
+   OPEN   electrical  slew at SS 0.5232 ns on 7 pins, at TT 0.469 ns on 7,
+                      at FF 0.4418 ns on 6 (u_context_memory/_2868_/A2,
+                      then _2802_/A2)
+
+   slack        setup +44.7 ps at SS, +223.4 at TT, +293.5 at FF;
+                hold +36.8 ps at SS, +23.0 at TT, +8.06 at FF;
+                shift mode setup +4.27 ns at SS
+   power        60.56 mW at TT on the workload
+   ir           0.679% VDD, 0.690% VSS (4.83 mV at u_history's register file)
+   drc          0 violations (24,525 stock markers in 16 rules, as before)
+   mutants      93.3% of all (28 of 30), 95% of control (19 of 20)
+   coverage     100% lines, 100% branches
+   wire         339,519 um
+
+Setup meets sign-off now, 5.3 ps short of the 50 ps freeze margin; hold at
+FF stays 1.9 ps short of its 10 ps freeze margin. The clock-pin and data
+slews stay open (signoff/pending).

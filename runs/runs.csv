@@ -53,3 +53,5 @@ top-route-3,tdfe,detailed route (stopped in its 4th iteration),,,,,,,,a3722d5,c3
 top-route-4,tdfe,detailed route and complete sign-off (FAIL: crossings drc slack constrained),,,-25.3,0,0,,,a3722d5,381c649,top-route-4.rst
 engine-route-7,tdfe_engine,rebuild from RTL on a new machine to detailed route (15th iteration) and GDS,42.6,,18.1,0,2,,,a3722d5,934ad37,engine-eco.rst
 engine-eco-6,tdfe_engine,timing ECO with half-limit repair and full reroute then LVT swap pass (flow STA only),-27.1,,-25.4,0,0,,,a3722d5,4058d8d,engine-eco.rst
+engine-eco-8,tdfe_engine,timing ECO with full reroute then LVT pass in its own session and complete sign-off (OPEN: clocks electrical),44.7,0,8.06,0,0,,,a3722d5,440ccd2,engine-eco.rst
+engine-eco-7,tdfe_engine,timing ECO with LVT pass after an in-session extraction (wires rewritten; sign-off stopped),44.7,,8.06,0,,,,a3722d5,73c9267,engine-eco.rst

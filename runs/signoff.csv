@@ -24,8 +24,8 @@ tdfe_engine,exceptions,10
 tdfe_engine,hold_slack_ns,0.00806
 tdfe_engine,max_delays_ns,11.111
 tdfe_engine,period_ns,1.111
-tdfe_engine,power_mw,60.5547
-tdfe_engine,setup_slack_ns,-0.019
+tdfe_engine,power_mw,60.5551
+tdfe_engine,setup_slack_ns,0.044717
 tdfe_engine,synth_cells,38032
 tdfe_engine,timed_endpoints,22638
 tdfe_engine,wire_length_um,339519
