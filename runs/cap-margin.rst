@@ -239,3 +239,20 @@ engine of engine-eco-5 (runs/engine-eco.rst, RTL a3722d5, flow 28d7154),
 The nominal figures equal sign-off's on the same database (-19.0 ps setup at
 SS, +8.1 ps hold at FF). With M1 to M4 raised, setup at SS falls by 30.4 ps to
 -49.4 ps; hold does not fall.
+
+ECO's eighth run
+----------------
+
+``scripts/cap_margin.sh --level tdfe_engine`` on engine-eco-8's final
+database (440ccd2), the engine that carries the LVT pass:
+
+.. code-block:: text
+
+   check     clock       WNS nom   WNS +cap      delta
+   setup/SS  clk_core       44.7       13.1      -31.6
+   setup/SS  clk_fe        549.5      548.1       -1.4
+   hold/FF   clk_core        8.1        8.2       +0.1
+   hold/FF   clk_fe         25.7       26.8       +1.1
+
+With M1 to M4 capacitance raised by 10% the engine still meets setup at SS,
+by 13.1 ps, and hold is unchanged.

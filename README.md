@@ -27,39 +27,40 @@ and below.
 Every figure names its run (a row of `runs/runs.csv` or a `signoff` run) and
 the commit. Every figure that involves the SRAMs rests on their typical-only
 views (derated 10%), so those are estimates, and so are the power and drop
-figures. Engine figures come from the ECO's fifth run (engine-eco-5, RTL
-a3722d5, the frozen RTL, flow 28d7154), top figures from its fourth routing
-(top-route-4, RTL a3722d5, flow 381c649), built on that engine's views. Rows
-that name top-route-1 or engine-route-4 were not measured again on the later
-runs.
+figures. Engine figures come from the ECO's eighth run (engine-eco-8, RTL
+a3722d5, the frozen RTL, flow 440ccd2), top figures from its fourth routing
+(top-route-4, RTL a3722d5, flow 381c649), which was built on the views of the
+ECO's fifth run (engine-eco-5): the engine's routing is the same in both, and
+the eighth run has 28 cells swapped from RVT to LVT on it. Rows that name
+top-route-1 were not measured again on the later runs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench on engine-eco-5 and top-route-4, a3722d5 |
+| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench on engine-eco-8 and top-route-4, a3722d5 |
 | Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | signoff bench, a3722d5 |
-| RTL line and branch coverage | 90% each | 100% and 100% (1219 lines, 472 branches) | signoff coverage on engine-eco-5, a3722d5 |
-| Mutants caught, all / control | 85% / 70% | engine 93.3% / 95%; top 96.7% / 90% | engine-eco-5 sign-off, a3722d5; top on bddd3e2 (top-route-4's mutants passed, its figures were not read) |
-| Engine cells | estimate 24,000, ceiling 48,000 | 38,032 synthesized, 49,900 placed instances (34,070 by sign-off's count, buffers and ties aside) | engine-eco-5, a3722d5 |
+| RTL line and branch coverage | 90% each | 100% and 100% (1219 lines, 472 branches) | signoff coverage on engine-eco-8, a3722d5 |
+| Mutants caught, all / control | 85% / 70% | engine 93.3% / 95%; top 96.7% / 90% | engine-eco-8 sign-off, a3722d5; top on bddd3e2 (top-route-4's mutants passed, its figures were not read) |
+| Engine cells | estimate 24,000, ceiling 48,000 | 38,032 synthesized, 49,900 placed instances (34,070 by sign-off's count, buffers and ties aside) | engine-eco-5 and engine-eco-8 (same cells), a3722d5 |
 | Top cells (own level) | estimate 12,000, ceiling 24,000 | 24,388 synthesized cells by sign-off's count; 35,958 routed instances | top-route-4, a3722d5 |
-| Engine outline and utilization | 1.8:1 at 52% | 217.5 x 121.8 um die, 26,479.9 um2 (1.786:1; core 1.8:1), 53.8% routed | engine-eco-5, own floorplan check |
+| Engine outline and utilization | 1.8:1 at 52% | 217.5 x 121.8 um die, 26,479.9 um2 (1.786:1; core 1.8:1), 53.8% routed | engine-eco-8, own floorplan check |
 | Top outline and utilization | 54% | 902.1 x 237.1 um die, 213,858 um2, 54.0% routed | top-route-4, own floorplan check |
-| Engine setup at SS / hold at FF | met | -19.0 ps (7 of 11,253 endpoints) / +8.06 ps (missed) | engine-eco-5 sign-off |
+| Engine setup at SS / hold at FF | met | +44.7 ps / +8.06 ps (met) | engine-eco-8 sign-off |
 | Top setup at SS / hold at FF | met | +19.7 ps / -25.3 ps (4 endpoints); hold at TT -15.3 ps (1) (missed) | top-route-4 sign-off |
-| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine -19.0 / +8.06 ps, top +19.7 / -25.3 ps (missed) | sign-off runs above |
-| Timing with M1 to M4 capacitance +10% | known before the update | engine setup -49.4 ps (-30.4), hold +8.2 ps (+0.1); top clk_core -21.6 ps (-38.7), clk_fe -29.2 ps (-22.8) | cap_margin on engine-eco-5; top on top-route-1 |
+| Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +44.7 / +8.06 ps, top +19.7 / -25.3 ps (missed) | sign-off runs above |
+| Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.1 ps (-31.6), hold +8.2 ps (+0.1); top clk_core -21.6 ps (-38.7), clk_fe -29.2 ps (-22.8) | cap_margin on engine-eco-8; top on top-route-1 |
 | Flat timing of the chip, setup at SS / hold at FF | met | clk_core -66.4 ps, clk_fe -44.1 ps / clk_fe -45.6 ps (missed) | flat_timing on top-route-1 with the engine it was built on |
-| Clock-pin slew at TT | at most 60 ps | engine 69.1 ps on 2 pins (missed); top missed on 2 of 22 checks (figure not read; 223.8 ps on 7 pins on top-route-1) | engine-eco-5 and top-route-4 sign-off |
-| Data slew at SS | at most 320 ps | engine 568.5 ps on 16 pins, top 429.6 ps on 22 pins (missed) | engine-eco-5 and top-route-4 sign-off |
-| Skew at port registers | within sign-off's bar | engine 29.9 ps clk_core, 26.4 ps clk_fe at SS (bars 55.5, 83.3) | engine-eco-5 port_skew |
+| Clock-pin slew at TT | at most 60 ps | engine 69.1 ps on 2 pins (missed); top missed on 2 of 22 checks (figure not read; 223.8 ps on 7 pins on top-route-1) | engine-eco-8 and top-route-4 sign-off |
+| Data slew at SS | at most 320 ps | engine 523.2 ps on 7 pins, top 429.6 ps on 22 pins (missed) | engine-eco-8 and top-route-4 sign-off |
+| Skew at port registers | within sign-off's bar | engine 29.9 ps clk_core, 26.4 ps clk_fe at SS (bars 55.5, 83.3) | engine-eco-8 sign-off |
 | Engine against top registers across the boundary | within sign-off's bar (55.5 ps clk_core, 83.3 ps clk_fe) | worst 167.8 ps on clk_core at SS, 73 of 96 interfaces and corners over (missed) | port_skew on top-route-1 |
-| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.68% VDD, 0.69% VSS; top missed on both checks (figures not read; 4.29% VDD, 4.21% VSS on top-route-1) | engine-eco-5 and top-route-4 sign-off |
-| Power at TT on the workload | - | engine 60.55 mW (46.71 mW macros, 2.69 mW clock); chip 283.6 mW | engine-eco-5 and top-route-4 sign-off |
+| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.68% VDD, 0.69% VSS; top missed on both checks (figures not read; 4.29% VDD, 4.21% VSS on top-route-1) | engine-eco-8 and top-route-4 sign-off |
+| Power at TT on the workload | - | engine 60.56 mW; chip 283.6 mW | engine-eco-8 and top-route-4 sign-off |
 | Channels between engines | at most 12 um | at most 10.014 um | top-route-4 floorplan check |
 | Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | no cell, no routed net, blocked on M1 to M7 | top-route-4 floorplan check |
-| SLVT share of instances | at most 25% | 0% at both levels (0 of 49,900 and 0 of 35,958) | check-slvt on engine-eco-5 and top-route-4 |
-| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains (11,046, 11,040, 2,235 and 54 stages through the engines) pass on the globally routed top of top-grt-2, not on a routed top | shift_sim on engine-eco-5 and top-grt-2 |
+| SLVT share of instances | at most 25% | 0% at both levels (0 of 49,900 and 0 of 35,958) | check-slvt on engine-eco-8 and top-route-4 |
+| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains (11,046, 11,040, 2,235 and 54 stages through the engines) pass on the globally routed top of top-grt-2, not on a routed top | shift_sim on engine-eco-8 and top-grt-2 |
 | Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
-| DRC and LVS | no class beyond a stock block's | engine passes both; top passes LVS and fails DRC on 1 of 4 checks (which one was not read) | engine-eco-5 and top-route-4 sign-off (LVS by connectivity, the kit has no deck) |
+| DRC and LVS | no class beyond a stock block's | engine passes both; top passes LVS and fails DRC on 1 of 4 checks (which one was not read) | engine-eco-8 and top-route-4 sign-off (LVS by connectivity, the kit has no deck) |
 
 ## Status
 
@@ -74,18 +75,19 @@ Line and branch coverage now runs in CI.
 Both levels have been routed at the frozen RTL in make's order and through a
 complete `signoff run`; neither is signed off.
 
-- Engine (engine-eco-5, runs/engine-eco.rst): the routed engine is repaired
+- Engine (engine-eco-8, runs/engine-eco.rst): the routed engine is repaired
   on its routed parasitics by the ECO stage (`make engine-eco`), which then
   destroys every signal wire and routes the block again from a full global
-  route. Its fifth run routed clean at its 12th iteration, and its sign-off
-  ends OPEN with 24 groups passing, DRC, LVS, equiv, rtl, gatesim, ir, power,
-  mutants and coverage among them. Open: setup -19.0 ps at SS on 7
-  endpoints, clock-pin slew 69.1 ps at TT on 2 landing-bank pins, and data
-  slew 0.5685 ns at SS on 16 context-memory pins. Every one of these lies on
-  a net that the repair did not touch: the full reroute lays every net out
-  again, so the repair, which saw the routing before, can't see the delays
-  and slews that the new routing makes. Hold at FF is +8.06 ps, under the
-  10 ps freeze margin.
+  route. The new routing makes new misses on nets that the repair did not
+  touch (setup -19.0 ps and 16 slew pins on engine-eco-5), so the stage then
+  extracts the new routing in a session of its own and swaps RVT cells to
+  LVT, which the kit draws with the same footprint and pins, on those paths
+  and slews. Its sign-off ends OPEN with 25 groups passing, slack, DRC, LVS,
+  routing, equiv, rtl, gatesim, ir, power, mutants and coverage among them:
+  setup +44.7 ps at SS, hold +8.06 ps at FF. Open: clock-pin slew 69.1 ps at
+  TT on 2 landing-bank pins, and data slew 0.5232 ns at SS on 7
+  context-memory and adder-tree pins, which a change of threshold does not
+  reach. Setup is 5.3 ps and hold 1.9 ps short of the freeze margins.
 - Top (top-route-4, runs/top-route-4.rst): built on the views of
   engine-eco-5, 0 overflow, 0 router violations after 2 h 45 min on 15
   threads, GDS. Its sign-off ends FAIL with 21 groups passing, equiv, rtl,
@@ -100,6 +102,10 @@ complete `signoff run`; neither is signed off.
   shows whether it holds. drc failed on 1 of its 4 checks, and clocks and
   ir missed, but their details were not read before that build folder was
   lost with its machine, so signoff/pending gives them without figures.
+- The top is being built again on the views of engine-eco-8, whose cells
+  differ from engine-eco-5's by the 28 LVT swaps; until that build is routed
+  and signed off, top-route-4 stands as the top's last sign-off, on views
+  that are no longer the engine's final ones.
 - Flat timing, the top's port skew against the engines and the top's
   capacitance run were last measured on top-route-1 and have not run on
   top-route-4.
