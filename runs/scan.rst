@@ -261,3 +261,27 @@ Verilator compiled the two netlists in 511 s and shifted 11,302 cycles in
 lockup latches. This is the first shift of the top's chains, but not of a
 final netlist: the routed top of record (top-route-1) was built on an
 engine without chains.
+
+On the engine's eighth ECO run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's globally routed netlist of top-grt-5 (runs/top-grt-5.rst,
+written from ``5_1_grt.odb`` with taps and fill left out), with
+engine-eco-8's final netlist in each engine instance, 2026-12-22, at
+440ccd2:
+
+.. code-block:: text
+
+   python3 scripts/scan/shift_sim.py --netlist build/probe/top_grt5.v --top tdfe \
+     --chains build/flow/tdfe/reports/asap7/tdfe/base/scan_chains.txt --work build/own_checks/shift/top-grt5 \
+     --partition "tdfe_engine:build/flow/tdfe_engine/results/asap7/tdfe_engine/eco/6_final.v:build/flow/tdfe_engine/reports/asap7/tdfe_engine/base/scan_chains.txt"
+
+   shift_sim: chain 0 passes: 256 bits out after 11046 stages
+   shift_sim: chain 1 passes: 262 bits out after 11040 stages
+   shift_sim: chain 2 passes: 9067 bits out after 2235 stages
+   shift_sim: chain 3 passes: 11248 bits out after 54 stages
+   shift_sim: PASS, 4 chains
+
+The engine's own shift simulation on the same final netlist passes both
+chains (4,573 and 305 stages, own check engine-shift). The top's chains
+have still not been shifted on a routed top's final netlist.

@@ -58,7 +58,7 @@ top-route-1 were not measured again on the later runs.
 | Channels between engines | at most 12 um | at most 10.014 um | top-route-4 floorplan check |
 | Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | no cell, no routed net, blocked on M1 to M7 | top-route-4 floorplan check |
 | SLVT share of instances | at most 25% | 0% at both levels (0 of 49,900 and 0 of 35,958) | check-slvt on engine-eco-8 and top-route-4 |
-| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains (11,046, 11,040, 2,235 and 54 stages through the engines) pass on the globally routed top of top-grt-2, not on a routed top | shift_sim on engine-eco-8 and top-grt-2 |
+| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains (11,046, 11,040, 2,235 and 54 stages through the engines) pass on the globally routed top of top-grt-5 with engine-eco-8's netlist, not on a routed top | shift_sim on engine-eco-8 and top-grt-5 |
 | Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
 | DRC and LVS | no class beyond a stock block's | engine passes both; top passes LVS and fails DRC on 1 of 4 checks (which one was not read) | engine-eco-8 and top-route-4 sign-off (LVS by connectivity, the kit has no deck) |
 
