@@ -103,18 +103,27 @@ complete `signoff run`; neither is signed off.
   ir missed, but their details were not read before that build folder was
   lost with its machine, so signoff/pending gives them without figures.
 - The top is being built again on the views of engine-eco-8, whose cells
-  differ from engine-eco-5's by the 28 LVT swaps; until that build is routed
-  and signed off, top-route-4 stands as the top's last sign-off, on views
-  that are no longer the engine's final ones.
+  differ from engine-eco-5's by the 28 LVT swaps. That build has reached
+  global routing (top-grt-5, runs/top-grt-5.rst) with the same figures as
+  top-route-4's, and its four scan chains shift through the engine's final
+  netlist. Until it is routed and signed off, top-route-4 stands as the
+  top's last sign-off, on views that are no longer the engine's final ones.
+  The engine-1 reset hold path has +34.7 ps at FF on the global route's
+  estimate against -25.3 ps at top-route-4's sign-off; the cause of the
+  60 ps between them has not been read.
 - Flat timing, the top's port skew against the engines and the top's
   capacitance run were last measured on top-route-1 and have not run on
   top-route-4.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
   the engine's M6 supply pins (runs/power-ir.rst).
-- `make signoff` has not been run through from a clean checkout: on this
-  machine the serial chain (engine, its ECO, the top's routing, then both
-  sign-offs) takes longer than one working session.
+- `make signoff` has not been run through from a clean checkout in one
+  invocation. On a new machine with an empty build folder, make's stage
+  targets rebuilt the engine from RTL to GDS in 44 minutes (the same routing
+  as before, violation for violation), its ECO and views in 33 minutes, and
+  the top to global routing in 33 minutes; the top's detailed routing takes
+  about 2 hours of the whole machine and the top's sign-off about 1 hour,
+  which did not fit in the same session.
 
 ## Building and testing
 
