@@ -1,19 +1,24 @@
 Top on the engine's eighth ECO run, to global routing (top-grt-5)
 =================================================================
 
-``make NUM_CORES=6 top-grt`` at 440ccd2, on the views of engine-eco-8,
-from an empty top work folder, beside the engine's sign-off on 8 threads,
-2026-12-22. The engine's views differ from those of engine-eco-5, on which
-top-route-4 was built, by the 28 cells that the ECO's LVT pass swapped.
+``make NUM_CORES=6 top-grt``, from an empty top work folder, 2026-12-22.
+Synthesis to the tree step ran at 73c9267 on the views of the ECO's seventh
+run (18:16 to 18:29), and the global route at 440ccd2 on those of its
+eighth (19:17 to 19:41), beside the engine's sign-off on 8 threads. make kept
+the earlier stages because their keys did not change: the two runs' views
+are the same to the byte (LEF, slow and fast Liberty), since the seventh
+run's rewritten wires reached only its own database. The engine's views
+differ from those of engine-eco-5, on which top-route-4 was built, by the 28
+cells that the ECO's LVT pass swapped.
 
 .. code-block:: text
 
-   global placement     2 min 36 s
+   global placement     2 min 36 s (synthesis to placement 6 min 33 s)
    tree and repair      7,322 hold buffers (4,193 endpoints); setup +63.1 ps,
                         hold +20.0 ps; 6 min
    global route         0 overflow, 478,050 um; 67 buffers in 80 nets,
                         1,194 hold buffers (607 endpoints); setup +38.29 ps,
-                        hold +6.55 ps; 23 min
+                        hold +6.55 ps; 23 min 10 s
 
 The hold-buffer counts (7,322 and 1,194) and the global route's setup and
 hold (+38.3 and +6.6 ps) equal top-route-4's (runs/top-route-4.rst), so the

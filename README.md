@@ -121,7 +121,7 @@ complete `signoff run`; neither is signed off.
   invocation. On a new machine with an empty build folder, make's stage
   targets rebuilt the engine from RTL to GDS in 44 minutes (the same routing
   as before, violation for violation), its ECO and views in 33 minutes, and
-  the top to global routing in 33 minutes; the top's detailed routing takes
+  the top to global routing in about 40 minutes of stage time; the top's detailed routing takes
   about 2 hours of the whole machine and the top's sign-off about 1 hour,
   which did not fit in the same session.
 
