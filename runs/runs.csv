@@ -55,5 +55,5 @@ engine-route-7,tdfe_engine,rebuild from RTL on a new machine to detailed route (
 engine-eco-6,tdfe_engine,timing ECO with half-limit repair and full reroute then LVT swap pass (flow STA only),-27.1,,-25.4,0,0,,,a3722d5,4058d8d,engine-eco.rst
 engine-eco-8,tdfe_engine,timing ECO with full reroute then LVT pass in its own session and complete sign-off (OPEN: clocks electrical),44.7,0,8.06,0,0,,,a3722d5,440ccd2,engine-eco.rst
 engine-eco-7,tdfe_engine,timing ECO with LVT pass after an in-session extraction (wires rewritten; sign-off stopped),44.7,,8.06,0,,,,a3722d5,73c9267,engine-eco.rst
-top-cts-7,tdfe,clock tree and repair (engine-eco-8 views),63.1,,20.0,,,,,a3722d5,440ccd2,top-grt-5.rst
+top-cts-7,tdfe,clock tree and repair (engine-eco-7 views equal to engine-eco-8),63.1,,20.0,,,,,a3722d5,73c9267,top-grt-5.rst
 top-grt-5,tdfe,global route and repair (engine-eco-8 views),38.3,,6.55,0,,,,a3722d5,440ccd2,top-grt-5.rst

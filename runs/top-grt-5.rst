@@ -6,8 +6,9 @@ Synthesis to the tree step ran at 73c9267 on the views of the ECO's seventh
 run (18:16 to 18:29), and the global route at 440ccd2 on those of its
 eighth (19:17 to 19:41), beside the engine's sign-off on 8 threads. make kept
 the earlier stages because their keys did not change: the two runs' views
-are the same to the byte (LEF, slow and fast Liberty), since the seventh
-run's rewritten wires reached only its own database. The engine's views
+are the same to the byte (LEF, slow and fast Liberty): the two databases
+hold the same cells, and differ only in the seventh run's rewritten wires,
+which the views do not show. The engine's views
 differ from those of engine-eco-5, on which top-route-4 was built, by the 28
 cells that the ECO's LVT pass swapped.
 
