@@ -329,3 +329,17 @@ flow on 6 threads):
 Setup meets sign-off now, 5.3 ps short of the 50 ps freeze margin; hold at
 FF stays 1.9 ps short of its 10 ps freeze margin. The clock-pin and data
 slews stay open (signoff/pending).
+
+Cause of the clock-pin slew miss
+--------------------------------
+
+A probe on engine-eco-8's final database and SPEF reads the leaf of
+u_tap_memory/g_landing[2].slot[51]: its driver is the tree step's far-sink
+buffer (``..._far_buffer5302``, BUFx8) at (140.56, 31.46) um, with five
+registers. Four stand within 1.3 to 4.7 um of it at 41.4 ps of slew at SS;
+slot[51] stands at (101.62, 36.32) um, 43.8 um away, at 77.0 ps.
+buffer_far_sinks (flow/common/clock_sinks.tcl) gives all far sinks of a net
+one buffer at their centroid, so a far group that is itself scattered keeps
+a long leg. Grouping the far sinks by place before buffering them is the
+next step; it changes the tree step, so the engine is then routed again from
+there.
