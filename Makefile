@@ -33,12 +33,14 @@ ci:
 	flow/ci.sh
 
 # every level from RTL to GDS, then sign-off at each and the project's own checks
-# Every step runs even when one before it fails, and the target fails if any did.
+# Every step runs even when one before it fails, and the target fails if any did. SIGNOFF_ARGS passes options
+# to both sign-off runs, such as -j 14 --record.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) engine-finish engine-views top-finish
 	status=0; \
-	signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine || status=1; \
-	signoff run signoff/tdfe.toml --out build/signoff/tdfe || status=1; \
+	signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tdfe.toml --out build/signoff/tdfe $(SIGNOFF_ARGS) || status=1; \
 	WORK=$(WORK) scripts/own_checks.sh || status=1; \
 	exit $$status
