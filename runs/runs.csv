@@ -57,3 +57,4 @@ engine-eco-8,tdfe_engine,timing ECO with full reroute then LVT pass in its own s
 engine-eco-7,tdfe_engine,timing ECO with LVT pass after an in-session extraction (wires rewritten; sign-off stopped),44.7,,8.06,0,,,,a3722d5,73c9267,engine-eco.rst
 top-cts-7,tdfe,clock tree and repair (engine-eco-7 views equal to engine-eco-8),63.1,,20.0,,,,,a3722d5,73c9267,top-grt-5.rst
 top-grt-5,tdfe,global route and repair (engine-eco-8 views),38.3,,6.55,0,,,,a3722d5,440ccd2,top-grt-5.rst
+top-route-5,tdfe,detailed route and complete sign-off through make signoff (FAIL: drc),19.7,0,-25.3,0,0,4607.8,35958,a3722d5,9d3e32c,top-route-5.rst

@@ -285,3 +285,22 @@ engine-eco-8's final netlist in each engine instance, 2026-12-22, at
 The engine's own shift simulation on the same final netlist passes both
 chains (4,573 and 305 stages, own check engine-shift). The top's chains
 have still not been shifted on a routed top's final netlist.
+
+On the routed top
+~~~~~~~~~~~~~~~~~
+
+The routed top's final netlist (top-route-5, ``6_final.v``) with
+engine-eco-8's final netlist in each engine instance, as
+``scripts/own_checks.sh`` runs it (own check top-shift, in ``make signoff``
+at 9d3e32c):
+
+.. code-block:: text
+
+   shift_sim: chain 0 passes: 256 bits out after 11046 stages
+   shift_sim: chain 1 passes: 262 bits out after 11040 stages
+   shift_sim: chain 2 passes: 9067 bits out after 2235 stages
+   shift_sim: chain 3 passes: 11248 bits out after 54 stages
+   shift_sim: PASS, 4 chains
+
+The stage counts equal the globally routed top's, since detailed routing
+adds only fill cells.

@@ -9,7 +9,7 @@ tdfe,exceptions,24
 tdfe,hold_slack_ns,-0.025283
 tdfe,max_delays_ns,11.111
 tdfe,period_ns,1.111
-tdfe,power_mw,283.602
+tdfe,power_mw,283.604
 tdfe,setup_slack_ns,0.019709
 tdfe,synth_cells,24388
 tdfe,timed_endpoints,22072

@@ -9,7 +9,7 @@ holds the register port. Each engine runs a 256-tap feedback tail over history
 decisions, a 24-tap head per trellis state, and twelve interleaved 4-state
 decoders per channel with modulo metrics and register-exchange survivors.
 
-![Top level after its fourth routing, on the engine's final views: four engines along the south edge, the keep-out in the northwest corner](runs/pictures/top-route-4.png)
+![Top level after its fifth routing, on the engine's final views: four engines along the south edge, the keep-out in the northwest corner (the picture of top-route-4, whose layout top-route-5 repeats)](runs/pictures/top-route-4.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -19,8 +19,8 @@ Run records are in [runs/](runs/), with the table of runs in
 [runs/signoff.csv](runs/signoff.csv).
 
 The design is not signed off. Both levels have been through a complete
-`signoff run`, and every miss is listed in [signoff/pending](signoff/pending)
-and below.
+`signoff run` in one `make signoff`, and every miss is listed in
+[signoff/pending](signoff/pending) and below.
 
 ## Targets and measured results
 
@@ -28,39 +28,38 @@ Every figure names its run (a row of `runs/runs.csv` or a `signoff` run) and
 the commit. Every figure that involves the SRAMs rests on their typical-only
 views (derated 10%), so those are estimates, and so are the power and drop
 figures. Engine figures come from the ECO's eighth run (engine-eco-8, RTL
-a3722d5, the frozen RTL, flow 440ccd2), top figures from its fourth routing
-(top-route-4, RTL a3722d5, flow 381c649), which was built on the views of the
-ECO's fifth run (engine-eco-5): the engine's routing is the same in both, and
-the eighth run has 28 cells swapped from RVT to LVT on it. Rows that name
-top-route-1 were not measured again on the later runs.
+a3722d5, the frozen RTL, flow 440ccd2), top figures from its fifth routing
+(top-route-5, RTL a3722d5, flow 9d3e32c), built on engine-eco-8's views. Both
+sign-off runs and the own checks ran in one `make signoff` at 9d3e32c
+(runs/top-route-5.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench on engine-eco-8 and top-route-4, a3722d5 |
+| Testbench on the full RTL against the model | every run passes | 11 of 11 runs pass | signoff bench on engine-eco-8 and top-route-5, a3722d5 |
 | Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | signoff bench, a3722d5 |
 | RTL line and branch coverage | 90% each | 100% and 100% (1219 lines, 472 branches) | signoff coverage on engine-eco-8, a3722d5 |
-| Mutants caught, all / control | 85% / 70% | engine 93.3% / 95%; top 96.7% / 90% | engine-eco-8 sign-off, a3722d5; top on bddd3e2 (top-route-4's mutants passed, its figures were not read) |
+| Mutants caught, all / control | 85% / 70% | engine 93.3% / 95%; top 96.7% / 90% (29 of 30, 18 of 20) | engine-eco-8 and top-route-5 sign-off, a3722d5 |
 | Engine cells | estimate 24,000, ceiling 48,000 | 38,032 synthesized, 49,900 placed instances (34,070 by sign-off's count, buffers and ties aside) | engine-eco-5 and engine-eco-8 (same cells), a3722d5 |
-| Top cells (own level) | estimate 12,000, ceiling 24,000 | 24,388 synthesized cells by sign-off's count; 35,958 routed instances | top-route-4, a3722d5 |
+| Top cells (own level) | estimate 12,000, ceiling 24,000 | 24,388 synthesized cells by sign-off's count; 35,958 routed instances | top-route-5, a3722d5 |
 | Engine outline and utilization | 1.8:1 at 52% | 217.5 x 121.8 um die, 26,479.9 um2 (1.786:1; core 1.8:1), 53.8% routed | engine-eco-8, own floorplan check |
-| Top outline and utilization | 54% | 902.1 x 237.1 um die, 213,858 um2, 54.0% routed | top-route-4, own floorplan check |
+| Top outline and utilization | 54% | 902.1 x 237.1 um die, 213,858 um2, 54.0% routed | top-route-5, own floorplan check |
 | Engine setup at SS / hold at FF | met | +44.7 ps / +8.06 ps (met) | engine-eco-8 sign-off |
-| Top setup at SS / hold at FF | met | +19.7 ps / -25.3 ps (4 endpoints); hold at TT -15.3 ps (1) (missed) | top-route-4 sign-off |
+| Top setup at SS / hold at FF | met | +19.7 ps / -25.3 ps (4 endpoints); hold at TT -15.3 ps (1) (missed) | top-route-5 sign-off |
 | Freeze margins, setup at SS / hold at FF | 50 ps / 10 ps | engine +44.7 / +8.06 ps, top +19.7 / -25.3 ps (missed) | sign-off runs above |
-| Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.1 ps (-31.6), hold +8.2 ps (+0.1); top clk_core -21.6 ps (-38.7), clk_fe -29.2 ps (-22.8) | cap_margin on engine-eco-8; top on top-route-1 |
-| Flat timing of the chip, setup at SS / hold at FF | met | clk_core -66.4 ps, clk_fe -44.1 ps / clk_fe -45.6 ps (missed) | flat_timing on top-route-1 with the engine it was built on |
-| Clock-pin slew at TT | at most 60 ps | engine 69.1 ps on 2 pins (missed); top missed on 2 of 22 checks (figure not read; 223.8 ps on 7 pins on top-route-1) | engine-eco-8 and top-route-4 sign-off |
-| Data slew at SS | at most 320 ps | engine 523.2 ps on 7 pins, top 429.6 ps on 22 pins (missed) | engine-eco-8 and top-route-4 sign-off |
+| Timing with M1 to M4 capacitance +10% | known before the update | engine setup +13.1 ps (-31.6), hold +8.2 ps (+0.1); top setup -10.0 ps (-29.7), hold -24.7 ps (+0.6); chip flat setup -10.0 ps, hold -31.9 ps | cap_margin on engine-eco-8 and top-route-5, flat on both |
+| Flat timing of the chip, setup at SS / hold at FF | met | +19.7 ps / clk_fe -32.5 ps on 4 endpoints (missed) | flat_timing on top-route-5 with engine-eco-8 |
+| Clock-pin slew at TT | at most 60 ps | engine 69.1 ps on 2 pins, top 159.9 ps on 9 pins (missed) | engine-eco-8 and top-route-5 sign-off |
+| Data slew at SS | at most 320 ps | engine 523.2 ps on 7 pins, top 429.6 ps on 22 pins (missed) | engine-eco-8 and top-route-5 sign-off |
 | Skew at port registers | within sign-off's bar | engine 29.9 ps clk_core, 26.4 ps clk_fe at SS (bars 55.5, 83.3) | engine-eco-8 sign-off |
-| Engine against top registers across the boundary | within sign-off's bar (55.5 ps clk_core, 83.3 ps clk_fe) | worst 167.8 ps on clk_core at SS, 73 of 96 interfaces and corners over (missed) | port_skew on top-route-1 |
-| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.68% VDD, 0.69% VSS; top missed on both checks (figures not read; 4.29% VDD, 4.21% VSS on top-route-1) | engine-eco-8 and top-route-4 sign-off |
-| Power at TT on the workload | - | engine 60.56 mW; chip 283.6 mW | engine-eco-8 and top-route-4 sign-off |
-| Channels between engines | at most 12 um | at most 10.014 um | top-route-4 floorplan check |
-| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | no cell, no routed net, blocked on M1 to M7 | top-route-4 floorplan check |
-| SLVT share of instances | at most 25% | 0% at both levels (0 of 49,900 and 0 of 35,958) | check-slvt on engine-eco-8 and top-route-4 |
-| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains (11,046, 11,040, 2,235 and 54 stages through the engines) pass on the globally routed top of top-grt-5 with engine-eco-8's netlist, not on a routed top | shift_sim on engine-eco-8 and top-grt-5 |
+| Engine against top registers across the boundary | within sign-off's bar (55.5 ps clk_core, 83.3 ps clk_fe) | worst 188.3 ps on clk_fe and 68.7 ps on clk_core at SS, 26 of 96 interfaces and corners over (missed) | port_skew on top-route-5 |
+| Static IR drop, engine / top share | 1.5% / 1.5% | engine 0.68% VDD, 0.69% VSS; top 2.28% VDD, 1.95% VSS (missed) | engine-eco-8 and top-route-5 sign-off |
+| Power at TT on the workload | - | engine 60.56 mW; chip 283.6 mW | engine-eco-8 and top-route-5 sign-off |
+| Channels between engines | at most 12 um | at most 10.014 um | top-route-5 floorplan check |
+| Keep-out 40 x 40 um, northwest | no cells, no M1 to M7 | no cell, no routed net, blocked on M1 to M7 | top-route-5 floorplan check |
+| SLVT share of instances | at most 25% | 0% at both levels (0 of 49,900 and 0 of 35,958) | check-slvt on engine-eco-8 and top-route-5 |
+| Scan chains, shift simulation | every chain shifts | engine 2 chains of 4,573 and 305 flops pass; top's 4 chains (11,046, 11,040, 2,235 and 54 stages through the engines) pass | shift_sim on engine-eco-8 and top-route-5 |
 | Control outputs after reset, four-state | none unknown | 8,403 checks, none unknown | four_state, a3722d5 |
-| DRC and LVS | no class beyond a stock block's | engine passes both; top passes LVS and fails DRC on 1 of 4 checks (which one was not read) | engine-eco-8 and top-route-4 sign-off (LVS by connectivity, the kit has no deck) |
+| DRC and LVS | no class beyond a stock block's | engine passes both; top passes LVS and fails DRC on M9.W.5 (164 markers: M9 straps 4.2 um wide, at most 2.0) | engine-eco-8 and top-route-5 sign-off (LVS by connectivity, the kit has no deck) |
 
 ## Status
 
@@ -88,42 +87,39 @@ complete `signoff run`; neither is signed off.
   TT on 2 landing-bank pins, and data slew 0.5232 ns at SS on 7
   context-memory and adder-tree pins, which a change of threshold does not
   reach. Setup is 5.3 ps and hold 1.9 ps short of the freeze margins.
-- Top (top-route-4, runs/top-route-4.rst): built on the views of
-  engine-eco-5, 0 overflow, 0 router violations after 2 h 45 min on 15
-  threads, GDS. Its sign-off ends FAIL with 21 groups passing, equiv, rtl,
-  LVS, bench, power and mutants among them. Setup at SS passes at +19.7 ps.
-  Hold misses by -25.3 ps at FF on 4 endpoints (the reset release into
-  engine 1's link-domain port), and data slew reaches 0.4296 ns at SS on 22
-  pins. crossings, slack and constrained failed on entries that the
-  engines' scan arcs made stale (the [[crossing]] entry for the engines'
-  scan outputs, and the pending rows for setup, unconstrained lockup
-  latches, and the 'tool:' rows of equiv and rtl, which both pass now);
-  these are removed since, on that reasoning, and the next top sign-off
-  shows whether it holds. drc failed on 1 of its 4 checks, and clocks and
-  ir missed, but their details were not read before that build folder was
-  lost with its machine, so signoff/pending gives them without figures.
-- The top is being built again on the views of engine-eco-8, whose cells
-  differ from engine-eco-5's by the 28 LVT swaps. That build has reached
-  global routing (top-grt-5, runs/top-grt-5.rst) with the same figures as
-  top-route-4's, and its four scan chains shift through the engine's final
-  netlist. Until it is routed and signed off, top-route-4 stands as the
-  top's last sign-off, on views that are no longer the engine's final ones.
-  The engine-1 reset hold path has +34.7 ps at FF on the global route's
-  estimate against -25.3 ps at top-route-4's sign-off; the cause of the
-  60 ps between them has not been read.
-- Flat timing, the top's port skew against the engines and the top's
-  capacitance run were last measured on top-route-1 and have not run on
-  top-route-4.
+- Top (top-route-5, runs/top-route-5.rst): built in make's order on the
+  views of engine-eco-8, 0 overflow, 0 router violations after 57 minutes
+  on 15 threads, GDS. Its sign-off ends FAIL with 23 groups passing,
+  crossings, constrained, equiv, rtl, LVS, routing, bench, power and mutants
+  among them. Setup at SS passes at +19.7 ps. The misses, each with its
+  cause in the run record:
+  - drc: the M9 straps are 4.2 um wide, over the kit's 2.0 um maximum
+    (M9.W.5, 164 markers).
+  - Hold -25.3 ps at FF on 4 endpoints into engines 1 and 3 on clk_fe. After
+    routing, the clk_fe engines are clocked 40 to 50 ps later against the top
+    registers than the tree step levelled them, because the clk_fe port's
+    trunk of long-wire buffers, which the estimate times 70% too heavy, lies
+    on the register tree's side only. Flat timing and the top's port skew
+    show the same lag.
+  - Data slew 0.4296 ns at SS on 22 pins, on nets routed on M2 in the
+    1.08 um strip under the engines.
+  - Clock-pin slew 159.9 ps at TT on 9 pins, behind two far-sink buffers
+    that each serve sinks over 100 um apart.
+  - Drop 2.28% on VDD and 1.95% on VSS against the 1.5% share.
+- Flat timing on top-route-5 with engine-eco-8 meets setup at SS (+19.7 ps,
+  against -66.4 ps on top-route-1) and misses hold at FF by 32.5 ps on the
+  same four clk_fe paths.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
   the engine's M6 supply pins (runs/power-ir.rst).
-- `make signoff` has not been run through from a clean checkout in one
-  invocation. On a new machine with an empty build folder, make's stage
-  targets rebuilt the engine from RTL to GDS in 44 minutes (the same routing
-  as before, violation for violation), its ECO and views in 33 minutes, and
-  the top to global routing in about 40 minutes of stage time; the top's detailed routing takes
-  about 2 hours of the whole machine and the top's sign-off about 1 hour,
-  which did not fit in the same session.
+- `make signoff` ran through in one invocation at 9d3e32c, but on a build
+  folder whose stages were all done, so it ran the two sign-offs and the own
+  checks (10 passed, 3 failed: top port skew, flat timing and the flat run at
+  +10% capacitance). It has not been run from a clean checkout. On this
+  machine the chain takes about 44 minutes for the engine to GDS, 33 for its
+  ECO and views, 40 for the top to global routing, 1 hour for the top's
+  detailed routing, 12 minutes for the engine's sign-off, 45 for the top's
+  and 25 for the own checks.
 
 ## Building and testing
 
