@@ -343,3 +343,24 @@ one buffer at their centroid, so a far group that is itself scattered keeps
 a long leg. Grouping the far sinks by place before buffering them is the
 next step; it changes the tree step, so the engine is then routed again from
 there.
+
+Grouped far sinks, trial
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's tree step was run again in a work folder of its own, with far
+sinks given one buffer per group (the farthest sink left takes every other
+within 10 um of it; 153 pins in 62 groups, against 52 buffers before), then
+global and detailed
+routing. The ECO stage after it was stopped unfinished for time. Clock-pin
+slew at TT on the base variant's final database, with the flow's own SPEF,
+against the same figures on engine-route-7's base variant:
+
+.. code-block:: text
+
+   engine-route-7   66.7 ps u_adder_tree/tail[17]    61.6 ps g_landing[2].slot[51]   2 of 4,934 over 60 ps
+   trial           108.0 ps g_landing[3].slot[126]   63.4 ps u_adder_tree/tail[17]   2 of 4,934 over 60 ps
+
+slot[51] is mended, but slot[126], 17 um from its tree buffer and so not a
+far sink, reached 108 ps on the new routing, and u_adder_tree/tail[17] stays
+over the limit in both. Grouping alone does not close the engine's clock
+slew, so the flow keeps one buffer a net.

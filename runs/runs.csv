@@ -58,3 +58,6 @@ engine-eco-7,tdfe_engine,timing ECO with LVT pass after an in-session extraction
 top-cts-7,tdfe,clock tree and repair (engine-eco-7 views equal to engine-eco-8),63.1,,20.0,,,,,a3722d5,73c9267,top-grt-5.rst
 top-grt-5,tdfe,global route and repair (engine-eco-8 views),38.3,,6.55,0,,,,a3722d5,440ccd2,top-grt-5.rst
 top-route-5,tdfe,detailed route and complete sign-off through make signoff (FAIL: drc),19.7,0,-25.3,0,0,4607.8,35958,a3722d5,9d3e32c,top-route-5.rst
+top-grt-6,tdfe,global route and repair (trial in a work folder of its own: engine chains from the clk_fe trunk's end and grouped far sinks and the new grid),35.8,,19.5,0,,,,a3722d5,uncommitted,top-route-6.rst
+top-route-6,tdfe,detailed route (trial; held 7 violations and was stopped in its 6th iteration),,,,0,7,,,a3722d5,uncommitted,top-route-6.rst
+engine-route-8,tdfe_engine,tree step to detailed route (trial with grouped far sinks; its ECO stopped unfinished),,,,0,,,,a3722d5,uncommitted,engine-eco.rst

@@ -109,6 +109,21 @@ complete `signoff run`; neither is signed off.
 - Flat timing on top-route-5 with engine-eco-8 meets setup at SS (+19.7 ps,
   against -66.4 ps on top-route-1) and misses hold at FF by 32.5 ps on the
   same four clk_fe paths.
+- The top's grid has changed since top-route-5 (runs/top-route-6.rst): M9
+  straps of 2.0 um at a 6.0 um pitch, within the deck's M9 width, 6 x 6 V7
+  cuts at each M7/M8 crossing, and bumps fed over a 16 um pad on every M9
+  strap of their net that the pad covers (`scripts/bumps.tcl`). Signals route
+  on M7 and below, so the signal routing does not change. On top-route-5's
+  database with its grid rebuilt this way, the drop alone reads 1.4699% on
+  VDD and 1.2901% on VSS, within the 1.5% share. The top has not been built
+  and signed off in make's order with this grid.
+- Trials of two clock fixes did not finish (runs/top-route-6.rst,
+  runs/engine-eco.rst). Starting the engine chains at the end of the clk_fe
+  trunk and grouping far sinks reached global routing with 0 overflow, setup
+  +35.8 ps and hold +19.5 ps, but its detailed routing held 7 violations in
+  the register port and was stopped; the engine with grouped far sinks
+  mended slot[51] but routed another landing-bank register to 108 ps. Neither
+  is in the flow.
 - Review case S5 (engine power in the top's drop analysis): the top's
   sign-off takes each engine's power from the engine run that it names, at
   the engine's M6 supply pins (runs/power-ir.rst).
