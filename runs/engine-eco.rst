@@ -364,3 +364,10 @@ slot[51] is mended, but slot[126], 17 um from its tree buffer and so not a
 far sink, reached 108 ps on the new routing, and u_adder_tree/tail[17] stays
 over the limit in both. Grouping alone does not close the engine's clock
 slew, so the flow keeps one buffer a net.
+
+Both registers left over the limit stand 17 to 18 um from their tree buffer,
+under the 20 um at which the tree step gives a sink its own buffer, among
+the macros west of the middle: u_adder_tree/tail[17] is 17.6 um from
+clkbuf_leaf_102_clk_core_regs, whose other 11 registers lie within 3 um of
+it, and slot[126] 17.1 um from its buffer. A lower distance for far sinks,
+with the grouping, is the next trial.
