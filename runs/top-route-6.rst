@@ -107,4 +107,8 @@ to 1.6 mA each, about 3.3 mV, against 0.7 mV in the V6 arrays and 1.6 mV in
 the V8 arrays, which led to the fourth. The fourth grid is the one in
 ``flow/tdfe/pdn.tcl``. Its VDD drop passes the 1.5% share by 0.03%. The own
 floorplan check passes on that database (20 of 20, every feed point on a
-strap of its net).
+strap of its net). Sign-off's drc check on the same database, streamed again
+by the flow's GDS step (``--only drc``, the same 437 windows), finds no M9.W.5
+marker and no rule beyond a stock block's; the markers in the 18 rules that
+stock blocks break too rose from 507,239 to 864,956, which the check does not
+judge and which were not broken down by rule.

@@ -115,8 +115,9 @@ complete `signoff run`; neither is signed off.
   strap of their net that the pad covers (`scripts/bumps.tcl`). Signals route
   on M7 and below, so the signal routing does not change. On top-route-5's
   database with its grid rebuilt this way, the drop alone reads 1.4699% on
-  VDD and 1.2901% on VSS, within the 1.5% share. The top has not been built
-  and signed off in make's order with this grid.
+  VDD and 1.2901% on VSS, within the 1.5% share, and sign-off's drc check
+  finds no M9.W.5 marker and no rule beyond a stock block's. The top has not
+  been built and signed off in make's order with this grid.
 - Trials of two clock fixes did not finish (runs/top-route-6.rst,
   runs/engine-eco.rst). Starting the engine chains at the end of the clk_fe
   trunk and grouping far sinks reached global routing with 0 overflow, setup
