@@ -1,0 +1,186 @@
+# Second round of the timing ECO: repairs on the new routing's parasitics, routing only what they change
+
+# Reads the ECO's filled database after the LVT pass, and the SPEF that eco_extract.tcl wrote from the same
+# wires (the pass moves no wire). On those parasitics it gives slow clock pins a buffer of their own, repairs
+# slew and then hold, legalizes the new and resized cells alone, destroys the wires of the nets whose pins
+# changed or moved, and routes those nets again. Every other wire stands, so that the repair sees the routing
+# that the final report extracts: the first round's full reroute made new misses on nets that its repair had not
+# touched (runs/engine-eco.rst). A first trial on engine-eco-8 (engine-ecofix-1) changed 67 cells, routed 134
+# nets again, took clock-pin slew under sign-off's limit and data slew from 7 pins to 2; buffer_slow_nets was
+# written for those 2. With it (engine-ecofix-2: 74 cells, 145 nets, 0 violations after 7 iterations), nothing
+# failed at sign-off but the pending rows of the misses mended. Not yet called by the ECO stage in make.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(TDFE_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+puts "ECO fix: on the new routing"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Register clock pins whose slew at SS exceeds slow_ps get a buffer at their own place, fed from their net; a
+# slow pin's neighbours on the same net within near_um share it. Return the number of pins so moved.
+proc buffer_slow_clock_pins {slow_ps near_um buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $slow_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lappend slow [list $slew $iterm]
+  }
+  set done [dict create]
+  set moved 0
+  set count 0
+  foreach entry [lsort -real -decreasing -index 0 $slow] {
+    set iterm [lindex $entry 1]
+    if {[dict exists $done $iterm]} continue
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found seed_x seed_y
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal] || [dict exists $done $other]} continue
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+      lassign [$other getAvgXY] found x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) > $near_um * $dbu} continue
+      lappend pins [string cat [$inst getName] / [[$other getMTerm] getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      dict set done $other 1
+    }
+    set n [llength $pins]
+    set x [expr {$sum_x / double($n) / $dbu}]
+    set y [expr {$sum_y / double($n) / $dbu}]
+    set name [$net getName]_sink_buffer$count
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name [$net getName]_sink_net$count
+    puts "Slow clock pins: [format %.1f [lindex $entry 0]] ps, $n pins of [$net getName] at ([format %.2f $x], [format %.2f $y]): $pins"
+    incr moved $n
+    incr count
+  }
+  puts "Slow clock pins: $moved pins given $count buffers of their own"
+  return $moved
+}
+
+# Nets whose sinks still see a slew over slew_ps at SS after repair_design get a buffer halfway between their
+# driver and the centre of those sinks, which then drives them: repair_design sizes its buffering by the net's
+# Steiner estimate, and left a MAJx2 with 0.435 ns at two sinks 51 um away, on a wire that routing had laid far
+# longer (ECO trial on engine-eco-8). Nets that repair_design changed have no parasitics any more and are not
+# seen here. Return the number of nets so buffered.
+proc buffer_slow_nets {slew_ps buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction==input" *] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $slew_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match clknet* [$net getName]]} continue
+    dict lappend nets [$net getName] $iterm
+  }
+  set count 0
+  dict for {name iterms} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    }
+    set n [llength $iterms]
+    set x [expr {($driver_x + $sum_x / double($n)) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / double($n)) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name ${name}_slew_buffer -net_name ${name}_slew_net
+    puts "Slow nets: $name, $n pins, buffer at ([format %.2f $x], [format %.2f $y])"
+    incr count
+  }
+  puts "Slow nets: $count given a buffer halfway"
+  return $count
+}
+
+# Record each cell's master and place, so that the nets of changed cells can be routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+detailed_placement
+
+# Margins: setup to 0 ps and hold to 15 ps by default, so that the round touches few cells.
+set setup_margin [expr {[info exists ::env(TDFE_ECO_SETUP_MARGIN)] ? $::env(TDFE_ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(TDFE_ECO_HOLD_MARGIN)] ? $::env(TDFE_ECO_HOLD_MARGIN) : 15}]
+buffer_slow_clock_pins 60 5 BUFx4_ASAP7_75t_L
+repair_design_helper
+buffer_slow_nets 288 BUFx4_ASAP7_75t_L
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Legalize the new and resized cells alone.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Destroy the wires of every net on a new, resized or moved cell.
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO fix: $changed new, resized or moved cells; wires of $destroyed of [dict size $nets] nets destroyed"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_fix_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 15 \
+  -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
