@@ -371,3 +371,116 @@ the macros west of the middle: u_adder_tree/tail[17] is 17.6 um from
 clkbuf_leaf_102_clk_core_regs, whose other 11 registers lie within 3 um of
 it, and slot[126] 17.1 um from its buffer. A lower distance for far sinks,
 with the grouping, is the next trial.
+
+Second ECO round on the new routing, trials
+-------------------------------------------
+
+The first round repairs on the routing it is given and then routes every
+signal net again, and the new routing makes the misses it leaves. A second
+round (``flow/common/eco_fix.tcl``) repairs on the new routing's extracted
+parasitics and routes only what it changes, so that every other wire
+stands. It reads the first round's database after the LVT pass and the
+SPEF that eco_extract.tcl wrote from the same wires, and then:
+
+- gives each register clock pin over 60 ps of slew at SS a BUFx4 at its own
+  place, fed from its net (with any pin of the same net within 5 um);
+- runs repair_design, which found 48 slew misses under the flow's 20%
+  margin and inserted 39 buffers;
+- repairs setup to 0 ps and hold to 15 ps (25 hold buffers);
+- legalizes the new and resized cells alone, destroys the wires of every
+  net on a new, resized or moved cell, closes the incremental global route
+  and runs detailed routing.
+
+First trial (engine-ecofix-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of engine-eco-8's database after its LVT pass, in a work folder of
+its own, on 4 threads beside other runs: 67 new, resized or moved cells, the
+wires of 68 nets destroyed and 134 nets routed, with 1,760, 512, 450, 24, 16,
+16, then 0 violations (1 h 08 min, 2 h 58 min CPU, peak 18.5 GB; the router
+still works through the whole block). The final report and GDS steps then
+ran as in the stage. Sign-off on it (``signoff run signoff/tdfe_engine.toml
+-D work=... --out build/signoff/engine-ecofix -j 4``, no ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL tdfe_engine (not signed off): 26 passed; failed: clocks;
+   open: electrical; not applicable: frozen, antenna, rebuilt, levels,
+   goals, faults
+
+   FAIL   clocks      only the pending row: clock-pin slew now passes
+                      (39.9 ps worst at TT), so the row must go
+   OPEN   electrical  slew at SS 0.4348 ns on 2 pins, at TT 0.3899, at FF
+                      0.371 (u_adder_tree/u_first/_06936_/A and _06896_/C)
+
+   slack        setup +54.5 ps at SS, +222.8 at TT, +293.3 at FF;
+                hold +35.0 ps at SS, +29.6 at TT, +14.8 at FF
+   power        60.55 mW at TT on the workload
+   ir           0.69% worst drop
+   drc          0 violations (24,457 stock markers)
+   routing, lvs, equiv, rtl, gatesim, bench, coverage, mutants: pass
+
+Setup and hold now meet the freeze margins (50 ps and 10 ps). The two pins
+left share one net: u_adder_tree/u_first/_00805_, a MAJx2 whose two sinks
+stand 51 um away on a wire that routing laid much longer. repair_design
+sizes its buffering by each net's Steiner estimate on wire-load models
+(EST-0027: the session has no estimated parasitics), and it only resized
+that net's driver, from 0.452 to 0.435 ns. So the round now ends its slew
+repair with buffer_slow_nets: any net whose sinks still read over 288 ps at
+SS gets a BUFx4 halfway between its driver and their centre.
+
+Second trial (engine-ecofix-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/eco_fix.tcl`` as committed in af402c9 (its header comment
+aside), with buffer_slow_nets, on another copy of the same database (the LVT
+pass's output of engine-eco-8, whose counts and figures engine-eco-9
+repeats), in a
+work folder of its own on 8 threads. The same 2 clock buffers, 39 repair
+buffers and 25 hold buffers as the first trial, and 7 nets given a halfway
+buffer, among them the MAJx2's net and two that repair_design had just made;
+74 new, resized or moved cells, the wires of 72 nets destroyed, 145 nets
+routed: 1,673, 509, 470, 10, 1, 1, then 0 violations (22 min, 2 h 41 min
+CPU, peak 20.4 GB). A first start of the same run was stopped in its second
+iteration by the watch on free memory, while the top's sign-off ran beside
+it. The final report and GDS steps then ran as in the stage.
+
+Sign-off with the committed pending list (``signoff run
+signoff/tdfe_engine.toml -D work=... --out build/signoff/engine-ecofix2 -j
+8``, no ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL tdfe_engine (not signed off): 26 passed; failed: clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, goals,
+   faults
+
+   FAIL   clocks      only the pending row: 40.1 ps worst at TT, 0 of 4,878 over
+   FAIL   electrical  only the pending row: 0 pins over; worst slew 0.2838 ns
+                      at SS (u_tap_memory/g_landing[0].slot[113]/D)
+
+   slack        setup +57.7 ps at SS, +223.1 at TT, +293.3 at FF;
+                hold +34.1 ps at SS, +29.6 at TT, +14.2 at FF;
+                shift mode setup +4.27 ns at SS
+   power        60.55 mW at TT on the workload
+   ir           0.69% worst drop
+   drc          0 violations (24,511 stock markers)
+   port skew    30.1 ps worst
+   cells        49,973 placed, 6,404.4 um2, 53.8%
+   routing, lvs, equiv, rtl, gatesim, bench, coverage, mutants: pass
+
+Nothing fails but the two engine rows of signoff/pending, which describe
+the committed flow's engine-eco-9. The same sign-off in a scratch clone of
+the repository whose pending list leaves out those two rows (``--out`` in
+that clone's build folder, -j 6, beside the first) ends:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdfe_engine: 27 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, goals, faults
+
+(lock is N/A there, since the clone stands outside the project's folder, as
+in CI.) Setup and hold meet the freeze margins
+(50 ps and 10 ps). The round is not yet called by the ECO stage: with it,
+the engine's views change, and the top must then be built and signed off
+again on them.

@@ -61,3 +61,8 @@ top-route-5,tdfe,detailed route and complete sign-off through make signoff (FAIL
 top-grt-6,tdfe,global route and repair (trial in a work folder of its own: engine chains from the clk_fe trunk's end and grouped far sinks and the new grid),35.8,,19.5,0,,,,a3722d5,uncommitted,top-route-6.rst
 top-route-6,tdfe,detailed route (trial; held 7 violations and was stopped in its 6th iteration),,,,0,7,,,a3722d5,uncommitted,top-route-6.rst
 engine-route-8,tdfe_engine,tree step to detailed route (trial with grouped far sinks; its ECO stopped unfinished),,,,0,,,,a3722d5,uncommitted,engine-eco.rst
+engine-eco-9,tdfe_engine,RTL to GDS with timing ECO and views from a clean checkout in one make signoff and complete sign-off (OPEN: clocks electrical),44.7,0,8.06,0,0,6398.8,49900,a3722d5,d992709,make-signoff.rst
+top-route-7,tdfe,RTL to GDS on engine-eco-9's views from a clean checkout in one make signoff and complete sign-off (FAIL: two stale pending rows; open: slack clocks electrical levels),19.7,0,-25.3,0,0,4607.8,35958,a3722d5,d992709,make-signoff.rst
+engine-ecofix-1,tdfe_engine,second ECO round on engine-eco-8 (trial in a work folder of its own) and complete sign-off (FAIL: stale clocks row; open: electrical),54.5,0,14.8,,0,6403.7,49966,a3722d5,uncommitted,engine-eco.rst
+top-ecofix-1,tdfe,second ECO round on top-route-5 (trial; repair done and detailed routing stopped twice to keep memory for make signoff),,,,,,,,a3722d5,uncommitted,top-route-6.rst
+engine-ecofix-2,tdfe_engine,second ECO round with halfway buffers on engine-eco-8 (trial in a work folder of its own) and complete sign-off (FAIL: only the two stale engine rows of pending),57.7,0,14.2,,0,6404.4,49973,a3722d5,af402c9,engine-eco.rst

@@ -6,11 +6,11 @@ tdfe,core_area_um2,211402
 tdfe,die_area_um2,213858
 tdfe,excepted_endpoints,788
 tdfe,exceptions,24
-tdfe,hold_slack_ns,-0.025283
+tdfe,hold_slack_ns,-0.025282
 tdfe,max_delays_ns,11.111
 tdfe,period_ns,1.111
 tdfe,power_mw,283.604
-tdfe,setup_slack_ns,0.019709
+tdfe,setup_slack_ns,0.019691
 tdfe,synth_cells,24388
 tdfe,timed_endpoints,22072
 tdfe,wire_length_um,422367

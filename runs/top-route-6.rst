@@ -112,3 +112,31 @@ by the flow's GDS step (``--only drc``, the same 437 windows), finds no M9.W.5
 marker and no rule beyond a stock block's; the markers in the 18 rules that
 stock blocks break too rose from 507,239 to 864,956, which the check does not
 judge and which were not broken down by rule.
+
+Second ECO round on the routed top, trial (top-ecofix-1)
+--------------------------------------------------------
+
+The engine's second ECO round (``flow/common/eco_fix.tcl``, runs/engine-eco.rst)
+was run on a copy of top-route-5's final database, with sign-off's SS
+extraction of it as the parasitics of both corners, in a work folder of its
+own. Its repairs before routing:
+
+.. code-block:: text
+
+   on the routed parasitics  setup +19.71 ps at SS, hold -25.28 ps at FF
+   slow clock pins           18 pins over 60 ps at SS given 15 BUFx4 of their own
+                             (worst scan_lockup_2_1 174.5 ps; the two far-sink nets of
+                             clk_fe, clock-gate cells of the distributor and register
+                             port, and 2 reset-stage registers of engine 3)
+   repair_design             155 slew misses under the 20% margin: 40 buffers, 46 resized
+   hold to 15 ps             72 endpoints, 107 hold buffers
+   legalization              208 new, resized or moved cells; wires of 233 of 395 nets
+                             destroyed
+
+Its detailed routing was stopped twice, unfinished, to keep memory for the
+clean-checkout ``make signoff`` that ran beside it (16 to 17 GB each; once by
+hand, once by the watch on free memory): both times in the first iteration,
+at 40% (1,343 violations so far) and at 80% (3,218) of it. The router
+works through the whole die in an incremental run as well, so a pass
+costs about what the first pass of a full routing does. Whether the round
+closes the top's hold, data-slew and clock-slew misses is not known.
