@@ -1,14 +1,7 @@
-# Second round of the timing ECO: repairs on the new routing's parasitics, routing only what they change
+# Second timing ECO round
 
-# Reads the ECO's filled database after the LVT pass, and the SPEF that eco_extract.tcl wrote from the same
-# wires (the pass moves no wire). On those parasitics it gives slow clock pins a buffer of their own, repairs
-# slew and then hold, legalizes the new and resized cells alone, destroys the wires of the nets whose pins
-# changed or moved, and routes those nets again. Every other wire stands, so that the repair sees the routing
-# that the final report extracts: the first round's full reroute made new misses on nets that its repair had not
-# touched (runs/engine-eco.rst). A first trial on engine-eco-8 (engine-ecofix-1) changed 67 cells, routed 134
-# nets again, took clock-pin slew under sign-off's limit and data slew from 7 pins to 2; buffer_slow_nets was
-# written for those 2. With it (engine-ecofix-2: 74 cells, 145 nets, 0 violations after 7 iterations), nothing
-# failed at sign-off but the pending rows of the misses mended. Not yet called by the ECO stage in make.
+# Read the rerouted database after the LVT pass with the SPEF of the same wires. Only the nets that this round
+# changes are routed again, because the first round's full reroute left new misses on nets it had not touched.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -75,11 +68,9 @@ proc buffer_slow_clock_pins {slow_ps near_um buffer} {
   return $moved
 }
 
-# Nets whose sinks still see a slew over slew_ps at SS after repair_design get a buffer halfway between their
-# driver and the centre of those sinks, which then drives them: repair_design sizes its buffering by the net's
-# Steiner estimate, and left a MAJx2 with 0.435 ns at two sinks 51 um away, on a wire that routing had laid far
-# longer (ECO trial on engine-eco-8). Nets that repair_design changed have no parasitics any more and are not
-# seen here. Return the number of nets so buffered.
+# Buffer slow nets halfway between driver and sinks
+# repair_design sizes its buffering by a Steiner estimate on wire-load models, so it only resized a MAJx2 whose
+# routed wire gave 0.435 ns at its sinks. Nets that repair_design has just made are timed on those models here.
 proc buffer_slow_nets {slew_ps buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
