@@ -68,9 +68,18 @@ Sign-off
 
 The top's two failures are the pending rows of the drop and of M9.W.5, under
 which nothing fails any more: the new grid passes both. Those rows are
-removed since. Had they been removed before the run, the top's verdict would
-have been OPEN, on hold, data slew, clock slew and levels; that run was not
-made. ``lock`` reads N/A in a clone outside the project's folder, as in CI.
+removed since (83e5955). The top's sign-off ran again on the same clean
+build at 83e5955 (``signoff run signoff/tdfe.toml --out
+build/signoff/tdfe-open -j 14``, 35 min, no ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN tdfe (not signed off): 25 passed; open: slack, clocks,
+   electrical, levels; not applicable: lock, frozen, antenna, rebuilt,
+   faults
+
+ir and drc now pass, and the open items are those of signoff/pending.
+``lock`` reads N/A in a clone outside the project's folder, as in CI.
 
 Own checks
 ----------

@@ -66,3 +66,4 @@ top-route-7,tdfe,RTL to GDS on engine-eco-9's views from a clean checkout in one
 engine-ecofix-1,tdfe_engine,second ECO round on engine-eco-8 (trial in a work folder of its own) and complete sign-off (FAIL: stale clocks row; open: electrical),54.5,0,14.8,,0,6403.7,49966,a3722d5,uncommitted,engine-eco.rst
 top-ecofix-1,tdfe,second ECO round on top-route-5 (trial; repair done and detailed routing stopped twice to keep memory for make signoff),,,,,,,,a3722d5,uncommitted,top-route-6.rst
 engine-ecofix-2,tdfe_engine,second ECO round with halfway buffers on engine-eco-8 (trial in a work folder of its own) and complete sign-off (FAIL: only the two stale engine rows of pending),57.7,0,14.2,,0,6404.4,49973,a3722d5,af402c9,engine-eco.rst
+top-route-7-signoff,tdfe,complete sign-off again on top-route-7 after the two stale pending rows were removed (OPEN: slack clocks electrical levels),19.7,0,-25.3,0,0,4607.8,35958,a3722d5,83e5955,make-signoff.rst

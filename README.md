@@ -100,8 +100,9 @@ from committed files. Neither level is signed off.
   failed groups, ir and drc, failed only on their pending rows, since
   nothing under them fails any more: drop 1.4699% on VDD and 1.2901% on
   VSS, within the 1.5% share (by 0.03% on VDD), and no M9.W.5 marker nor any
-  rule beyond a stock block's. Those rows are removed; the top has not been
-  signed off again without them. Setup at SS passes at
+  rule beyond a stock block's. Those rows are removed, and the top's
+  sign-off run again on the same build at 83e5955 ends OPEN with 25 groups
+  passing. Setup at SS passes at
   +19.7 ps. Open, each with its cause in runs/top-route-5.rst:
   - Hold -25.3 ps at FF on 4 endpoints into engines 1 and 3 on clk_fe. After
     routing, the clk_fe engines are clocked 40 to 50 ps later against the top
