@@ -109,10 +109,13 @@ endef
 
 CHECK_STAGE ?= 3_3_place_gp
 
-# eco LEVEL RTL: timing repair on the finished database, rerouted and reported again in the flow variant eco
+# eco LEVEL RTL: timing repair on the finished database, rerouted and reported again in the flow variant eco.
+# A second round (eco_fix.tcl) repairs on the extracted parasitics of the new routing and routes only the nets
+# it changes.
 define eco
 $(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/finish.done
-	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_vt.tcl flow/common/clock_sinks.tcl \
+	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_vt.tcl flow/common/eco_fix.tcl \
+  flow/common/clock_sinks.tcl \
 	  $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef
 
 $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
@@ -123,6 +126,7 @@ $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(call eco_results,$(1))/6_final.gds
 	touch $$@

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # leaf nets of the landing banks' gated clocks spread four registers over 44 um despite the 20 um cluster
 # limit, with 138 ps of clock slew at TT.
 source $::env(TDFE_ROOT)/flow/common/clock_sinks.tcl
-buffer_far_sinks 20 BUFx8_ASAP7_75t_L
+buffer_far_sinks 20 BUFx8_ASAP7_75t_L [expr {[info exists ::env(TDFE_FAR_GROUP)] ? $::env(TDFE_FAR_GROUP) : 10.0}]
 estimate_parasitics -placement
 
 # Hold repair on the macros' 50 ps hold needs more buffers than the default fifth of the cells.

@@ -14,10 +14,12 @@ export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram7_64x256.lef $(MACRO_VIEWS)/l
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram7_64x256.lib $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
 
 # floorplan
-# A 1.8:1 core for 52% utilization, sized from the routed cell area of run engine-route-2 (runs/engine-route-2.rst):
-# 443 rows and 3,987 sites.
-export DIE_AREA = 0 0 217.458 121.77
-export CORE_AREA = 1.08 1.08 216.378 120.69
+# The die at 1.8:1 for 52% utilization of the frozen design: 6,500 um2 of routed cells and 7,348 um2 of macros
+# (run engine-eco-8) over 0.52 give a 26,631 um2 core, which with the 1.08 um margins is a 27,371 um2 die. On the
+# site grid that is 449 rows and 4,073 sites: a 219.942 x 121.23 um core in a 222.102 x 123.39 um die,
+# 27,405 um2 at 1.8000:1.
+export DIE_AREA = 0 0 222.102 123.39
+export CORE_AREA = 1.08 1.08 221.022 122.31
 export MACRO_PLACEMENT_TCL = $(ENGINE)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(ENGINE)/pdn.tcl

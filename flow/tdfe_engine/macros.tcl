@@ -43,8 +43,11 @@ lassign [macro_size [lindex $histories 0]] file_width file_height
 
 # tap macros face each other across the tap-unit column, 10 um in from the west edge
 # The column holds the tap units, the tail's adder tree and the landing registers, about 1,900 um2 of cells.
+# It takes the 4.32 um that the 52% outline adds to the width: at 60.48 um, the first placement on that outline
+# packed the column's south half to 80-99% cell area after the tree's hold repair, and global routing kept 21
+# overflows beside the east tap macro's pins.
 set tap_west [expr {$left + 10.8}]
-set column 60.48
+set column 64.8
 set tap_east [expr {$tap_west + $ram_width + $column}]
 put [lindex $taps 0] $tap_west $bottom MY
 put [lindex $taps 1] $tap_east $bottom R0
