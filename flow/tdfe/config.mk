@@ -26,11 +26,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/tdfe_engine_typical.lib
 
 # floorplan
-# Four engines and three 10 um channels wide, and 870 rows high for 54% utilization on the routed cell area of
-# run top-route-1 (runs/top-route-1.rst). place_macro moves each engine up to 0.048 um east onto the pin
-# tracks, so the core has 0.1 um to spare.
-export DIE_AREA = 0 0 902.124 237.06
-export CORE_AREA = 1.08 1.08 901.044 235.98
+# Four engines and three 10 um channels wide, with 0.08 um to spare because place_macro moves each engine up to
+# 0.048 um east onto the pin tracks: 17,009 sites, a 918.486 um core. With one site more, the last engine left
+# a 0.13 um sliver of core east of it that the grid generator could not fill (PDN-0179 on M6). 879 rows high for 54% utilization: the
+# 113,290 um2 of cells, macros and partitions of run top-route-7 plus four times the engine's growth to its 52%
+# outline (925 um2 each) over 0.54, plus the keep-out and the core ring. The die is 920.646 x 239.49 um,
+# 220,486 um2.
+export DIE_AREA = 0 0 920.646 239.49
+export CORE_AREA = 1.08 1.08 919.566 238.41
 export MACRO_PLACEMENT_TCL = $(TOP)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TOP)/pdn.tcl

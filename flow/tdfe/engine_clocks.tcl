@@ -2,8 +2,11 @@
 
 # The engines' clock pins are off the top's tree. Each gets a buffer chain from the clock port, padded with
 # delay buffers so that the engine's port registers are clocked with the top registers that face them. The
-# tree hook builds and pads the chains on placement parasitics, and the global-route hook pads them again on
-# the routes, because placement parasitics put up to 150 ps more on a 450 um chain than the routed SPEF.
+# tree hook builds and pads the chains on placement parasitics. The chain's long nets carry the same
+# non-default rule (double spacing) as the tree's trunk from the same port, so that routing takes the same
+# share of delay off both: with the rule on the trunk alone, the engines came out 40 to 50 ps late against the
+# facing registers after routing (run top-route-5), since the trunk extracted at 0.099 fF/um on M4 against the
+# 0.172 fF/um that placement parasitics assume, and the chains kept theirs.
 
 # Return the engine's insertion delay for a clock at a corner, in ps: the mean over its port registers of
 # every interface, from the insertion file that the engine's views come with.
@@ -143,6 +146,17 @@ proc engine_clock_chain {inst_name pin_name net_name} {
     insert_buffer -buffer_cell $buffer -load_pins "$inst_name/$pin_name" -location $location \
       -buffer_name ${label}_chain_buffer -net_name ${label}_chain_net
   }
+  set rule [[$block findNet $net_name] getNonDefaultRule]
+  set ruled 0
+  if {$rule ne "NULL"} {
+    foreach net [$block getNets] {
+      if {[string match ${label}_chain_net* [$net getName]]} {
+        $net setNonDefaultRule $rule
+        incr ruled
+      }
+    }
+  }
+  puts "Chain of $label: $steps steps, $ruled nets with the rule of $net_name ([expr {$rule eq "NULL" ? "none" : [$rule getName]}])"
   estimate_parasitics -placement
   return $location
 }

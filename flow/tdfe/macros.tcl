@@ -43,6 +43,17 @@ for {set i 0} {$i < 4} {incr i} {
   put [lindex $engines $i] [expr {$left + $i * ($engine_width + $channel)}] $bottom R0
 }
 
+# The 1.08 um strip between the south edge and each engine carries no signal: in run top-route-7 nets between
+# the channel mouths ran up to 221 um along it on M2 and missed the slew limit. Blocked on every signal layer
+# under each engine, such nets route through the channels and north of the row.
+foreach name $engines {
+  set box [[$block findInst $name] getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$die yMin] [$box xMax] [$box yMin]
+  }
+}
+
 # fuse-bank keep-out in the northwest corner: no cells and no routing on M1 to M7
 set keepout 40.0
 set keepout_bottom [expr {$die_top - $keepout}]
