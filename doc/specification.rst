@@ -403,18 +403,40 @@ Sizes
 
 Utilization counts standard cells without fill, plus macros and partitions,
 over the core less the keep-out, on the final routed database. The engine's
-eight macros take 4 x 1556 + 4 x 281 = 7348 um2. Its outline is sized from
-the latest synthesis: the cell area grows by about 15% through repair, the
-clock tree and the hold buffers on the macro inputs, and the core then holds
-that area plus the macros at 52%. At 1.8:1 this gave 232.3 x 129.1 um for the
-RTL of the first placements, against 197 x 110 um in the first estimate, and
-it is recomputed whenever the RTL moves the cell area by more than a few
-percent. The run records give each synthesis and the outline taken from it.
+eight macros take 4 x 1556 + 4 x 281 = 7348 um2. Its outline is sized from the
+routed cell area of the frozen design (6,500 um2), so the core holds that area
+plus the macros at 52%: 26,631 um2 of core, and with the 1.08 um core margin a
+die of 27,371 um2 at 1.8:1. On the row and site grid this is a
+222.102 x 123.39 um die (27,405 um2, 1.8000:1). The outlines of earlier RTL
+were taken from each synthesis, and the run records give each one.
 
 The top's core is four engine widths and three 10 um channels wide. Its height
 follows from 54% utilization of the engines, the six top macros (2528 um2) and
-the top's cells, plus the 40 x 40 um keep-out, which gave a die of
-961.4 x 247.3 um for the same RTL.
+the top's cells, plus the 40 x 40 um keep-out, which gives a
+920.646 x 239.49 um die (220,486 um2).
+
+The floorplan check holds a routed database within one point of 52% (engine)
+and 54% (top), and the engine's die within 0.5% of 1.8:1. The die area goals
+of the sign-off limits allow 0.5% of the sized die either side in the engine
+and 1% at the top. The core is the die less a fixed margin, so for the same
+contents these windows move utilization by at most 0.27 points in the engine
+and 0.55 points at the top. The window of one point covers that and leaves
+0.73 and 0.45 points (about 195 um2 of cells in an engine and 970 um2 at the
+top) for the cells that repair, the clock tree and the kit update add or
+remove after the outline is fixed.
+
+The die is built from 0.27 um rows and 0.054 um sites. In the engine one row
+is 0.22% of the height and of the area, and one site column 0.024% of the
+width, so the row count sets how closely the outline meets its aspect. If the
+height is one row off its best fit and the width is refitted to the area goal,
+the aspect moves by 0.44%. The window of 0.5% accepts that error, but not two
+rows refitted the same way (0.87%). The aspect is measured on the die, because
+the die is the outline that the top places. The core's own ratio is 1.814:1
+because of the margin.
+
+On a database that is not yet routed, such as the placed one that CI checks,
+only the upper end of the window (53% and 55%) is checked, because repair, the
+clock tree and the hold buffers still add cells.
 
 Engine
 ~~~~~~
@@ -442,9 +464,14 @@ enter at the mouth of the channel between engines 1 and 2, so the root of the
 core tree is at the middle of the strip, and the scan pins sit at the mouths
 of the other two channels. The staging macros sit east of the keep-out, and
 each error-return register file sits above its engine. The keep-out has a
-placement blockage and routing blockages on M1 to M7. The top adds M7, M8 and
-M9 straps, of which only M8 and M9 cross the keep-out, and joins each engine's
-M6 supply pins from M7.
+placement blockage and routing blockages on M1 to M7. The 1.08 um strip
+between the south edge and each engine has routing blockages on M1 to M7 over
+the engine's width, so nets between the channel mouths are routed through
+the channels and north of the row. The top adds M7, M8 and M9 straps, of
+which only M8 and M9 cross the keep-out, and joins each engine's M6 supply
+pins from M7. At the top M8 and M9 carry supply only, and the floorplan check
+fails any signal wire above M7 at the top or above M6 in the engine, and any
+signal wire on M1 to M7 in the keep-out or in a strip under an engine.
 
 Clocks
 ~~~~~~
@@ -467,3 +494,15 @@ there, its typical-only view derated by 10%. The kit update raises M1 to M4
 capacitance by 10% and bans the smallest inverters and buffers and every SLVT
 flop, so the frozen design must keep at least 50 ps of setup slack on
 ``clk_core`` at the slow corner and 10 ps of hold at the fast corner.
+
+The static drop limit of 3% per rail applies to the sum of both levels,
+because an engine's cells are fed through the top's grid. It is shared as
+1.0% in the engine, from its M6 supply pins to its cells, and 2.0% at the
+top, from the bumps to each engine's supply pins. The shares follow where the
+drop was measured on the earlier outlines (217.5 x 121.8 um per engine and
+902.1 x 237.1 um at the top): 0.68% on VDD and 0.69% on VSS in the engine
+(run engine-eco-9), and 1.4699% on VDD and 1.2901% on VSS at the top (run
+top-route-7), so each share held its drop with at least 0.3% to spare. Those
+figures do not hold for the new outlines, so both rails are measured again at
+each level on them, and the ECO's sign-off measures them with the same limits
+after the kit update.

@@ -3,8 +3,10 @@
 # Reads TDFE_ODB, the flow settings in TDFE_CONFIG and the limits in TDFE_LIMITS for the level TDFE_LEVEL.
 set passed 0
 set failed 0
+set not_run 0
 proc check {name ok detail} {
   global passed failed
+  set detail [string trimright $detail]
   if {$ok} {
     puts "check_floorplan: pass $name ($detail)"
     incr passed
@@ -12,6 +14,13 @@ proc check {name ok detail} {
     puts "check_floorplan: FAIL $name ($detail)"
     incr failed
   }
+}
+
+# Report a check that the database cannot answer, such as a wire check before routing.
+proc not_run {name detail} {
+  global not_run
+  puts "check_floorplan: not run $name ($detail)"
+  incr not_run
 }
 
 # Return the value of a setting of the form 'NAME = value' in a file; stop if it is missing.
@@ -68,13 +77,6 @@ foreach bterm [$block getBTerms] {
 }
 check pin_layers [expr {$high_pins == 0}] "$high_pins signal pin shapes above $top_layer"
 
-# routed nets, which only a routed database has
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} { incr routed }
-}
-puts "check_floorplan: $routed routed nets"
-
 # outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -82,7 +84,8 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 if {$aspect ne ""} {
   set ratio [expr {$width / $height}]
-  check aspect [expr {abs($ratio - $aspect) <= 0.02 * $aspect}] "[format %.3f $ratio]:1 for $aspect:1"
+  check aspect [expr {abs($ratio - $aspect) <= 0.005 * $aspect}] \
+    [format "die %.3f x %.3f um, %.4f:1 for %s:1 within 0.5%%" $width $height $ratio $aspect]
 }
 
 # keep-out in the northwest corner: no cells, a placement blockage and routing blockages on M1 to M7
@@ -132,29 +135,112 @@ if {[llength $keepout]} {
     }
   }
   check keepout_grid [expr {![llength $crossing]}] "grid shapes in the keep-out on {[lsort -unique $crossing]}"
+}
 
-  # signal wires in the keep-out, once routed
-  set inside {}
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set shapes [odb::dbWirePathItr]
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[[$shape cget -layer] getName] in {M8 V8 M9}} continue
-        if {[$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0} {
-          lappend inside [$net getName]
-        }
+# strip between the south edge and each engine: routing blockages on M1 to M7 over the engine's width
+set strips {}
+if {$level eq "tdfe"} {
+  set missing {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tdfe_engine"} continue
+    set box [$inst getBBox]
+    set strip [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    lappend strips [$inst getName] $strip
+    lassign $strip sx0 sy0 sx1 sy1
+    set layers {}
+    foreach obstruction [$block getObstructions] {
+      set cover [$obstruction getBBox]
+      if {[$cover xMin] <= $sx0 + 1 && [$cover yMin] <= $sy0 + 1 && \
+        [$cover xMax] >= $sx1 - 1 && [$cover yMax] >= $sy1 - 1} {
+        lappend layers [[$cover getTechLayer] getName]
+      }
+    }
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+      if {$layer ni $layers} { lappend missing "[$inst getName]:$layer" }
+    }
+  }
+  set engines [expr {[llength $strips] / 2}]
+  set strip_height [expr {$engines ? [um [expr {[lindex $strips 1 3] - [lindex $strips 1 1]}]] : 0.0}]
+  check strip_blockage [expr {$engines == 4 && ![llength $missing]}] "$engines engines, strips $strip_height um high,\
+    [llength $missing] of [expr {7 * $engines}] blockages missing [lrange $missing 0 4]"
+}
+
+# signal wires: layers, keep-out and strips, read from every routed net's segments and vias
+set wire_level [[$tech findLayer M7] getRoutingLevel]
+set routed 0
+set high {}
+set in_keepout {}
+set in_strip {}
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  set name [$net getName]
+  set shapes [odb::dbWirePathItr]
+  $shapes begin $wire
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $shape]} {
+      set box [$shape cget -shape]
+
+      # Take a via's levels from its own layers, because the path reports a via on the layer it continues on.
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        set lowest [[$via getBottomLayer] getRoutingLevel]
+        set highest [[$via getTopLayer] getRoutingLevel]
+        set layer [$via getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        set lowest [[$box getTechLayer] getRoutingLevel]
+        set highest $lowest
+      }
+      if {$highest > $top_level} { lappend high "$name:$layer" }
+
+      set bx0 [$box xMin]
+      set by0 [$box yMin]
+      set bx1 [$box xMax]
+      set by1 [$box yMax]
+      if {$keepout_area > 0.0 && $lowest <= $wire_level && $bx0 < $kx1 && $bx1 > $kx0 && $by0 < $ky1 && $by1 > $ky0} {
+        lappend in_keepout $name
+      }
+      foreach {engine strip} $strips {
+        lassign $strip sx0 sy0 sx1 sy1
+        if {$bx0 < $sx1 && $bx1 > $sx0 && $by0 < $sy1 && $by1 > $sy0} { lappend in_strip "$name:$layer:$engine" }
       }
     }
   }
+}
+puts "check_floorplan: $routed routed signal nets read"
+
+# Report the wire checks as not run on a database that is not routed, so no count of zero passes.
+if {$routed} {
+  set high [lsort -unique $high]
+  set nets [lsort -unique [lmap item $high { lindex [split $item :] 0 }]]
+  check wire_layers [expr {![llength $high]}] \
+    "$routed routed signal nets read, [llength $nets] with segments or vias above $top_layer [lrange $high 0 4]"
+} else {
+  not_run wire_layers "0 routed signal nets read, the database is not routed"
+}
+if {$keepout_area > 0.0} {
   if {$routed} {
-    set inside [lsort -unique $inside]
-    check keepout_wires [expr {![llength $inside]}] "[llength $inside] of $routed routed nets in the keep-out [lrange $inside 0 2]"
+    set in_keepout [lsort -unique $in_keepout]
+    check keepout_wires [expr {![llength $in_keepout]}] \
+      "[llength $in_keepout] of $routed routed signal nets on M1 to M7 in the keep-out [lrange $in_keepout 0 2]"
+  } else {
+    not_run keepout_wires "0 routed signal nets read, the database is not routed"
+  }
+}
+if {[llength $strips]} {
+  if {$routed} {
+    set in_strip [lsort -unique $in_strip]
+    set nets [lsort -unique [lmap item $in_strip { lindex [split $item :] 0 }]]
+    check strip_wires [expr {![llength $in_strip]}] \
+      "$routed routed signal nets read, [llength $nets] in the strips under the engines [lrange $in_strip 0 4]"
+  } else {
+    not_run strip_wires "0 routed signal nets read, the database is not routed"
   }
 }
 
@@ -167,10 +253,19 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - $keepout_area}]
 set utilization [expr {100.0 * ([dict get $areas cells] + [dict get $areas blocks]) / $core_area}]
-check utilization [expr {abs($utilization - $target_utilization) <= 5.0}] [format \
-  "%.1f%% for %.1f%% within 5 points, %s: cells %.0f, macros and partitions %.0f, over %.0f um2; fill %.0f um2 left out" \
-  $utilization $target_utilization [expr {$routed ? "routed" : "not routed"}] [dict get $areas cells] \
-  [dict get $areas blocks] $core_area [dict get $areas fill]]
+set contents [format "cells %.0f, macros and partitions %.0f, over %.0f um2; fill %.0f um2 left out" \
+  [dict get $areas cells] [dict get $areas blocks] $core_area [dict get $areas fill]]
+
+# Hold a database that is not routed to the upper end only, because repair, the clock tree and hold buffers still add
+# cells.
+if {$routed} {
+  check utilization [expr {abs($utilization - $target_utilization) <= 1.0}] [format \
+    "%.2f%% for %.1f%% within 1 point, routed: %s" $utilization $target_utilization $contents]
+} else {
+  check utilization [expr {$utilization <= $target_utilization + 1.0}] [format \
+    "%.2f%% for at most %.1f%%, not routed, the window of 1 point applies once routed: %s" $utilization \
+    [expr {$target_utilization + 1.0}] $contents]
+}
 
 # pin sides
 set misplaced {}
@@ -269,5 +364,5 @@ if {$level eq "tdfe"} {
 
 source [file join [file dirname [info script]] check_chains.tcl]
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $not_run not run"
 if {$failed} { exit 1 }
