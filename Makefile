@@ -37,10 +37,16 @@ ci:
 # to both sign-off runs, such as -j 14 --record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
+# The engine's sign-off runs beside the top's build, which reads only the engine's views; its output comes after
+# the top's build, from build/signoff/tdfe_engine.log.
 signoff:
-	$(MAKE) engine-finish engine-views top-finish
-	status=0; \
-	signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) engine-finish engine-views
+	status=0; mkdir -p build/signoff; \
+	( signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine $(SIGNOFF_ARGS) \
+	  > build/signoff/tdfe_engine.log 2>&1 ) & engine=$$!; \
+	$(MAKE) top-finish || status=1; \
+	wait $$engine || status=1; \
+	cat build/signoff/tdfe_engine.log; \
 	signoff run signoff/tdfe.toml --out build/signoff/tdfe $(SIGNOFF_ARGS) || status=1; \
 	WORK=$(WORK) scripts/own_checks.sh || status=1; \
 	exit $$status

@@ -67,3 +67,7 @@ engine-ecofix-1,tdfe_engine,second ECO round on engine-eco-8 (trial in a work fo
 top-ecofix-1,tdfe,second ECO round on top-route-5 (trial; repair done and detailed routing stopped twice to keep memory for make signoff),,,,,,,,a3722d5,uncommitted,top-route-6.rst
 engine-ecofix-2,tdfe_engine,second ECO round with halfway buffers on engine-eco-8 (trial in a work folder of its own) and complete sign-off (FAIL: only the two stale engine rows of pending),57.7,0,14.2,,0,6404.4,49973,a3722d5,af402c9,engine-eco.rst
 top-route-7-signoff,tdfe,complete sign-off again on top-route-7 after the two stale pending rows were removed (OPEN: slack clocks electrical levels),19.7,0,-25.3,0,0,4607.8,35958,a3722d5,83e5955,make-signoff.rst
+engine-route-8,tdfe_engine,RTL to global routing at the 52% outline with the 60.48 um tap column (GRT-0116: 21 overflows),,,,21,,,,a3722d5,b84f545 before the column change,engine-route-8.rst
+engine-route-9,tdfe_engine,RTL to GDS at the 52% outline with the 64.8 um tap column,-47.42,,10.66,0,8,,,a3722d5,b84f545,engine-route-8.rst
+engine-eco-10,tdfe_engine,timing ECO on engine-route-9; second round stopped in detailed routing (DRT-1231),-3.99,,16.90,0,16,,,a3722d5,b84f545,engine-route-8.rst
+top-grt-6,tdfe,trial to global routing at the 54% outline on engine-route-8's tree-step views,0.00,,20.0,0,,,,a3722d5,91a45b0,top-grt-6.rst

@@ -22,6 +22,19 @@ The design is not signed off. Both levels have been built from a clean
 checkout and through a complete `signoff run` in one `make signoff`, and
 every miss is listed in [signoff/pending](signoff/pending) and below.
 
+## State at the new outlines
+
+The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
+1.8:1 and the top's to 218,300-222,700 um2. The flow now builds the engine at
+222.102 x 123.39 um and the top at 920.646 x 239.49 um. At these outlines:
+the engine is routed (engine-route-9, 8 router violations, 52.17% by the
+floorplan check) but its timing ECO stopped in the second round's routing
+(DRT-1231, runs/engine-route-8.rst), and the top ran only to global routing
+as a trial on the engine's tree-step views (0 overflow, runs/top-grt-6.rst).
+No sign-off ran at the new outlines. Every figure in the table below comes
+from the earlier outlines (engine 217.5 x 121.8 um, top 902.1 x 237.1 um),
+which the new die-area goals no longer allow.
+
 ## Targets and measured results
 
 Every figure names its run (a row of `runs/runs.csv` or a `signoff` run) and
