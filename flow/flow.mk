@@ -111,10 +111,12 @@ CHECK_STAGE ?= 3_3_place_gp
 
 # eco LEVEL RTL: timing repair on the finished database, rerouted and reported again in the flow variant eco.
 # A second round (eco_fix.tcl) repairs on the extracted parasitics of the new routing and routes only the nets
-# it changes.
+# it changes (eco_fix_route.tcl). The router can stop on a pin without access point (DRT-1231); the routing
+# script then lists the pin and fails, and is run again with that pin's nets unrouted too, up to eight times.
 define eco
 $(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/finish.done
 	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_vt.tcl flow/common/eco_fix.tcl \
+  flow/common/eco_fix_route.tcl \
   flow/common/clock_sinks.tcl \
 	  $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef
 
@@ -126,7 +128,14 @@ $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
+	rm -f $(call eco_results,$(1))/eco_fix_access.txt
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  if $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix_route.tcl \
+	    RUN_LOG_NAME_STEM=eco_fix_route_$$$$attempt; then break; fi; \
+	  test $$$$attempt -lt 8 && test "$$$$(cat $(call eco_results,$(1))/eco_fix_access.txt 2>/dev/null | wc -l)" -ge $$$$attempt \
+	    || exit 1; \
+	done
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(call eco_results,$(1))/6_final.gds
 	touch $$@

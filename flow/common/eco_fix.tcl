@@ -1,6 +1,7 @@
 # Second timing ECO round
 
-# Read the rerouted database after the LVT pass with the SPEF of the same wires. Only the nets that this round
+# Read the rerouted database after the LVT pass with the SPEF of the same wires. Writes eco_fix_placed.odb, with
+# the repaired cells placed and the guides of their nets; eco_fix_route.tcl routes it. Only the nets that this round
 # changes are routed again, because the first round's full reroute left new misses on nets it had not touched.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -168,10 +169,7 @@ dict for {name net} $nets {
 }
 puts "ECO fix: $changed new, resized or moved cells; wires of $destroyed of [dict size $nets] nets destroyed"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_fix_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 15 \
-  -verbose 1
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Detailed routing runs in sessions of its own (eco_fix_route.tcl), since it can stop on a pin without access
+# point and is then run again with that pin's nets unrouted too.
+orfs_write_db $::env(RESULTS_DIR)/eco_fix_placed.odb
