@@ -116,7 +116,7 @@ CHECK_STAGE ?= 3_3_place_gp
 define eco
 $(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/finish.done
 	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_vt.tcl flow/common/eco_fix.tcl \
-  flow/common/eco_fix_route.tcl \
+  flow/common/eco_fix_route.tcl flow/eco_route.sh \
   flow/common/clock_sinks.tcl \
 	  $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef
 
@@ -130,12 +130,7 @@ $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
 	rm -f $(call eco_results,$(1))/eco_fix_access.txt
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix
-	for attempt in 1 2 3 4 5 6 7 8; do \
-	  if $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix_route.tcl \
-	    RUN_LOG_NAME_STEM=eco_fix_route_$$$$attempt; then break; fi; \
-	  test $$$$attempt -lt 8 && test "$$$$(cat $(call eco_results,$(1))/eco_fix_access.txt 2>/dev/null | wc -l)" -ge $$$$attempt \
-	    || exit 1; \
-	done
+	flow/eco_route.sh $(call eco_results,$(1)) eco_fix_route $(call orfs,$(1),$(2)) FLOW_VARIANT=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(call eco_results,$(1))/6_final.gds
 	touch $$@
@@ -189,3 +184,4 @@ top-port-skew: $(WORK)/tdfe/finish.done
 	$(call orfs,tdfe,$(TOP_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
 	  TDFE_LEVEL=tdfe TDFE_ODB=$(CURDIR)/$(call results,tdfe)/6_final.odb \
 	  TDFE_INSERTION=$(ENGINE_VIEWS)/tdfe_engine_insertion.txt
+include flow/kitupdate.mk
