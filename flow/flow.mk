@@ -113,6 +113,10 @@ CHECK_STAGE ?= 3_3_place_gp
 # A second round (eco_fix.tcl) repairs on the extracted parasitics of the new routing and routes only the nets
 # it changes (eco_fix_route.tcl). The router can stop on a pin without access point (DRT-1231); the routing
 # script then lists the pin and fails, and is run again with that pin's nets unrouted too, up to eight times.
+# A third round repairs on the second round's routing, with 10 ps of setup margin, and routes again the nets
+# that the second round's routing left with a violation: engine-eco-11 ended with -11.7 ps of setup at SS,
+# 0.48 ns of slew behind two BUFx2 that the second round's repair_design put 73 and 83 um from their sinks,
+# and one M3 spacing.
 define eco
 $(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/finish.done
 	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_vt.tcl flow/common/eco_fix.tcl \
@@ -131,6 +135,11 @@ $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
 	rm -f $(call eco_results,$(1))/eco_fix_access.txt
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix
 	flow/eco_route.sh $(call eco_results,$(1)) eco_fix_route $(call orfs,$(1),$(2)) FLOW_VARIANT=eco
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_2
+	rm -f $(call eco_results,$(1))/eco_fix_access.txt
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix_2 \
+	  TDFE_ECO_SETUP_MARGIN=10 TDFE_ECO_DRC_REPORT=$(CURDIR)/$(WORK)/$(1)/reports/asap7/$(1)/eco/eco_fix_route_drc.rpt
+	flow/eco_route.sh $(call eco_results,$(1)) eco_fix_route_2 $(call orfs,$(1),$(2)) FLOW_VARIANT=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(call eco_results,$(1))/6_final.gds
 	touch $$@

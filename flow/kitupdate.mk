@@ -10,6 +10,8 @@ kit_results = $(WORK)/$(1)/results/asap7/$(1)/kitupdate
 kit_reports = $(WORK)/$(1)/reports/asap7/$(1)/kitupdate
 # the frozen database of a level: the engine's timing ECO, the top's finish
 kit_frozen = $(call final_results,$(1))
+# and its SDC: the timing ECO writes 6_1_fill.sdc and no 6_final.sdc
+kit_frozen_sdc = $(call kit_frozen,$(1))/$(if $(filter tdfe_engine,$(1)),6_1_fill.sdc,6_final.sdc)
 
 # ORFS make command of a level in the kit update: banned cells added to the don't-use list, the scaled rules for
 # extraction, the scaled layer RC for estimates, and at the top the engine's kit-update views and GDS.
@@ -32,14 +34,14 @@ $(WORK)/$(1)/kitupdate.key: FORCE $(WORK)/$(1)/$(3).done $(4) $(KIT_RULES)
 	@ORFS_MAKE='$(call orfs_kit,$(1),$(2))' flow/key.py $$@ final eco/swap.tcl eco/swap_route.tcl \
 	  eco/banned_cells.txt flow/common/eco_extract.tcl flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl \
 	  flow/eco_route.sh flow/common/wire_rc_kitupdate.tcl flow/common/wire_rc.tcl $(KIT_RULES) \
-	  $(call kit_frozen,$(1))/6_final.odb $(call kit_frozen,$(1))/6_final.sdc
+	  $(call kit_frozen,$(1))/6_final.odb $(call kit_frozen_sdc,$(1))
 
 $(WORK)/$(1)/kitupdate.done: $(WORK)/$(1)/kitupdate.key
 	rm -rf $(call kit_results,$(1))
 	mkdir -p $(call kit_results,$(1)) $(call kit_reports,$(1))
 	cp $(call kit_frozen,$(1))/6_final.odb $(call kit_results,$(1))/eco_input.odb
-	cp $(call kit_frozen,$(1))/6_final.sdc $(call kit_results,$(1))/eco_input.sdc
-	cp $(call kit_frozen,$(1))/6_final.sdc $(call kit_results,$(1))/6_1_fill.sdc
+	cp $(call kit_frozen_sdc,$(1)) $(call kit_results,$(1))/eco_input.sdc
+	cp $(call kit_frozen_sdc,$(1)) $(call kit_results,$(1))/6_1_fill.sdc
 	$(call orfs_kit,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=swap \
 	  TDFE_ECO_INPUT=$(CURDIR)/$(call kit_results,$(1))/eco_input.odb \
 	  TDFE_ECO_OUTPUT=$(CURDIR)/$(call kit_results,$(1))/6_1_fill.odb TDFE_BANNED=$(CURDIR)/eco/banned_cells.txt \

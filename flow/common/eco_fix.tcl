@@ -168,6 +168,31 @@ dict for {name net} $nets {
   }
 }
 puts "ECO fix: $changed new, resized or moved cells; wires of $destroyed of [dict size $nets] nets destroyed"
+
+# A later round also routes again the signal nets that the previous routing left with a violation, named in the
+# router's report (TDFE_ECO_DRC_REPORT). engine-eco-11's second round kept one M3 spacing between VSS and a net
+# of the east tap macro, at the spot beside its pins where every routing of the engine kept its last ones.
+if {[info exists ::env(TDFE_ECO_DRC_REPORT)] && $::env(TDFE_ECO_DRC_REPORT) ne ""} {
+  set handle [open $::env(TDFE_ECO_DRC_REPORT)]
+  set report [read $handle]
+  close $handle
+  set rerouted 0
+  foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $report] {
+    foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} { error "ECO fix: net $name of $::env(TDFE_ECO_DRC_REPORT) not found" }
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+        puts "ECO fix: wires of [$net getName] destroyed, since the previous routing left a violation on it"
+      }
+    }
+  }
+  puts "ECO fix: wires of $rerouted nets with a violation of the previous routing destroyed"
+}
 global_route -end_incremental
 
 # Detailed routing runs in sessions of its own (eco_fix_route.tcl), since it can stop on a pin without access

@@ -28,6 +28,11 @@ log_cmd set_io_pin_constraint -region right:* -pin_names {dec_*}
 # register port, its clock, the core clock and the resets at the mouth of the channel between engines 1 and 2
 log_cmd set_io_pin_constraint -region [channel_mouth 1] -pin_names {clk_core clk_reg rst_core_n rst_fe_n rst_reg_n reg_*}
 
-# scan at the other two channels
-log_cmd set_io_pin_constraint -region [channel_mouth 0] -pin_names {scan_en scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
-log_cmd set_io_pin_constraint -region [channel_mouth 2] -pin_names {scan_in[2] scan_in[3] scan_out[2] scan_out[3]}
+# Scan ports at the channel mouth nearest the chain's end that they serve (chains from
+# TDFE_SCAN_CHAINS: 0 through engines 0 and 1, 1 through engines 2 and 3, 2 through all four on clk_fe, 3
+# through the register port on clk_reg). top-route-8's first global route had scan_in[3] and scan_out[3] at the
+# mouth east of engine 2, 228 um from the register port's chain at the mouth east of engine 1: with the strip
+# under the engines blocked, their nets found no way round and left 772 overflows inside engine 2.
+log_cmd set_io_pin_constraint -region [channel_mouth 1] -pin_names {scan_in[3] scan_out[3]}
+log_cmd set_io_pin_constraint -region [channel_mouth 0] -pin_names {scan_en scan_in[0] scan_out[0] scan_in[2]}
+log_cmd set_io_pin_constraint -region [channel_mouth 2] -pin_names {scan_in[1] scan_out[1] scan_out[2]}
