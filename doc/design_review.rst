@@ -167,3 +167,124 @@ Second reading of the plan
        engine's 60 mW at the engine's M6 pins (run top-route-1): 4.29% on
        VDD at the middle of ``u_engine1``, so the case is shown and the top's
        grid over the engines is open.
+
+Review of the changes at RTL freeze
+-----------------------------------
+
+Cases found in the outlines, the drop budget and the kit update that the
+limits changed at RTL freeze. Each names the check or run that shows it and
+its state in the build at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A run at +10% capacitance alone leaves out the kit update's cell
+       swaps, which add load and delay even without SLVT, so it does not
+       give the whole deficit that the update starts from. clk_fe needs a
+       setup reserve in proportion to its period as well.
+     - Serious
+     - At freeze, swap the banned cells on a copy of each frozen database
+       with the kit update's own list and script, time it at SS and FF with
+       the scaled rules, and record the deficit and the added area. Keep
+       75 ps of setup on clk_fe.
+     - ``eco/swap.tcl`` in the kit-update stage (``flow/kitupdate.mk``) on a
+       copy of the engine's ECO database (engine-kitupdate-1,
+       runs/engine-eco-11.rst): 0 banned instances, since the frozen flow
+       already bars INVxp33 and HB1xp67 (``*xp*``) and places no SLVT
+       cell, so the swap adds no area or delay and the deficit is the
+       capacitance's alone: setup at SS -32.6 ps with the scaled rules
+       against -11.7 ps nominal, hold at FF +17.5 ps. Resolved for the
+       swap; the margins themselves are missed (the README's table). Not
+       run at the top.
+   * - F2
+     - The drop figures behind the shared budget came from the first
+       outlines and from VDD only.
+     - Serious
+     - Measure both rails at both levels on the new outlines, and once more
+       with the power of the case F1 copy, against the 1.0% and 2.0%
+       shares.
+     - Sign-off's drop analysis on engine-eco-11: 0.834% on VDD and 0.803%
+       on VSS, within 1.0%. Since the F1 copy swaps nothing, its power
+       differs from the frozen database's only by the scaled wire
+       capacitance; that run was not made. The top at the new outline has
+       not yet been routed, so its drops are not measured. Open at the top.
+   * - F3
+     - M8 and M9 carry the top's supply grid across the keep-out, while the
+       top's signals are limited to M1 to M7; nothing checked that no
+       signal wire uses them.
+     - Minor
+     - The specification states that M8 and M9 carry supply only. The
+       floorplan check fails on a signal wire above M7 at the top or above
+       M6 in the engine, and on any M1 to M7 wire or via in the keep-out.
+     - ``scripts/check_floorplan.tcl`` (wire_layers, keepout_wires), each
+       seen to fail on a bad copy (runs/check-floorplan-fault.rst). On the
+       engine's routed database 14 of 14 checks pass. Resolved.
+
+Review of the kit-update ECO
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The frozen database is filled, so a swapped cell one site wider has
+       no legal site if only swapped cells may move.
+     - Serious
+     - The swap removes fill, locks every unchanged cell, legalizes only
+       swapped and new cells into the free sites and fills again; it fails
+       when an unchanged cell moved.
+     - ``eco/swap.tcl``, tried on gcd and on planted copies of the engine
+       (runs/kit-update.rst). The ECO sign-off's [frozen] placement figures
+       are not yet run. Open until the ECO sign-off runs.
+   * - K2
+     - If the banned list or the scaled rules reached the frozen build, a
+       rebuild of the frozen design would already avoid the banned cells,
+       and the cost note would compare the update with itself.
+     - Serious
+     - Only the kit-update stages (``flow/kitupdate.mk``) and the freeze-time
+       trial read the list, the scaled rules and the scaled layer RC.
+     - ``flow/kitupdate.mk``: the frozen stages' keys name none of these
+       files. The banned count on the frozen engine is 0, not the nonzero
+       count the case expects, because the frozen don't-use list already
+       bars the banned inverter and buffer and the flow places no SLVT
+       cell; so the comparison stands only on capacitance. Resolved.
+   * - K3
+     - Several cells share the smallest area of one function and flavour
+       (INVxp33, INVxp67 and INVx1 at 0.04374 um2).
+     - Minor
+     - The generator breaks ties by the lower drive strength, then by name,
+       and prints the rule in its output.
+     - ``scripts/kit_update/banned_cells.py`` and the header of
+       ``eco/banned_cells.txt``. Resolved.
+   * - K4
+     - Replacements of banned hold buffers are faster, so hold at FF gets
+       worse after the swap.
+     - Serious
+     - Hold is repaired in the same round as setup (``eco_fix.tcl``:
+       setup, then hold to 15 ps), and the round prints both before it
+       repairs.
+     - engine-kitupdate-1 printed hold +17.5 ps before its repair, and its
+       repair found no hold miss. No hold buffer was banned in this build,
+       so the case did not arise. The figure after routing is not yet
+       measured. Open until the ECO sign-off runs.
+   * - K5
+     - The ECO build has about one point of utilization headroom (about
+       266 um2 in the engine).
+     - Serious
+     - Report the swap's and the repair's added area per level against it.
+     - The swap report (``area_added_um2``, 0 at the engine) and the ECO
+       sign-off's ``cells_added`` goal (at most 3,650 BUFx2, the 266 um2).
+       The repair's area is not yet measured, since the run stopped. Open.

@@ -71,3 +71,8 @@ engine-route-8,tdfe_engine,RTL to global routing at the 52% outline with the 60.
 engine-route-9,tdfe_engine,RTL to GDS at the 52% outline with the 64.8 um tap column,-47.42,,10.66,0,8,,,a3722d5,b84f545,engine-route-8.rst
 engine-eco-10,tdfe_engine,timing ECO on engine-route-9; second round stopped in detailed routing (DRT-1231),-3.99,,16.90,0,16,,,a3722d5,b84f545,engine-route-8.rst
 top-grt-6,tdfe,trial to global routing at the 54% outline on engine-route-8's tree-step views,0.00,,20.0,0,,,,a3722d5,91a45b0,top-grt-6.rst
+engine-eco-11,tdfe_engine,timing ECO on engine-route-9; second round routed in its own sessions (one DRT-1231 retry),-11.66,-12.01,16.48,0,1,6469.34,,a3722d5,5379699,engine-eco-11.rst
+engine-eco-12,tdfe_engine,timing ECO third round on engine-eco-11 (10 ps setup margin; violation nets rerouted),-3.56,-3.56,,0,1,,,a3722d5,65ea3d2,engine-eco-11.rst
+engine-kitupdate-1,tdfe_engine,kit update on engine-eco-11 (swap empty; scaled rules); stopped in routing,-32.63,,17.48,,,,,a3722d5,48d1743,engine-eco-11.rst
+top-grt-7,tdfe,RTL to global routing at the 54% outline on engine-eco-11's views (GRT-0116: 775 overflows inside engine 2),,,,775,,,,a3722d5,5379699,top-route-8.rst
+top-route-8,tdfe,floorplan to GDS with scan ports by chain on engine-eco-11's views,37.97,,16.02,0,,,,a3722d5,65ea3d2,top-route-8.rst

@@ -18,24 +18,51 @@ Run records are in [runs/](runs/), with the table of runs in
 [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
-The design is not signed off. Both levels have been built from a clean
-checkout and through a complete `signoff run` in one `make signoff`, and
-every miss is listed in [signoff/pending](signoff/pending) and below.
+The design is not signed off. At the outlines that the limits set at RTL
+freeze, the engine has a complete sign-off with three misses (below), and the
+top is routed but not signed off. Every miss is listed in
+[signoff/pending](signoff/pending).
 
 ## State at the new outlines
 
 The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
-1.8:1 and the top's to 218,300-222,700 um2. The flow now builds the engine at
-222.102 x 123.39 um and the top at 920.646 x 239.49 um. At these outlines:
-the engine is routed (engine-route-9, 8 router violations, 52.17% by the
-floorplan check) but its timing ECO stopped in the second round's routing
-(DRT-1231, runs/engine-route-8.rst), and the top ran only to global routing
-as a trial on the engine's tree-step views (0 overflow, runs/top-grt-6.rst).
-No sign-off ran at the new outlines. Every figure in the table below comes
-from the earlier outlines (engine 217.5 x 121.8 um, top 902.1 x 237.1 um),
-which the new die-area goals no longer allow.
+1.8:1 and the top's to 218,300-222,700 um2. The flow builds the engine at
+222.102 x 123.39 um (27,405 um2) and the top at 920.646 x 239.49 um
+(220,486 um2). These figures come from make's stages in the project's work
+folder on 2026-12-23, not from a clean checkout. The engine's ECO rounds two
+and three were resumed by hand from the recipe's failed line, with the
+recipe's commands (runs/engine-eco-11.rst).
 
-## Targets and measured results
+| Target | Specification | Measured at the new outlines | Run, commit |
+|---|---|---|---|
+| Engine die | 27,230-27,510 um2, 1.8:1 | 222.102 x 123.39 um, 27,405.2 um2, 1.8000:1 | engine-eco-12 sign-off, 65ea3d2 |
+| Engine setup at SS / hold at FF | met | -3.56 ps on 1 of 11,253 endpoints (missed) / +16.5 ps | engine-eco-12 sign-off |
+| Engine data slew at SS | at most 320 ps | 351.7 ps on 1 pin (missed) | engine-eco-12 sign-off |
+| Engine clock-pin slew at TT | at most 60 ps | met at every corner | engine-eco-12 sign-off |
+| Engine router violations | none | 1 M3 spacing beside the east tap macro (missed) | engine-eco-12 sign-off (routing) |
+| Engine drop, VDD / VSS | at most 1.0% | 0.834% / 0.803% | engine-eco-11 sign-off |
+| Engine power at TT on the workload | - | 60.71 mW (estimate: typical-only SRAM views) | engine-eco-11 sign-off |
+| Engine DRC, LVS, equiv, rtl, gatesim, mutants, coverage | pass | pass (mutants 93.3% / 95%) | engine-eco-11 and engine-eco-12 sign-off |
+| Engine utilization, aspect, pins, layers, chains | 52% within 1 point | 52.21%, 1.8000:1, 14 of 14 checks pass; SLVT 0 of 50,784 | own floorplan and SLVT checks on engine-eco-12 |
+| Top die | 218,300-222,700 um2 | 920.646 x 239.49 um, 220,486 um2 | top-route-8, 65ea3d2 |
+| Top global routing | no overflow | 0 overflow, 483,812 um; setup +38.0 ps, hold +16.0 ps on global routes | top-route-8 |
+| Top sign-off | SIGNOFF PASS | not run at the new outline | - |
+
+The engine's three misses, each with its cause (runs/engine-eco-11.rst):
+setup -3.56 ps on one path from tap unit 28 to the adder tree, which the
+third ECO round repaired to +10.9 ps in its own view and its routing took
+back; data slew 0.3517 ns on the input of a halfway buffer that the ECO
+rounds cannot time, because they name its net with the hierarchical name and
+the SPEF reader does not find it; and one M3 spacing to the via stack of a
+VSS strap beside the east tap macro's pins, where every routing of the
+engine has left its last violations. The top was built on engine-eco-11's
+views, not on engine-eco-12's.
+
+The figures in the table below come from the earlier outlines (engine
+217.5 x 121.8 um, top 902.1 x 237.1 um), which the new die-area goals no
+longer allow. They stay as the last complete clean-checkout run.
+
+## Targets and measured results at the earlier outlines
 
 Every figure names its run (a row of `runs/runs.csv` or a `signoff` run) and
 the commit. Every figure that involves the SRAMs rests on their typical-only
