@@ -161,3 +161,21 @@ Fixes for the next build, not run this session: plain names for the
 round's buffers and nets (so the next round sees net4031), and for the M3
 spacing a change of the engine's grid or macro place beside the east tap
 macro, which rebuilds the engine.
+
+Worst paths of engine-eco-12's sign-off (``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt``):
+
+.. code-block:: text
+
+   setup, SS: u_history/window_active[28]$_SDFF_PP1_ -> u_adder_tree/partial_rows[117]$_DFF_P_
+     ^ .../window_active[28]$_SDFF_PP1_/CLK   0.3109   (through the history window's clock gate)
+     v g_unit[28].u_tap_unit/place4552/Y       0.4221   BUFx6f, 12 loads, 42.6 fF
+     v g_unit[28].u_tap_unit/_044_/Y           0.5740   AND2x4, 0.1519 with the wire before it
+     v u_adder_tree/u_first/wire17231..17227   0.9446 to 1.1244   five wire buffers
+     ^ u_adder_tree/partial_rows[117]$_DFF_P_/D 1.3270  data arrival, -3.56 ps slack
+   hold, FF: u_tap_memory/g_landing[2].slot[91]$_DFF_P_ -> u_tap_memory/g_macro[1].u_sram/u_macro   +16.2 ps
+
+Own checks on engine-eco-12: floorplan 14 of 14 (52.21%, 1.8000:1), SLVT 0
+of 50,784 instances, scan shift of both chains (4,573 and 305 flops) passes.
+
+.. image:: pictures/engine-eco-12.png

@@ -232,14 +232,48 @@ and the ECO's figures as goals. ``signoff validate`` read both:
 files exist: a copy with ``pin_orders`` in ``keep`` passed it too. Neither
 configuration has been run.
 
+Kit-update stages in make (48d1743, 65ea3d2)
+--------------------------------------------
+
+``flow/kitupdate.mk`` adds ``make engine-kitupdate`` and ``make
+top-kitupdate``: on a copy of each frozen database (the engine's timing-ECO
+database, the top's finished one) in the flow variant ``kitupdate``, the
+swap, the swapped nets' routing (``eco/swap_route.tcl``, then the ECO routing
+script with its DRT-1231 retry), extraction with the scaled rules, one repair
+round (``flow/common/eco_fix.tcl``) on those parasitics with the banned cells
+added to the don't-use list and the scaled layer RC
+(``flow/common/wire_rc_kitupdate.tcl``), and the flow's final report and GDS.
+The engine's kit-update views go to ``views_kitupdate`` for the top's stage.
+
+The scaled layer RC, read back with ``report_layer_rc`` after sourcing it on
+a one-cell design (M1 is the platform's 1e-10 placeholder):
+
+.. code-block:: text
+
+   wire_rc_kitupdate: M1 to M4 and the signal estimate at 1.10 times the platform's capacitance
+           M2 |        4.62e-02 |         2.03e-01      (platform 1.85e-01)
+           M3 |        3.63e-02 |         1.69e-01      (platform 1.54e-01)
+           M4 |        2.03e-02 |         2.08e-01      (platform 1.89e-01)
+           M5 |        1.93e-02 |         1.72e-01      (unchanged)
+
+On a copy of setRC.tcl without its M3 line it stops: ``wire_rc_kitupdate:
+found 4 of the 5 lines to scale (M1 to M4 and the signal estimate) in
+setRC.tcl``. ``flow/eco_route.sh`` was run on a stub router that listed a
+pin twice and then passed (routed in run 3), and on one that failed without
+listing a pin (status 1 after run 1).
+
+engine-kitupdate-1 ran the stage on engine-eco-11's database up to its
+routing and was stopped, since engine-eco-11 was not the final database
+(runs/engine-eco-11.rst): 0 banned instances, the routing stands, setup at SS
+-32.6 ps and hold at FF +17.5 ps with the scaled rules in the round's own
+view, repaired there to +0.4 ps with 12 buffers and 8 resized cells.
+
 Not run
 -------
 
-- The swap on the frozen engine and top databases, which did not exist yet.
-- The ECO stages after the swap (routing of the changed nets, extraction with
-  the scaled rules, repair rounds, views, the top), which are not written.
-  The order that they will follow is in the guide "Kit update ECO", section
-  "ECO stages".
+- The kit-update stage to its end on either level, the engine's
+  kit-update views and the top's stage.
+- ``eco/swap_route.tcl``, since no swap so far changed a net.
 - Both ECO sign-off configurations, beyond ``signoff validate``. Their lock
   check (a configuration named ``tdfe_engine-kitupdate`` including
   ``tdfe_engine.limits.toml``) and their ``[frozen]`` item names are unproven.
