@@ -58,9 +58,13 @@ proc buffer_slow_clock_pins {slow_ps near_um buffer} {
     set n [llength $pins]
     set x [expr {$sum_x / double($n) / $dbu}]
     set y [expr {$sum_y / double($n) / $dbu}]
-    set name [$net getName]_sink_buffer$count
+    # insert_buffer puts the module's path in front of the names that it is given, so they carry the net's
+    # name without its path: with the path, the names came out doubled (u_context_memory/u_context_memory/...),
+    # which the SPEF reader does not find (STA-1650), and the next round timed the new net without its wire.
+    set base [lindex [split [$net getName] /] end]
+    set name ${base}_sink_buffer$count
     insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name [$net getName]_sink_net$count
+      -buffer_name $name -net_name ${base}_sink_net$count
     puts "Slow clock pins: [format %.1f [lindex $entry 0]] ps, $n pins of [$net getName] at ([format %.2f $x], [format %.2f $y]): $pins"
     incr moved $n
     incr count
@@ -103,8 +107,9 @@ proc buffer_slow_nets {slew_ps buffer} {
     set n [llength $iterms]
     set x [expr {($driver_x + $sum_x / double($n)) / 2.0 / $dbu}]
     set y [expr {($driver_y + $sum_y / double($n)) / 2.0 / $dbu}]
+    set base [lindex [split $name /] end]
     insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name ${name}_slew_buffer -net_name ${name}_slew_net
+      -buffer_name ${base}_slew_buffer -net_name ${base}_slew_net
     puts "Slow nets: $name, $n pins, buffer at ([format %.2f $x], [format %.2f $y])"
     incr count
   }

@@ -111,6 +111,16 @@ the distributor decides each dispatch a cycle ahead (runs/top-dispatch.rst),
 and the output merge no longer stores the byte bits that the engine holds low.
 Line and branch coverage now runs in CI.
 
+The rest of this section describes the earlier outlines' clean-checkout
+run; the new outlines' state is in the section above. At the new outlines
+the engine's ECO stage has three rounds (the second and third route only the
+nets they change, and rerun their routing when the router stops on a pin
+without access point, `flow/eco_route.sh`), the top's strip under the engines
+is blocked for signals, and the scan ports stand at the channel mouth nearest
+their chains. `make signoff` has not yet run from a clean checkout at the new
+outlines; with three ECO rounds of about 45 minutes each it will be longer
+than the 4 h 24 min below.
+
 Both levels have been built at the frozen RTL from a clean checkout in one
 `make signoff` at d992709 (4 h 24 min on this machine, runs/make-signoff.rst),
 which rebuilt the engine from RTL to GDS with its ECO and views, the top from
@@ -200,6 +210,7 @@ tool, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
     make engine-eco     # engine from RTL to GDS, then the timing ECO on its routed database (flow variant eco)
     make engine-views   # the engine's timing views and abstract, one corner a session, from the ECO's database
     make top-finish     # top from RTL to GDS, on the engine's views
+    make engine-kitupdate top-kitupdate   # the kit update's ECO on copies of the frozen databases (flow variant kitupdate; not yet run to its end)
     make signoff        # both levels from a clean checkout, sign-off at each, then scripts/own_checks.sh
 
 `scripts/own_checks.sh` runs the project's own checks on the final databases:
