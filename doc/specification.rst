@@ -461,8 +461,11 @@ The top logic fills the strip north of them. Symbols, taps and the error
 return enter on the west edge below the keep-out, and decoded bytes leave on
 the east edge. The register port, ``clk_reg``, ``clk_core`` and the resets
 enter at the mouth of the channel between engines 1 and 2, so the root of the
-core tree is at the middle of the strip, and the scan pins sit at the mouths
-of the other two channels. The staging macros sit east of the keep-out, and
+core tree is at the middle of the strip. Each scan pin sits at the mouth
+nearest the chain that it serves: the clk_reg chain's pair with the register
+port, chain 0's pair and chain 2's input east of engine 0 (engines 0 and 1,
+and the start of the clk_fe chain), and chain 1's pair and chain 2's output
+east of engine 2 (engines 2 and 3). The staging macros sit east of the keep-out, and
 each error-return register file sits above its engine. The keep-out has a
 placement blockage and routing blockages on M1 to M7. The 1.08 um strip
 between the south edge and each engine has routing blockages on M1 to M7 over
