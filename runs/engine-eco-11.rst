@@ -179,3 +179,18 @@ Own checks on engine-eco-12: floorplan 14 of 14 (52.21%, 1.8000:1), SLVT 0
 of 50,784 instances, scan shift of both chains (4,573 and 305 flops) passes.
 
 .. image:: pictures/engine-eco-12.png
+
+``scripts/cap_margin.sh`` on engine-eco-12 (M1 to M4 capacitance +10%)
+stopped before timing, as it must when parasitics are missing:
+
+.. code-block:: text
+
+   cap_margin: M1_M4     46542 nets, wire capacitance 31.783 pF to 34.963 pF, x1.1000 (ground x1.1000, coupling x1.1001), 10 nets outside the range
+   cap_margin: above_M4   5343 nets, wire capacitance 30.729 pF to 32.283 pF, x1.0506 (ground x1.0533, coupling x1.0488), 0 nets outside the range
+   cap_margin nominal SS: 2 drivers with loads lack parasitics
+   cap_margin: FAIL: u_context_memory/u_context_memory/net4031_slew_buffer18664/Y and others lack parasitics, so .../nominal.spef does not match the database
+
+Its cause is the naming weakness above (fixed in 49e5f28, not yet built).
+So the freeze margins at +10% capacitance are not measured at the new
+outline; the only figure is the kit-update round's own view on
+engine-eco-11 (-32.6 ps at SS).
