@@ -48,7 +48,13 @@ recipe's commands (runs/engine-eco-11.rst).
 | Top global routing | no overflow | 0 overflow, 483,812 um; setup +38.0 ps, hold +16.0 ps on global routes | top-route-8 |
 | Top sign-off | SIGNOFF PASS | not run at the new outline | - |
 
-The engine's three misses, each with its cause (runs/engine-eco-11.rst):
+The engine's complete sign-off on engine-eco-12 (`signoff run
+signoff/tdfe_engine.toml -j 8 --record`) ended SIGNOFF FAIL with 25 groups
+passing: routing and slack failed because their pending rows were written
+while the run was under way, and electrical was OPEN. A run of the slack,
+routing, electrical and clocks groups with the rows (`--only`, so PARTIAL)
+ends each OPEN and clocks PASS. The engine's three misses, each with its
+cause (runs/engine-eco-11.rst):
 setup -3.56 ps on one path from tap unit 28 to the adder tree, which the
 third ECO round repaired to +10.9 ps in its own view and its routing took
 back; data slew 0.3517 ns on the input of a halfway buffer that the ECO
