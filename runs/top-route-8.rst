@@ -67,3 +67,15 @@ lags on the global routes, slow / fast, in ps (``route_post.tcl``):
    u_engine1   +5.1 / -16.2   -4.8 /  -9.7
    u_engine2   -4.4 / -16.8  +17.4 /  +6.0
    u_engine3   -4.5 /  -7.1  +30.0 / +26.9
+
+Detailed routing
+----------------
+
+``make NUM_CORES=15 -o build/flow/tdfe_engine/views.done top-finish`` started
+detailed routing at 18:32, beside the engine's sign-off, the third ECO
+round's last minutes and a CI run at low priority. Its first pass took
+about 50 minutes (8,589 violations at 80%); at 19:44 it was in its second
+pass. It had not finished when the session ended, and the landing stopped
+it, so the top at the new outline has no routed database, no GDS and no
+sign-off. The next build routes it again in make's order on the engine's
+final views.
