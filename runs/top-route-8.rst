@@ -68,6 +68,11 @@ lags on the global routes, slow / fast, in ps (``route_post.tcl``):
    u_engine2   -4.4 / -16.8  +17.4 /  +6.0
    u_engine3   -4.5 /  -7.1  +30.0 / +26.9
 
+The placed top at global routing (cells grey; engines, macros and the
+keep-out outlined):
+
+.. image:: pictures/top-route-8-grt.png
+
 Detailed routing
 ----------------
 
