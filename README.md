@@ -64,7 +64,7 @@ VSS strap beside the east tap macro's pins, where every routing of the
 engine has left its last violations. The top was built on engine-eco-11's
 views, not on engine-eco-12's.
 
-![Engine at the 52% outline after its third ECO round (engine-eco-12): the four SRAM groups along the south and east edges, the tap column of registers between them](runs/pictures/engine-eco-12.png)
+![Engine at the 52% outline after its third ECO round (engine-eco-12): macros outlined, standard cells grey](runs/pictures/engine-eco-12.png)
 
 The figures in the table below come from the earlier outlines (engine
 217.5 x 121.8 um, top 902.1 x 237.1 um), which the new die-area goals no
