@@ -79,8 +79,9 @@ Detailed routing
 ``make NUM_CORES=15 -o build/flow/tdfe_engine/views.done top-finish`` started
 detailed routing at 18:32, beside the engine's sign-off, the third ECO
 round's last minutes and a CI run at low priority. Its first pass took
-about 50 minutes (8,589 violations at 80%); at 19:44 it was in its second
-pass. It had not finished when the session ended, and the landing stopped
-it, so the top at the new outline has no routed database, no GDS and no
-sign-off. The next build routes it again in make's order on the engine's
-final views.
+about 50 minutes and left 14,380 violations; the second left 2,226. At
+20:07 it had just begun its third pass and could not finish, with the final
+step, before the session's landing, so it was stopped then to leave the
+cores to the CI run. The top at the new outline therefore has no routed
+database, no GDS and no sign-off. The next build routes it again in make's
+order on the engine's final views.

@@ -20,7 +20,8 @@ Run records are in [runs/](runs/), with the table of runs in
 
 The design is not signed off. At the outlines that the limits set at RTL
 freeze, the engine has a complete sign-off with three misses (below), and the
-top is routed but not signed off. Every miss is listed in
+top reached global routing with no overflow; its detailed routing was stopped
+unfinished, so it has no sign-off there. Every miss is listed in
 [signoff/pending](signoff/pending).
 
 ## State at the new outlines
@@ -62,7 +63,9 @@ rounds cannot time, because they name its net with the hierarchical name and
 the SPEF reader does not find it; and one M3 spacing to the via stack of a
 VSS strap beside the east tap macro's pins, where every routing of the
 engine has left its last violations. The top was built on engine-eco-11's
-views, not on engine-eco-12's.
+views, not on engine-eco-12's, and its detailed routing was stopped in its
+third pass (runs/top-route-8.rst). CI (`.ci/run` on a fresh clone at 5620587
+with an empty HOME): 11 passed, 0 failed.
 
 ![Engine at the 52% outline after its third ECO round (engine-eco-12): macros outlined, standard cells grey](runs/pictures/engine-eco-12.png)
 
