@@ -34,14 +34,19 @@ ci:
 
 # every level from RTL to GDS, then sign-off at each and the project's own checks
 # Every step runs even when one before it fails, and the target fails if any did. SIGNOFF_ARGS passes options
-# to both sign-off runs, such as -j 14 --record.
+# to both sign-off runs, such as -j 14 --record. The top's build, on the engine's implementation views, runs
+# beside the engine's timing ECO, each with half of NUM_CORES; the top's finish then merges the ECO's layout. The
+# engine's sign-off runs beside the top's finish; its output comes after, from build/signoff/tdfe_engine.log.
 SIGNOFF_ARGS ?=
+HALF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 .PHONY: signoff
-# The engine's sign-off runs beside the top's build, which reads only the engine's views; its output comes after
-# the top's build, from build/signoff/tdfe_engine.log.
 signoff:
-	$(MAKE) engine-finish engine-views
+	$(MAKE) engine-impl-views
 	status=0; mkdir -p build/signoff; \
+	( $(MAKE) NUM_CORES=$(HALF_CORES) engine-views > build/signoff/engine-views.log 2>&1 ) & eco=$$!; \
+	$(MAKE) NUM_CORES=$(HALF_CORES) top-route || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/engine-views.log; \
 	( signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine $(SIGNOFF_ARGS) \
 	  > build/signoff/tdfe_engine.log 2>&1 ) & engine=$$!; \
 	$(MAKE) top-finish || status=1; \

@@ -12,8 +12,11 @@ RTL_DIR ?= rtl
 ENGINE_RTL ?= $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/engine/*.sv))
 TOP_RTL ?= $(ENGINE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
-# The top reads the engine views of the same work folder, and merges the layout they come from.
-ENGINE_VIEWS ?= $(CURDIR)/$(WORK)/tdfe_engine/views
+# The top is built on the engine's implementation views, written from the engine's routed database before its
+# timing ECO, so that the top's build runs beside the ECO. Its finish waits for the ECO and merges the engine's
+# final layout; the top's sign-off and its port-skew and margin checks read the final views, from the ECO.
+ENGINE_VIEWS ?= $(CURDIR)/$(WORK)/tdfe_engine/views_impl
+ENGINE_FINAL_VIEWS = $(CURDIR)/$(WORK)/tdfe_engine/views
 ENGINE_GDS ?= $(CURDIR)/$(WORK)/tdfe_engine/results/asap7/tdfe_engine/$(VIEW_VARIANT)/6_final.gds
 
 # ORFS make command for a level
@@ -145,41 +148,46 @@ $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
 	touch $$@
 endef
 
-# Views of a level for the one above, from the database of VIEW_STAGE, one corner per session. The engine's
-# come from its ECO.
+# Views of a level for the one above, one corner per session: views NAME of the database STAGE of flow variant
+# VARIANT, which the stage SOURCE writes, into the folder DIR. The engine's final views come from its ECO (from an
+# earlier stage with VIEW_STAGE=3_place or 4_cts, for a trial), its implementation views from its routed database.
 VIEW_STAGE ?= 6_final
 VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),eco,base)
-VIEW_RESULTS = $(WORK)/tdfe_engine/results/asap7/tdfe_engine/$(VIEW_VARIANT)
 view_source = $(if $(filter 3_place,$(1)),place,$(if $(filter 4_cts,$(1)),cts,eco))
 
+# views LEVEL RTL NAME VARIANT STAGE SOURCE DIR
 define views
-$(WORK)/$(1)/views.key: FORCE $(WORK)/$(1)/$(call view_source,$(VIEW_STAGE)).done
-	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT)' flow/key.py $$@ generate_abstract \
-	  flow/common/views.tcl flow/$(1)/func.sdc scripts/port_skew.tcl $(VIEW_RESULTS)/$(VIEW_STAGE).odb
+$(WORK)/$(1)/$(3).key: FORCE $(WORK)/$(1)/$(6).done
+	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=$(4)' flow/key.py $$@ generate_abstract \
+	  flow/common/views.tcl flow/$(1)/func.sdc scripts/port_skew.tcl $(WORK)/$(1)/results/asap7/$(1)/$(4)/$(5).odb
 
-$(WORK)/$(1)/views.done: $(WORK)/$(1)/views.key
-	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	  RUN_LOG_NAME_STEM=views_slow TDFE_CORNER=slow TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
-	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	  RUN_LOG_NAME_STEM=views_typical TDFE_CORNER=typical TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
-	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	  RUN_LOG_NAME_STEM=views_fast TDFE_CORNER=fast TDFE_STAGE=$(VIEW_STAGE) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/views
-	test -s $(WORK)/$(1)/views/$(1).lef
-	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl \
-	  RUN_LOG_NAME_STEM=port_skew TDFE_LEVEL=$(1) TDFE_ODB=$(CURDIR)/$(VIEW_RESULTS)/$(VIEW_STAGE).odb \
-	  TDFE_INSERTION=$(CURDIR)/$(WORK)/$(1)/views/$(1)_insertion.txt
-	test -s $(WORK)/$(1)/views/$(1)_insertion.txt
+$(WORK)/$(1)/$(3).done: $(WORK)/$(1)/$(3).key
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=$(3)_slow TDFE_CORNER=slow TDFE_STAGE=$(5) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/$(7)
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=$(3)_typical TDFE_CORNER=typical TDFE_STAGE=$(5) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/$(7)
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=$(3)_fast TDFE_CORNER=fast TDFE_STAGE=$(5) TDFE_VIEW_DIR=$(CURDIR)/$(WORK)/$(1)/$(7)
+	test -s $(WORK)/$(1)/$(7)/$(1).lef
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl \
+	  RUN_LOG_NAME_STEM=$(3)_port_skew TDFE_LEVEL=$(1) TDFE_ODB=$(CURDIR)/$(WORK)/$(1)/results/asap7/$(1)/$(4)/$(5).odb \
+	  TDFE_INSERTION=$(CURDIR)/$(WORK)/$(1)/$(7)/$(1)_insertion.txt
+	test -s $(WORK)/$(1)/$(7)/$(1)_insertion.txt
 	touch $$@
 endef
 
 $(eval $(call level,tdfe_engine,engine,$(ENGINE_RTL)))
 $(eval $(call eco,tdfe_engine,$(ENGINE_RTL)))
-$(eval $(call views,tdfe_engine,$(ENGINE_RTL)))
-$(eval $(call level,tdfe,top,$(TOP_RTL),$(WORK)/tdfe_engine/views.done))
+$(eval $(call views,tdfe_engine,$(ENGINE_RTL),views,$(VIEW_VARIANT),$(VIEW_STAGE),$(call view_source,$(VIEW_STAGE)),views))
+$(eval $(call views,tdfe_engine,$(ENGINE_RTL),impl_views,base,6_final,finish,views_impl))
+$(eval $(call level,tdfe,top,$(TOP_RTL),$(WORK)/tdfe_engine/impl_views.done))
+# the top's finish merges the engine's final layout, and its sign-off reads the final views
+$(WORK)/tdfe/finish.key: $(WORK)/tdfe_engine/views.done
 
-.PHONY: engine-eco engine-views
+.PHONY: engine-eco engine-views engine-impl-views
 engine-eco: $(WORK)/tdfe_engine/eco.done
 engine-views: $(WORK)/tdfe_engine/views.done
+engine-impl-views: $(WORK)/tdfe_engine/impl_views.done
 
 .PHONY: FORCE
 FORCE:
@@ -192,5 +200,5 @@ engine-port-skew: $(WORK)/tdfe_engine/views.done
 top-port-skew: $(WORK)/tdfe/finish.done
 	$(call orfs,tdfe,$(TOP_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
 	  TDFE_LEVEL=tdfe TDFE_ODB=$(CURDIR)/$(call results,tdfe)/6_final.odb \
-	  TDFE_INSERTION=$(ENGINE_VIEWS)/tdfe_engine_insertion.txt
+	  TDFE_INSERTION=$(ENGINE_FINAL_VIEWS)/tdfe_engine_insertion.txt
 include flow/kitupdate.mk

@@ -2,8 +2,9 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
 TOP = $(TDFE_ROOT)/flow/tdfe
-# ENGINE_VIEWS can name a copy of the engine's views, so that a trial doesn't see them change.
-ENGINE_VIEWS ?= $(TDFE_ROOT)/build/flow/tdfe_engine/views
+# The engine's implementation views, from its routed database before its timing ECO; make passes them, and a
+# trial can name a copy, so that it doesn't see them change.
+ENGINE_VIEWS ?= $(TDFE_ROOT)/build/flow/tdfe_engine/views_impl
 
 export DESIGN_NAME = tdfe
 export DESIGN_NICKNAME = tdfe
@@ -60,8 +61,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP)/route_post.tcl
 
-# GDS, with the engine's layout from the same work as its views
-ENGINE_GDS ?= $(ENGINE_VIEWS)/../results/asap7/tdfe_engine/base/6_final.gds
+# GDS, with the engine's final layout, from its timing ECO (make passes it)
+ENGINE_GDS ?= $(ENGINE_VIEWS)/../results/asap7/tdfe_engine/eco/6_final.gds
 export ADDITIONAL_GDS = $(ENGINE_GDS)
 
 # final report
