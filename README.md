@@ -219,10 +219,19 @@ tool, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
     make ci             # the test command that CI runs (ends with "N passed, N failed")
     make engine-eco     # engine from RTL to GDS, then the timing ECO on its routed database (flow variant eco)
-    make engine-views   # the engine's timing views and abstract, one corner a session, from the ECO's database
-    make top-finish     # top from RTL to GDS, on the engine's views
+    make engine-impl-views  # the engine's implementation views, one corner a session, from its routed database before the ECO
+    make engine-views   # the engine's final timing views and abstract, one corner a session, from the ECO's database
+    make top-route      # top from RTL to detailed routing, on the engine's implementation views (runs beside the ECO)
+    make top-finish     # the top's finish, which waits for the engine's final views and merges the ECO's layout
     make engine-kitupdate top-kitupdate   # the kit update's ECO on copies of the frozen databases (flow variant kitupdate; not yet run to its end)
     make signoff        # both levels from a clean checkout, sign-off at each, then scripts/own_checks.sh
+
+`make signoff` runs the engine's timing ECO beside the top's build, each
+with half of `NUM_CORES`: the top is placed, clocked and routed on the
+engine's implementation views, and its sign-off, port-skew, flat-timing and
+margin checks read the final views from the ECO. The engine's outline, pins
+and blockages are the same in both; its timing arcs and insertion delays
+can differ by what the ECO changed.
 
 `scripts/own_checks.sh` runs the project's own checks on the final databases:
 floorplan, scan-chain and SLVT targets, skew across the partition boundary,
