@@ -226,6 +226,22 @@ its state in the build at hand.
      - ``scripts/check_floorplan.tcl`` (wire_layers, keepout_wires), each
        seen to fail on a bad copy (runs/check-floorplan-fault.rst). On the
        engine's routed database 14 of 14 checks pass. Resolved.
+   * - F4
+     - With three ECO rounds the engine's chain to its final views takes
+       about 4.5 hours, and the top's build after it about 2.5 more, so one
+       ``make signoff`` cannot end within its time goal while the top waits
+       for the engine's ECO.
+     - Serious
+     - Build the top on implementation views written from the engine's
+       routed database before its ECO, which has the same outline, pins and
+       blockages, and run the top's build beside the ECO. The top's finish
+       waits for the ECO and merges its layout; the top's sign-off and its
+       port-skew, flat and margin checks read the final views, so a
+       difference in the engine's arcs or insertion delays shows there.
+     - ``flow/flow.mk`` (``impl_views``, the top's finish after the final
+       views) and ``make signoff``. The first build in this order is
+       recorded in runs/make-order-13.rst. Open until a complete run shows
+       the top passing on the final views.
 
 Review of the kit-update ECO
 ----------------------------
