@@ -112,22 +112,23 @@ endef
 
 CHECK_STAGE ?= 3_3_place_gp
 
-# eco LEVEL RTL: timing repair on the finished database, rerouted and reported again in the flow variant eco.
-# A second round (eco_fix.tcl) repairs on the extracted parasitics of the new routing and routes only the nets
+# eco LEVEL RTL: timing repair on the finished database, rerouted and reported again in the flow variant eco, in
+# three make stages, each of which saves its database, so that a change or a stop restarts from the round that
+# it concerns.
+# Round 1 (eco1): repair on the routed parasitics, every signal net routed again, extraction, LVT pass.
+# Round 2 (eco2): eco_fix.tcl repairs on the extracted parasitics of the new routing and routes only the nets
 # it changes (eco_fix_route.tcl). The router can stop on a pin without access point (DRT-1231); the routing
 # script then lists the pin and fails, and is run again with that pin's nets unrouted too, up to eight times.
-# A third round repairs on the second round's routing, with 10 ps of setup margin, and routes again the nets
-# that the second round's routing left with a violation: engine-eco-11 ended with -11.7 ps of setup at SS,
-# 0.48 ns of slew behind two BUFx2 that the second round's repair_design put 73 and 83 um from their sinks,
-# and one M3 spacing.
+# Round 3 (eco): repair on the second round's routing, with 10 ps of setup margin, and the nets that the second
+# round's routing left with a violation routed again: engine-eco-11 ended with -11.7 ps of setup at SS, 0.48 ns
+# of slew behind two BUFx2 that the second round's repair_design put 73 and 83 um from their sinks, and one M3
+# spacing. Then the final report and GDS.
 define eco
-$(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/finish.done
-	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_vt.tcl flow/common/eco_fix.tcl \
-  flow/common/eco_fix_route.tcl flow/eco_route.sh \
-  flow/common/clock_sinks.tcl \
-	  $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef
+$(WORK)/$(1)/eco1.key: FORCE $(WORK)/$(1)/finish.done
+	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl \
+	  flow/common/eco_vt.tcl flow/common/clock_sinks.tcl $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef
 
-$(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
+$(WORK)/$(1)/eco1.done: $(WORK)/$(1)/eco1.key
 	mkdir -p $(call eco_results,$(1))
 	cp $(call results,$(1))/6_final.odb $(call eco_results,$(1))/eco_input.odb
 	cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/eco_input.sdc
@@ -135,13 +136,39 @@ $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
+	cp $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/eco_round1.odb
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/eco_round1.sdc
+	cp $(call eco_results,$(1))/eco_routed.spef $(call eco_results,$(1))/eco_round1.spef
+	touch $$@
+
+$(WORK)/$(1)/eco2.key: FORCE $(WORK)/$(1)/eco1.done
+	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco_fix.tcl \
+	  flow/common/eco_fix_route.tcl flow/eco_route.sh $(call eco_results,$(1))/eco_round1.odb \
+	  $(call eco_results,$(1))/eco_round1.spef
+
+$(WORK)/$(1)/eco2.done: $(WORK)/$(1)/eco2.key
+	cp $(call eco_results,$(1))/eco_round1.odb $(call eco_results,$(1))/6_1_fill.odb
+	cp $(call eco_results,$(1))/eco_round1.sdc $(call eco_results,$(1))/6_1_fill.sdc
+	cp $(call eco_results,$(1))/eco_round1.spef $(call eco_results,$(1))/eco_routed.spef
 	rm -f $(call eco_results,$(1))/eco_fix_access.txt
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix
 	flow/eco_route.sh $(call eco_results,$(1)) eco_fix_route $(call orfs,$(1),$(2)) FLOW_VARIANT=eco
+	cp $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/eco_round2.odb
+	cp $(WORK)/$(1)/reports/asap7/$(1)/eco/eco_fix_route_drc.rpt $(call eco_results,$(1))/eco_round2_drc.rpt
+	touch $$@
+
+$(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/eco2.done
+	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco_extract.tcl \
+	  flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh $(call eco_results,$(1))/eco_round2.odb \
+	  $(call eco_results,$(1))/eco_round2_drc.rpt
+
+$(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
+	cp $(call eco_results,$(1))/eco_round2.odb $(call eco_results,$(1))/6_1_fill.odb
+	cp $(call eco_results,$(1))/eco_round1.sdc $(call eco_results,$(1))/6_1_fill.sdc
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_2
 	rm -f $(call eco_results,$(1))/eco_fix_access.txt
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix_2 \
-	  TDFE_ECO_SETUP_MARGIN=10 TDFE_ECO_DRC_REPORT=$(CURDIR)/$(WORK)/$(1)/reports/asap7/$(1)/eco/eco_fix_route_drc.rpt
+	  TDFE_ECO_SETUP_MARGIN=10 TDFE_ECO_DRC_REPORT=$(CURDIR)/$(call eco_results,$(1))/eco_round2_drc.rpt
 	flow/eco_route.sh $(call eco_results,$(1)) eco_fix_route_2 $(call orfs,$(1),$(2)) FLOW_VARIANT=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(call eco_results,$(1))/6_final.gds
@@ -184,7 +211,9 @@ $(eval $(call level,tdfe,top,$(TOP_RTL),$(WORK)/tdfe_engine/impl_views.done))
 # the top's finish merges the engine's final layout, and its sign-off reads the final views
 $(WORK)/tdfe/finish.key: $(WORK)/tdfe_engine/views.done
 
-.PHONY: engine-eco engine-views engine-impl-views
+.PHONY: engine-eco1 engine-eco2 engine-eco engine-views engine-impl-views
+engine-eco1: $(WORK)/tdfe_engine/eco1.done
+engine-eco2: $(WORK)/tdfe_engine/eco2.done
 engine-eco: $(WORK)/tdfe_engine/eco.done
 engine-views: $(WORK)/tdfe_engine/views.done
 engine-impl-views: $(WORK)/tdfe_engine/impl_views.done
