@@ -231,3 +231,4 @@ top-port-skew: $(WORK)/tdfe/finish.done
 	  TDFE_LEVEL=tdfe TDFE_ODB=$(CURDIR)/$(call results,tdfe)/6_final.odb \
 	  TDFE_INSERTION=$(ENGINE_FINAL_VIEWS)/tdfe_engine_insertion.txt
 include flow/kitupdate.mk
+include flow/handoff.mk
