@@ -122,7 +122,8 @@ CHECK_STAGE ?= 3_3_place_gp
 # Round 3 (eco): repair on the second round's routing, with 10 ps of setup margin, and the nets that the second
 # round's routing left with a violation routed again: engine-eco-11 ended with -11.7 ps of setup at SS, 0.48 ns
 # of slew behind two BUFx2 that the second round's repair_design put 73 and 83 um from their sinks, and one M3
-# spacing. Then the final report and GDS.
+# spacing. The round also removes a supply via stack to which such a net kept a spacing violation
+# (flow/common/supply_vias.tcl). Then the final report and GDS.
 define eco
 $(WORK)/$(1)/eco1.key: FORCE $(WORK)/$(1)/finish.done
 	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl \
@@ -159,7 +160,8 @@ $(WORK)/$(1)/eco2.done: $(WORK)/$(1)/eco2.key
 
 $(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/eco2.done
 	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco_extract.tcl \
-	  flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh $(call eco_results,$(1))/eco_round2.odb \
+	  flow/common/eco_fix.tcl flow/common/supply_vias.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh \
+	  $(call eco_results,$(1))/eco_round2.odb \
 	  $(call eco_results,$(1))/eco_round2_drc.rpt
 
 $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key

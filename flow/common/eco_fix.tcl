@@ -197,6 +197,9 @@ if {[info exists ::env(TDFE_ECO_DRC_REPORT)] && $::env(TDFE_ECO_DRC_REPORT) ne "
     }
   }
   puts "ECO fix: wires of $rerouted nets with a violation of the previous routing destroyed"
+  # and a supply via stack that such a net kept a spacing violation to goes (flow/common/supply_vias.tcl)
+  source $::env(TDFE_ROOT)/flow/common/supply_vias.tcl
+  puts "ECO fix: [remove_supply_stacks $::env(TDFE_ECO_DRC_REPORT)] supply via stacks beside violations removed"
 }
 global_route -end_incremental
 
