@@ -76,3 +76,6 @@ engine-eco-12,tdfe_engine,timing ECO third round on engine-eco-11 (10 ps setup m
 engine-kitupdate-1,tdfe_engine,kit update on engine-eco-11 (swap empty; scaled rules); stopped in routing,-32.63,,17.48,,,,,a3722d5,48d1743,engine-eco-11.rst
 top-grt-7,tdfe,RTL to global routing at the 54% outline on engine-eco-11's views (GRT-0116: 775 overflows inside engine 2),,,,775,,,,a3722d5,5379699,top-route-8.rst
 top-route-8,tdfe,floorplan to GDS with scan ports by chain on engine-eco-11's views,37.97,,16.02,0,,,,a3722d5,65ea3d2,top-route-8.rst
+engine-route-10,tdfe_engine,RTL to GDS in an empty build folder (repeats engine-route-9 at every iteration),-47.42,,10.66,0,8,,,a3722d5,e6cb7fa,make-order-13.rst
+engine-eco-13,tdfe_engine,timing ECO in three make stages on engine-route-10: round 1 done; round 2 stopped in its routing at the landing,-3.99,,16.90,0,16,,,a3722d5,76b9c5f,make-order-13.rst
+top-route-9,tdfe,RTL to global routing on the engine's implementation views beside the engine's ECO; detailed routing stopped at the landing,47.74,,19.69,0,,,,a3722d5,e6cb7fa,make-order-13.rst

@@ -20,9 +20,9 @@ Run records are in [runs/](runs/), with the table of runs in
 
 The design is not signed off. At the outlines that the limits set at RTL
 freeze, the engine has a complete sign-off with three misses (below), and the
-top reached global routing with no overflow; its detailed routing was stopped
-unfinished, so it has no sign-off there. Every miss is listed in
-[signoff/pending](signoff/pending).
+top reached global routing with no overflow twice; its detailed routing has
+not finished there, so it has no sign-off at the new outline. Every miss is
+listed in [signoff/pending](signoff/pending).
 
 ## State at the new outlines
 
@@ -47,6 +47,7 @@ recipe's commands (runs/engine-eco-11.rst).
 | Engine utilization, aspect, pins, layers, chains | 52% within 1 point | 52.21%, 1.8000:1, 14 of 14 checks pass; SLVT 0 of 50,784 | own floorplan and SLVT checks on engine-eco-12 |
 | Top die | 218,300-222,700 um2 | 920.646 x 239.49 um, 220,486 um2 | top-route-8, 65ea3d2 |
 | Top global routing | no overflow | 0 overflow, 483,812 um; setup +38.0 ps, hold +16.0 ps on global routes | top-route-8 |
+| Top global routing on the engine's implementation views | no overflow | 0 overflow, 485,799 um; setup +47.7 ps, hold +19.7 ps on global routes | top-route-9, e6cb7fa |
 | Top sign-off | SIGNOFF PASS | not run at the new outline | - |
 
 The engine's complete sign-off on engine-eco-12 (`signoff run
@@ -66,6 +67,18 @@ engine has left its last violations. The top was built on engine-eco-11's
 views, not on engine-eco-12's, and its detailed routing was stopped in its
 third pass (runs/top-route-8.rst). CI (`.ci/run` on a fresh clone at 5620587
 with an empty HOME): 11 passed, 0 failed.
+
+A rebuild from RTL in an empty build folder, in make's new order
+(runs/make-order-13.rst), repeated engine-route-9 and the ECO's first round
+figure for figure (setup -3.99 ps at SS, hold +16.90 ps at FF after the
+round). The top was built beside the ECO, on views of the engine's routed
+database before its ECO (top-route-9). The session's time ran out in the
+ECO's second round and the top's detailed routing (13,794 violations after
+the first pass), so neither the table's engine figures nor its sign-off rows
+come from this rebuild. The three changes to the flow that it brought in are
+built only as far as those stages: the top beside the ECO, the ECO's three
+rounds as make stages of their own, and the removal of a supply via stack
+beside a violation that the previous routing left (round 3, not yet run).
 
 ![Engine at the 52% outline after its third ECO round (engine-eco-12): macros outlined, standard cells grey](runs/pictures/engine-eco-12.png)
 
@@ -218,13 +231,14 @@ tool, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog and Python 3 with NumPy.
 
     make ci             # the test command that CI runs (ends with "N passed, N failed")
-    make engine-eco     # engine from RTL to GDS, then the timing ECO on its routed database (flow variant eco)
+    make engine-eco     # engine from RTL to GDS, then the timing ECO on its routed database in three rounds (eco1, eco2, eco; flow variant eco)
     make engine-impl-views  # the engine's implementation views, one corner a session, from its routed database before the ECO
     make engine-views   # the engine's final timing views and abstract, one corner a session, from the ECO's database
     make top-route      # top from RTL to detailed routing, on the engine's implementation views (runs beside the ECO)
     make top-finish     # the top's finish, which waits for the engine's final views and merges the ECO's layout
     make engine-kitupdate top-kitupdate   # the kit update's ECO on copies of the frozen databases (flow variant kitupdate; not yet run to its end)
     make signoff        # both levels from a clean checkout, sign-off at each, then scripts/own_checks.sh
+    make handoff        # each level's hand-off views from its kit-update database, into build/handoff (runs/handoff.rst)
 
 `make signoff` runs the engine's timing ECO beside the top's build, each
 with half of `NUM_CORES`: the top is placed, clocked and routed on the
