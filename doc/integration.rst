@@ -5,9 +5,13 @@ What chip integration needs to place and connect ``tdfe``, and, inside it,
 the hardened ``tdfe_engine``. Ports, registers and protocols are in the
 interface guide; the reasons behind the figures are in the specification.
 This first version describes the frozen build at the outlines of RTL freeze.
-The hand-off views (``make handoff``) are not written yet, and the kit
-update's views do not exist yet; the sections below say where a figure is
-not yet measured.
+``make handoff`` writes the hand-off views of each level from its kit-update
+database into ``build/handoff`` (GDS, LEF, Liberty for SS, TT and FF, the
+netlist with and without physical cells, SPEF per corner and a standalone SDC
+per mode). The kit-update databases do not exist yet, so the target has run
+only as a trial on the engine's routed database before its ECO
+(runs/handoff.rst); the sections below say where a figure is not yet
+measured.
 
 Outline and pins
 ----------------
@@ -123,4 +127,6 @@ Not checked
 - The SRAMs have typical-only views, derated 10% at SS: every path through
   them is an estimate.
 - The kit has no LVS deck; LVS is by connectivity of the GDS to cell pins.
-- No hand-off target writes the views as standalone files yet.
+- The hand-off target has not run on the kit-update databases, which do not
+  exist yet; its one trial wrote the engine's files from a database before
+  the ECO.
