@@ -93,3 +93,18 @@ Setup +47.7 ps and hold +19.7 ps at global routing, against +38.0 and
 +16.0 ps for top-route-8 on engine-eco-11's views. Stage times, with 8
 threads at a lower priority beside the ECO: placement 28 min, tree step
 23 min, global route 13 min. Detailed routing started at 00:45.
+
+Stopped at the landing
+----------------------
+
+At 02:40 the session's time ran out and both runs were stopped by the
+landing:
+
+- The ECO's round 2 routing: run 1 stopped on DRT-1231 at
+  ``u_head/samples\[4\]$_SDFF_PN1_/D``, as at engine-eco-10 and 11, and the
+  script listed the pin; run 2 had reached 17 violations at its 8th pass
+  (2,003, 488, 423, 37, 31, 26, 17, 17), as engine-eco-11's run 2 had.
+  ``eco1.done`` and ``eco_round1.odb`` stand in the build folder; round 2
+  starts again from them.
+- The top's detailed routing: 13,794 violations after its first pass
+  (1 h 03 min, peak 15.8 GB at 8 threads), second pass under way.
