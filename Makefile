@@ -32,26 +32,11 @@ feeds: $(WORK)/tdfe/floorplan.done
 ci:
 	flow/ci.sh
 
-# every level from RTL to GDS, then sign-off at each and the project's own checks
-# Every step runs even when one before it fails, and the target fails if any did. SIGNOFF_ARGS passes options
-# to both sign-off runs, such as -j 14 --record. The top's build, on the engine's implementation views, runs
-# beside the engine's timing ECO, each with half of NUM_CORES; the top's finish then merges the ECO's layout. The
-# engine's sign-off runs beside the top's finish; its output comes after, from build/signoff/tdfe_engine.log.
+# every level from RTL to GDS, the kit update by ECO at both, the four sign-off runs, the own checks of both
+# builds and the hand-off views (flow/signoff.sh gives the phases). Every step runs even when one before it
+# fails, and the target fails if any did. SIGNOFF_ARGS passes options to every sign-off run, such as -j 14
+# --record. Independent stages run side by side, each build on half of NUM_CORES.
 SIGNOFF_ARGS ?=
-HALF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 .PHONY: signoff
 signoff:
-	$(MAKE) engine-impl-views
-	status=0; mkdir -p build/signoff; \
-	( $(MAKE) NUM_CORES=$(HALF_CORES) engine-views > build/signoff/engine-views.log 2>&1 ) & eco=$$!; \
-	$(MAKE) NUM_CORES=$(HALF_CORES) top-route || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/engine-views.log; \
-	( signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine $(SIGNOFF_ARGS) \
-	  > build/signoff/tdfe_engine.log 2>&1 ) & engine=$$!; \
-	$(MAKE) top-finish || status=1; \
-	wait $$engine || status=1; \
-	cat build/signoff/tdfe_engine.log; \
-	signoff run signoff/tdfe.toml --out build/signoff/tdfe $(SIGNOFF_ARGS) || status=1; \
-	WORK=$(WORK) scripts/own_checks.sh || status=1; \
-	exit $$status
+	MAKE='$(MAKE)' NUM_CORES=$(NUM_CORES) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' WORK=$(WORK) flow/signoff.sh

@@ -60,18 +60,33 @@ $(WORK)/$(1)/kitupdate.done: $(WORK)/$(1)/kitupdate.key
 	touch $$@
 endef
 
-# The engine's views from its kit-update database, one corner per session, for the top's kit update.
-$(WORK)/tdfe_engine/kitupdate_views.done: $(WORK)/tdfe_engine/kitupdate.done flow/common/views.tcl
+# The engine's views from its kit-update database, one corner per session, for the top's kit update, and the
+# engine's insertion delay at its port registers, for the port-skew check at the top.
+$(WORK)/tdfe_engine/kitupdate_views.done: $(WORK)/tdfe_engine/kitupdate.done flow/common/views.tcl scripts/port_skew.tcl
 	$(foreach corner,slow typical fast,$(call orfs_kit,tdfe_engine,$(ENGINE_RTL)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) TDFE_CORNER=$(corner) \
 	  TDFE_STAGE=6_final TDFE_VIEW_DIR=$(KIT_VIEWS) && ) true
 	test -s $(KIT_VIEWS)/tdfe_engine.lef
+	$(call orfs_kit,tdfe_engine,$(ENGINE_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl \
+	  RUN_LOG_NAME_STEM=views_port_skew TDFE_LEVEL=tdfe_engine \
+	  TDFE_ODB=$(CURDIR)/$(call kit_results,tdfe_engine)/6_final.odb TDFE_INSERTION=$(KIT_VIEWS)/tdfe_engine_insertion.txt
+	test -s $(KIT_VIEWS)/tdfe_engine_insertion.txt
 	touch $@
 
 $(eval $(call kitupdate,tdfe_engine,$(ENGINE_RTL),eco,))
 $(eval $(call kitupdate,tdfe,$(TOP_RTL),finish,$(WORK)/tdfe_engine/kitupdate_views.done))
 
-.PHONY: engine-kitupdate top-kitupdate kitupdate
+.PHONY: engine-kitupdate engine-kit-views top-kitupdate kitupdate
 engine-kitupdate: $(WORK)/tdfe_engine/kitupdate.done
+engine-kit-views: $(WORK)/tdfe_engine/kitupdate_views.done
 top-kitupdate: $(WORK)/tdfe/kitupdate.done
 kitupdate: engine-kitupdate top-kitupdate
+
+# clock skew at the port registers after the kit update, as engine-port-skew and top-port-skew
+.PHONY: engine-kit-port-skew top-kit-port-skew
+engine-kit-port-skew: $(WORK)/tdfe_engine/kitupdate_views.done
+	cat $(KIT_VIEWS)/tdfe_engine_insertion.txt
+top-kit-port-skew: $(WORK)/tdfe/kitupdate.done
+	$(call orfs_kit,tdfe,$(TOP_RTL)) run RUN_SCRIPT=$(CURDIR)/scripts/port_skew.tcl RUN_LOG_NAME_STEM=port_skew \
+	  TDFE_LEVEL=tdfe TDFE_ODB=$(CURDIR)/$(call kit_results,tdfe)/6_final.odb \
+	  TDFE_INSERTION=$(KIT_VIEWS)/tdfe_engine_insertion.txt
