@@ -28,10 +28,13 @@ $(KIT_RULES): scripts/kit_update/rules.tcl
 # kitupdate LEVEL RTL FROZEN-STAGE VIEWS-BELOW
 # Swap the banned cells on a copy of the frozen database (eco/swap.tcl), route the nets that the swap changed,
 # extract with the scaled rules, then one repair round on those parasitics that routes only the nets it changes
-# (flow/common/eco_fix.tcl, as in the engine's timing ECO), and the flow's final report and GDS.
+# (flow/common/eco_fix.tcl, as in the engine's timing ECO), and the flow's final report and GDS. The round repairs
+# setup to 15 ps, since the routing of its changed nets took 14.5 ps back from the worst engine path in the timing
+# ECO's third round of engine-eco-12 (+10.9 ps in the round's own view, -3.56 ps at sign-off), which repairs to
+# 10 ps. This file is in the stage's key.
 define kitupdate
 $(WORK)/$(1)/kitupdate.key: FORCE $(WORK)/$(1)/$(3).done $(4) $(KIT_RULES)
-	@ORFS_MAKE='$(call orfs_kit,$(1),$(2))' flow/key.py $$@ final eco/swap.tcl eco/swap_route.tcl \
+	@ORFS_MAKE='$(call orfs_kit,$(1),$(2))' flow/key.py $$@ final flow/kitupdate.mk eco/swap.tcl eco/swap_route.tcl \
 	  eco/banned_cells.txt flow/common/eco_extract.tcl flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl \
 	  flow/eco_route.sh flow/common/wire_rc_kitupdate.tcl flow/common/wire_rc.tcl $(KIT_RULES) \
 	  $(call kit_frozen,$(1))/6_final.odb $(call kit_frozen_sdc,$(1))
@@ -53,7 +56,8 @@ $(WORK)/$(1)/kitupdate.done: $(WORK)/$(1)/kitupdate.key
 	else echo "kitupdate: the swap changed no net, the routing stands"; fi
 	rm -f $(call kit_results,$(1))/eco_fix_access.txt
 	$(call orfs_kit,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
-	$(call orfs_kit,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix
+	$(call orfs_kit,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix \
+	  TDFE_ECO_SETUP_MARGIN=15
 	flow/eco_route.sh $(call kit_results,$(1)) eco_fix_route $(call orfs_kit,$(1),$(2))
 	$(call orfs_kit,$(1),$(2)) do-6_report do-gds
 	test -s $(call kit_results,$(1))/6_final.gds
