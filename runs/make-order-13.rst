@@ -108,3 +108,75 @@ landing:
   starts again from them.
 - The top's detailed routing: 13,794 violations after its first pass
   (1 h 03 min, peak 15.8 GB at 8 threads), second pass under way.
+
+Continued on 2026-12-24
+-----------------------
+
+The build folder survived the landing, so make resumed in the next session
+from the saved stages: ``make NUM_CORES=15 engine-views`` from ``eco1.done``
+and ``eco_round1.odb``, beside ``nice -n 5 make NUM_CORES=8 top-route``.
+Before the top's detailed routing, make ran the top's netlist stage again:
+its key had been written before the implementation views existed, and it
+now hashes them. The netlist came out the same, so the synthesis key did not
+change and no later stage ran again.
+
+Round 2 (``eco2``, 03:01 to 04:36). Run 1 of the routing stopped on DRT-1231
+at ``u_head/samples\[4\]$_SDFF_PN1_/D`` after two passes, as in every build
+at this outline; the script listed the pin and run 2 routed with 5 more nets
+unrouted. Router violations by pass in run 2:
+
+.. code-block:: text
+
+   2003, 488, 423, 37, 31, 26, 17, 17, 1, 1, 1, 1, 1
+
+The one left is the M3 spacing between VSS and
+``u_tap_memory/g_macro\[1\].u_sram/net13410`` at (104.03, 27.00) um, the
+violation of engine-eco-11 and 12.
+
+Round 3 (``eco``, 04:36 to 05:25) on the second round's routing: setup
+-11.66 ps and hold +16.48 ps before its repair; 4 buffers in 11 slew nets,
+2 setup endpoints repaired to 10 ps in the round's view, no hold miss; 6
+cells new, resized or moved, and the net with the violation unrouted too.
+``remove_supply_stacks`` removed the stack beside it:
+
+.. code-block:: text
+
+   supply_vias: VSS stack at (103.980, 27.000) um removed (4 shapes), beside u_tap_memory/g_macro\[1\].u_sram/net13410 (Metal Spacing on M3)
+
+Its routing, in one run: 477, 229, 226, 2, 1, 1, 0 violations. The routed
+engine has no router violation for the first time at this outline. Views
+and insertion delays from 05:25 to 05:34.
+
+Engine sign-off, engine-eco-13
+------------------------------
+
+``signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine -j 6
+--record`` at 97718b0, beside the top's routing, in 36 min: SIGNOFF FAIL
+with 25 groups passing. routing and electrical failed only because their
+pending rows had nothing left under them (router violations 0, data slew
+within its limit at every corner), and slack was OPEN:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002483 ns (at least 0), u_history/window_active[28]$_SDFF_PP1_/QN to u_adder_tree/partial_rows[117]$_DFF_P_/D; 1 of 11253 endpoints miss, by 0.002483 ns in all
+   hold/func/FF: 0.016224 ns, u_tap_memory/g_landing[2].slot[91]$_DFF_P_/QN to u_tap_memory/g_macro[1].u_sram/u_macro/wd_in[91]
+   slew/func/SS: 0 pins over; worst g_unit[26].u_tap_unit/_052_/B 0.287 ns (at most 0.32)
+   slew/func/TT (clocks): 31.175 ps (at most 60); 0 of 4878 pins over
+   port_skew/func/SS/clk_core: 0.044082 ns (at most 0.05555); clk_fe 0.02195 ns (at most 0.0833)
+   drop/VDD: 0.83371 % (at most 1); drop/VSS: 0.80329 %
+   total: 60.71 mW on the run test=workload, mode func, corner TT
+   drc: 0 violations; lvs, equiv, gatesim, bench, coverage, mutants (93.3 % / 95 %) pass
+
+Figures: die 222.102 x 123.39 um (27,405 um2), utilization 52.21%, 50,785
+placed cells, 348,217 um of wire. Power and drop rest on the SRAMs'
+typical-only views and are estimates.
+
+The two rows are removed from signoff/pending, and the setup row now
+quotes this run. The worst path is the one of engine-eco-12: window
+register 28 fans out to 12 loads through one BUFx6f (42.7 fF), the AND gate
+of tap unit 28 then sees 150.7 ps of wire and cell delay, and the tap
+unit's output crosses to the adder tree's first stage through five wire
+buffers (wire17227 to wire17231, 0.22 ns). Each ECO round repairs it in its
+own view, and the routing of the nets that the round changed takes about
+14 ps back. The cause is the distance between the tap units and the adder
+tree, which only a new placement of the engine moves.
