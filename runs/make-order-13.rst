@@ -180,3 +180,30 @@ buffers (wire17227 to wire17231, 0.22 ns). Each ECO round repairs it in its
 own view, and the routing of the nets that the round changed takes about
 14 ps back. The cause is the distance between the tap units and the adder
 tree, which only a new placement of the engine moves.
+
+The engine's sign-off was run again at 12a64d2 with the two rows removed
+(same command, 38 min at a lower priority beside two routings): SIGNOFF
+OPEN tdfe_engine, 27 passed, open: slack (the setup row above). Its figures
+are in runs/signoff.csv.
+
+The top's detailed routing, stopped
+-----------------------------------
+
+The top's routing (8 threads at a lower priority beside the engine's
+rounds, then beside the kit update and the engine's second sign-off) took
+1 h 45 min for its first pass (13,794 violations) and 1 h 42 min for its
+second (2,078). At 06:35, in its third pass, available memory fell under
+1.5 GB, with the kit update's routing (18 GB), the top's (16.8 GB peak) and
+the engine's second sign-off running together, and the memory watch stopped
+the top's routing, as it was written to do, so that the engine's runs were
+spared:
+
+.. code-block:: text
+
+   Thu Dec 24 06:35:38 UTC 2026 avail 1348200 kB, stopping top DRT 28451
+   Command terminated by signal 15
+   Elapsed time: 3:27:50[h:]min:sec. CPU time: user 57531.82 sys 958.05 (469%). Peak memory: 16810232KB.
+
+The cause is the third run started beside two routings; no more than one
+detailed routing and one other run go side by side from here. The routing
+was started again at 07:07 from the saved global route, on 15 threads.
