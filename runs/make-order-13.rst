@@ -182,7 +182,7 @@ own view, and the routing of the nets that the round changed takes about
 tree, which only a new placement of the engine moves.
 
 The engine's sign-off was run again at 12a64d2 with the two rows removed
-(same command, 38 min at a lower priority beside two routings): SIGNOFF
+(same command, 42 min at a lower priority beside two routings): SIGNOFF
 OPEN tdfe_engine, 27 passed, open: slack (the setup row above). Its figures
 are in runs/signoff.csv.
 
