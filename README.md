@@ -12,75 +12,77 @@ decoders per channel with modulo metrics and register-exchange survivors.
 ![Top level from the clean-checkout build (top-route-7): four engines along the south edge, the top's cells north of them, the keep-out in the northwest corner](runs/pictures/top-route-7.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
-and registers are in [doc/interface.rst](doc/interface.rst), and the review
-findings with their fixes are in [doc/design_review.rst](doc/design_review.rst).
+and registers are in [doc/interface.rst](doc/interface.rst), the review
+findings with their fixes are in [doc/design_review.rst](doc/design_review.rst),
+the kit update is described in [doc/kit_update.rst](doc/kit_update.rst) and
+what chip integration needs is in [doc/integration.rst](doc/integration.rst).
 Run records are in [runs/](runs/), with the table of runs in
 [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
-The design is not signed off. At the outlines that the limits set at RTL
-freeze, the engine has a complete sign-off with three misses (below), and the
-top reached global routing with no overflow twice; its detailed routing has
-not finished there, so it has no sign-off at the new outline. Every miss is
-listed in [signoff/pending](signoff/pending).
+The design is not signed off, and release 1.0 is not declared. At the
+outlines that the limits set at RTL freeze, the engine's sign-off ends OPEN
+with one miss, a setup path 2.48 ps short at SS. The top has no complete
+detailed routing at the new outline yet, so it has no sign-off there. The
+kit update has run at the engine only, up to its routing. Every miss is listed in
+[signoff/pending](signoff/pending).
 
 ## State at the new outlines
 
 The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
 1.8:1 and the top's to 218,300-222,700 um2. The flow builds the engine at
 222.102 x 123.39 um (27,405 um2) and the top at 920.646 x 239.49 um
-(220,486 um2). These figures come from make's stages in the project's work
-folder on 2026-12-23, not from a clean checkout. The engine's ECO rounds two
-and three were resumed by hand from the recipe's failed line, with the
-recipe's commands (runs/engine-eco-11.rst).
+(220,486 um2). The engine's figures come from make's stages in an empty
+build folder, run over two sessions (engine-route-10 and engine-eco-13,
+runs/make-order-13.rst): the ECO's second and third rounds resumed from the
+first round's saved database. They do not come from one `make signoff` from
+a clean checkout.
 
 | Target | Specification | Measured at the new outlines | Run, commit |
 |---|---|---|---|
-| Engine die | 27,230-27,510 um2, 1.8:1 | 222.102 x 123.39 um, 27,405.2 um2, 1.8000:1 | engine-eco-12 sign-off, 65ea3d2 |
-| Engine setup at SS / hold at FF | met | -3.56 ps on 1 of 11,253 endpoints (missed) / +16.5 ps | engine-eco-12 sign-off |
-| Engine data slew at SS | at most 320 ps | 351.7 ps on 1 pin (missed) | engine-eco-12 sign-off |
-| Engine clock-pin slew at TT | at most 60 ps | met at every corner | engine-eco-12 sign-off |
-| Engine router violations | none | 1 M3 spacing beside the east tap macro (missed) | engine-eco-12 sign-off (routing) |
-| Engine drop, VDD / VSS | at most 1.0% | 0.834% / 0.803% | engine-eco-11 sign-off |
-| Engine power at TT on the workload | - | 60.71 mW (estimate: typical-only SRAM views) | engine-eco-11 sign-off |
-| Engine DRC, LVS, equiv, rtl, gatesim, mutants, coverage | pass | pass (mutants 93.3% / 95%) | engine-eco-11 and engine-eco-12 sign-off |
-| Engine utilization, aspect, pins, layers, chains | 52% within 1 point | 52.21%, 1.8000:1, 14 of 14 checks pass; SLVT 0 of 50,784 | own floorplan and SLVT checks on engine-eco-12 |
+| Engine die | 27,230-27,510 um2, 1.8:1 | 222.102 x 123.39 um, 27,405.2 um2, 1.8000:1; utilization 52.21% | engine-eco-13 sign-off, 12a64d2 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass, slack open | engine-eco-13 sign-off, 12a64d2 |
+| Engine setup at SS / hold at FF | met | -2.48 ps on 1 of 11,253 endpoints (missed) / +16.2 ps | engine-eco-13 sign-off |
+| Freeze margins at the engine, setup at SS / hold at FF | 50 ps / 10 ps | -2.48 ps (missed) / +16.2 ps (met) | engine-eco-13 sign-off |
+| Engine data slew at SS | at most 320 ps | 287 ps, 0 pins over | engine-eco-13 sign-off |
+| Engine clock-pin slew at TT | at most 60 ps | 31.2 ps, 0 of 4,878 pins over | engine-eco-13 sign-off |
+| Engine skew at port registers, SS | 55.5 ps clk_core, 83.3 ps clk_fe | 44.1 ps / 22.0 ps | engine-eco-13 sign-off |
+| Engine router violations | none | 0 | engine-eco-13 sign-off (routing) |
+| Engine drop, VDD / VSS | at most 1.0% | 0.834% / 0.803% (estimate: typical-only SRAM views) | engine-eco-13 sign-off |
+| Engine power at TT on the workload | - | 60.71 mW (estimate: typical-only SRAM views) | engine-eco-13 sign-off |
+| Engine DRC, LVS, equiv, gatesim, bench, coverage, mutants | pass | pass (mutants 93.3% / 95%) | engine-eco-13 sign-off |
 | Top die | 218,300-222,700 um2 | 920.646 x 239.49 um, 220,486 um2 | top-route-8, 65ea3d2 |
-| Top global routing | no overflow | 0 overflow, 483,812 um; setup +38.0 ps, hold +16.0 ps on global routes | top-route-8 |
 | Top global routing on the engine's implementation views | no overflow | 0 overflow, 485,799 um; setup +47.7 ps, hold +19.7 ps on global routes | top-route-9, e6cb7fa |
+| Top detailed routing | no violation | not finished: 13,794 and 2,078 violations after the first two passes, stopped in the third by the memory watch; run again on 15 threads | top-route-9 (runs/make-order-13.rst) |
 | Top sign-off | SIGNOFF PASS | not run at the new outline | - |
+| Kit update, engine | SIGNOFF PASS of the ECO configuration | not finished: 0 banned instances to swap; setup -23.16 ps before its repair and +17.05 ps after it in the round's own view; routing not finished | engine-kitupdate-2 (runs/kit-update.rst) |
+| Kit update, top | SIGNOFF PASS of the ECO configuration | not run | - |
 
-The engine's complete sign-off on engine-eco-12 (`signoff run
-signoff/tdfe_engine.toml -j 8 --record`) ended SIGNOFF FAIL with 25 groups
-passing: routing and slack failed because their pending rows were written
-while the run was under way, and electrical was OPEN. A run of the slack,
-routing, electrical and clocks groups with the rows (`--only`, so PARTIAL)
-ends each OPEN and clocks PASS. The engine's three misses, each with its
-cause (runs/engine-eco-11.rst):
-setup -3.56 ps on one path from tap unit 28 to the adder tree, which the
-third ECO round repaired to +10.9 ps in its own view and its routing took
-back; data slew 0.3517 ns on the input of a halfway buffer that the ECO
-rounds cannot time, because they name its net with the hierarchical name and
-the SPEF reader does not find it; and one M3 spacing to the via stack of a
-VSS strap beside the east tap macro's pins, where every routing of the
-engine has left its last violations. The top was built on engine-eco-11's
-views, not on engine-eco-12's, and its detailed routing was stopped in its
-third pass (runs/top-route-8.rst). CI (`.ci/run` on a fresh clone at 5620587
-with an empty HOME): 11 passed, 0 failed.
+The engine's sign-off (`signoff run signoff/tdfe_engine.toml -j 6
+--record`, runs/make-order-13.rst) passes everything but one setup path at
+SS, u_history/window_active[28] to u_adder_tree/partial_rows[117]. Tap
+unit 28 and the adder tree's first stage lie far apart at this outline:
+the path crosses five wire buffers (0.22 ns), and each ECO round's repair
+is taken back by the routing of the nets that it changes (about 14 ps).
+Its cause is the placement, which only a new build of the engine moves.
+The third ECO round now removes the supply via stack beside the violation
+that the second round's routing left, and the engine routes with no
+violation for the first time at this outline.
 
-A rebuild from RTL in an empty build folder, in make's new order
-(runs/make-order-13.rst), repeated engine-route-9 and the ECO's first round
-figure for figure (setup -3.99 ps at SS, hold +16.90 ps at FF after the
-round). The top was built beside the ECO, on views of the engine's routed
-database before its ECO (top-route-9). The session's time ran out in the
-ECO's second round and the top's detailed routing (13,794 violations after
-the first pass), so neither the table's engine figures nor its sign-off rows
-come from this rebuild. The three changes to the flow that it brought in are
-built only as far as those stages: the top beside the ECO, the ECO's three
-rounds as make stages of their own, and the removal of a supply via stack
-beside a violation that the previous routing left (round 3, not yet run).
+![Engine at the 52% outline after its timing ECO (engine-eco-13): macros outlined, standard cells grey](runs/pictures/engine-eco-13.png)
 
-![Engine at the 52% outline after its third ECO round (engine-eco-12): macros outlined, standard cells grey](runs/pictures/engine-eco-12.png)
+`make signoff` now runs the whole chain of the release in five phases
+(`flow/signoff.sh`): the engine to GDS, then its timing ECO beside the top's
+build, then the engine's sign-off and kit update beside the top's finish,
+then the top's sign-off and the engine's ECO sign-off beside the top's kit
+update, and last the top's ECO sign-off, the own checks of both builds
+(`OWN_VARIANT=frozen` and `kitupdate`) and the hand-off views. It has not
+yet run as a whole.
+
+A known weakness of the stage keys: the timing ECO's keys hash its scripts
+and input databases but not `flow/flow.mk`, whose recipes set the third
+round's setup margin, so a change to a recipe's variables alone does not
+run the ECO again. The kit update's key now hashes `flow/kitupdate.mk`.
 
 The figures in the table below come from the earlier outlines (engine
 217.5 x 121.8 um, top 902.1 x 237.1 um), which the new die-area goals no
@@ -237,7 +239,8 @@ tool, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
     make top-route      # top from RTL to detailed routing, on the engine's implementation views (runs beside the ECO)
     make top-finish     # the top's finish, which waits for the engine's final views and merges the ECO's layout
     make engine-kitupdate top-kitupdate   # the kit update's ECO on copies of the frozen databases (flow variant kitupdate; not yet run to its end)
-    make signoff        # both levels from a clean checkout, sign-off at each, then scripts/own_checks.sh
+    make engine-kit-views  # the engine's views and insertion delays from its kit-update database, for the top's kit update
+    make signoff        # both levels and their kit update from a clean checkout, the four sign-off runs, the own checks of both builds, the hand-off (flow/signoff.sh)
     make handoff        # each level's hand-off views from its kit-update database, into build/handoff (runs/handoff.rst)
 
 `make signoff` runs the engine's timing ECO beside the top's build, each
@@ -247,7 +250,11 @@ margin checks read the final views from the ECO. The engine's outline, pins
 and blockages are the same in both; its timing arcs and insertion delays
 can differ by what the ECO changed.
 
-`scripts/own_checks.sh` runs the project's own checks on the final databases:
+`scripts/own_checks.sh` runs the project's own checks on the final databases
+(`OWN_VARIANT=kitupdate` on the kit update's, where it adds
+`scripts/kit_update/check_eco.tcl`: no banned instance, and every macro and
+engine where the frozen database has it; the +10% capacitance runs are left
+out there, since the update's parasitics carry that rise):
 floorplan, scan-chain and SLVT targets, skew across the partition boundary,
 flat timing of the chip (`scripts/flat_timing.sh`), timing with M1 to M4
 capacitance raised by 10% (`scripts/cap_margin.sh`), the scan shift simulation
