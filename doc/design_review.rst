@@ -293,7 +293,9 @@ Review of the kit-update ECO
        setup, then hold to 15 ps), and the round prints both before it
        repairs.
      - engine-kitupdate-1 printed hold +17.5 ps before its repair, and its
-       repair found no hold miss. No hold buffer was banned in this build,
+       repair found no hold miss. engine-kitupdate-2, on engine-eco-13's
+       database, printed +17.22 ps at FF before its repair, and its repair
+       found no hold miss either. No hold buffer was banned in this build,
        so the case did not arise. The figure after routing is not yet
        measured. Open until the ECO sign-off runs.
    * - K5
@@ -303,4 +305,7 @@ Review of the kit-update ECO
      - Report the swap's and the repair's added area per level against it.
      - The swap report (``area_added_um2``, 0 at the engine) and the ECO
        sign-off's ``cells_added`` goal (at most 3,650 BUFx2, the 266 um2).
-       The repair's area is not yet measured, since the run stopped. Open.
+       engine-kitupdate-2's repair added 7 buffers for slew and 1 halfway
+       buffer, cloned 1 cell and resized 2 for slew and 6 for setup (15
+       cells new, resized or moved in all), which the resizer reports as
+       +0.0% of area; the sign-off's figure is not yet measured. Open.
