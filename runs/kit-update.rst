@@ -268,11 +268,48 @@ routing and was stopped, since engine-eco-11 was not the final database
 -32.6 ps and hold at FF +17.5 ps with the scaled rules in the round's own
 view, repaired there to +0.4 ps with 12 buffers and 8 resized cells.
 
+engine-kitupdate-2
+------------------
+
+``make NUM_CORES=8 engine-kit-views`` on engine-eco-13's database at
+12a64d2, beside the top's routing (2026-12-24). The first start, at 0 ps of
+setup margin, was stopped in its routing and the stage given a margin of
+15 ps and its own makefile in its key (flow/kitupdate.mk). The swap report:
+
+.. code-block:: text
+
+   banned_instances_before 0
+   cells_swapped 0
+   nets_to_reroute 0
+
+so the routing stands and the update's cost is the capacitance alone. With
+the scaled rules, the repair round's view before it repaired:
+
+.. code-block:: text
+
+   worst slack max -23.16
+   worst slack min 17.22
+
+The repair put 7 buffers in 14 slew nets, 1 halfway buffer, cloned one
+cell and resized 6 (3 to LVT); no hold miss. Its view after the repair:
+
+.. code-block:: text
+
+   final |       0 |       6 |        0 |      1 |     4 |    +0.0% |   17.047 |        0.0 |        0.0 |      0 | u_adder_tree/partial_rows\[117\]$_DFF_P_/D
+
+15 cells new, resized or moved, and the wires of 19 of 28 nets destroyed.
+Its routing, in one run so far (violations after each pass): 625, 220, 214,
+33, 24, 24. The 24 lie beside the east tap macro at (98 to 104, 23 to 28) um,
+where every routing of the engine has left its last violations: shorts and
+spacing of ``g_unit\[29\].u_tap_unit/net18607``, a net of the repair, to
+VDD via stacks and to the tap memory's nets on M3 to M5.
+
 Not run
 -------
 
-- The kit-update stage to its end on either level, the engine's
-  kit-update views and the top's stage.
+- The kit-update stage to its end on either level (engine-kitupdate-2
+  was in its routing at the landing), the engine's kit-update views and
+  the top's stage.
 - ``eco/swap_route.tcl``, since no swap so far changed a net.
 - Both ECO sign-off configurations, beyond ``signoff validate``. Their lock
   check (a configuration named ``tdfe_engine-kitupdate`` including
