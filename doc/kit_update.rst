@@ -6,8 +6,8 @@ flavour and every SLVT flip-flop, and raises M1 to M4 capacitance by 10%. It
 is applied by script to copies of the frozen databases of both levels and
 closed by ECO there. This note gives the method, the banned cells and what
 the update cost. The cost table is incomplete: neither level has a final
-kit-update database yet, and the figures that exist come from a trial on a
-database that was not the final frozen one.
+kit-update database yet. The engine's figures come from engine-kitupdate-2
+on the frozen engine of engine-eco-13, stopped in its routing.
 
 Method
 ------
@@ -95,27 +95,35 @@ given the figure yet.
      - Top, kit update
      - Flat
    * - Banned instances
-     - 0 (engine-eco-11's database, trial)
-     - not measured
+     - 0 (engine-eco-13's database: the swap report of engine-kitupdate-2)
+     - 0 to swap (engine-kitupdate-2); the final database is not yet built
      - not measured
      - not measured
      - -
    * - Worst setup slack at SS
-     - -3.56 ps (engine-eco-12 sign-off)
-     - -32.63 ps before repair, +0.4 ps after it in the round's own view
-       (engine-kitupdate-1, trial on engine-eco-11, stopped in routing)
+     - -2.48 ps on 1 of 11,253 endpoints, total -2.48 ps (engine-eco-13
+       sign-off)
+     - -23.16 ps before repair, +17.05 ps after it in the round's own view
+       (engine-kitupdate-2, routing unfinished)
      - not measured
      - not measured
      - not measured
    * - Worst hold slack at FF
-     - +16.5 ps (engine-eco-12 sign-off)
-     - +17.48 ps before repair (engine-kitupdate-1)
+     - +16.2 ps (engine-eco-13 sign-off)
+     - +17.22 ps before repair, no hold miss to repair (engine-kitupdate-2)
      - not measured
      - not measured
      - not measured
-   * - Total negative slack, cell area, instances by flavour, utilization,
-       power
-     - in the engine's sign-off of engine-eco-12 (runs/engine-eco-11.rst)
+   * - Cell area, utilization, power
+     - 6,469.8 um2 of cells, 52.21%, 60.71 mW at TT (estimate: typical-only
+       SRAM views) (engine-eco-13 sign-off)
+     - repair: 8 buffers, 1 clone, 8 resized cells, +0.0% of area in the
+       resizer's count (engine-kitupdate-2)
+     - not measured
+     - not measured
+     - not measured
+   * - Total negative slack per corner, instances by flavour
+     - not measured by corner; SLVT 0% (engine-eco-12's own check)
      - not measured
      - not measured
      - not measured
