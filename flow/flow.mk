@@ -123,7 +123,9 @@ CHECK_STAGE ?= 3_3_place_gp
 # round's routing left with a violation routed again: engine-eco-11 ended with -11.7 ps of setup at SS, 0.48 ns
 # of slew behind two BUFx2 that the second round's repair_design put 73 and 83 um from their sinks, and one M3
 # spacing. The round also removes a supply via stack to which such a net kept a spacing violation
-# (flow/common/supply_vias.tcl). Then the final report and GDS.
+# (flow/common/supply_vias.tcl), and gives a register whose setup stays under 20 ps in the round's view a clock
+# buffer of its own (flow/common/eco_skew.tcl): engine-eco-12 and 13 signed off with one path 3.56 and 2.48 ps
+# short, which the round repairs to +10.9 ps in its view and its routing takes back. Then the final report and GDS.
 define eco
 $(WORK)/$(1)/eco1.key: FORCE $(WORK)/$(1)/finish.done
 	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco.tcl flow/common/eco_extract.tcl \
@@ -160,8 +162,8 @@ $(WORK)/$(1)/eco2.done: $(WORK)/$(1)/eco2.key
 
 $(WORK)/$(1)/eco.key: FORCE $(WORK)/$(1)/eco2.done
 	@ORFS_MAKE='$(call orfs,$(1),$(2)) FLOW_VARIANT=eco' flow/key.py $$@ final flow/common/eco_extract.tcl \
-	  flow/common/eco_fix.tcl flow/common/supply_vias.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh \
-	  $(call eco_results,$(1))/eco_round2.odb \
+	  flow/common/eco_fix.tcl flow/common/supply_vias.tcl flow/common/eco_skew.tcl flow/common/eco_fix_route.tcl \
+	  flow/eco_route.sh $(call eco_results,$(1))/eco_round2.odb \
 	  $(call eco_results,$(1))/eco_round2_drc.rpt
 
 $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
@@ -171,6 +173,7 @@ $(WORK)/$(1)/eco.done: $(WORK)/$(1)/eco.key
 	rm -f $(call eco_results,$(1))/eco_fix_access.txt
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix_2 \
 	  TDFE_ECO_SETUP_MARGIN=10 TDFE_ECO_DRC_REPORT=$(CURDIR)/$(call eco_results,$(1))/eco_round2_drc.rpt
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_skew.tcl RUN_LOG_NAME_STEM=eco_skew
 	flow/eco_route.sh $(call eco_results,$(1)) eco_fix_route_2 $(call orfs,$(1),$(2)) FLOW_VARIANT=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(call eco_results,$(1))/6_final.gds
