@@ -304,12 +304,21 @@ where every routing of the engine has left its last violations: shorts and
 spacing of ``g_unit\[29\].u_tap_unit/net18607``, a net of the repair, to
 VDD via stacks and to the tap memory's nets on M3 to M5.
 
+The run was stopped at 07:53 in its 7th pass, still at 24 violations: the
+timing ECO's third round gained the clock-skew step (flow/common/eco_skew.tcl)
+then, so the frozen database that the kit update starts from will change,
+and the stage runs again from it. The kit update has only one routing
+round, and it has no step that removes a supply via stack beside a
+violation, as the timing ECO's third round has. A second routing round in
+the kit update, as in the timing ECO, is the next change there if the
+violations stay.
+
 Not run
 -------
 
 - The kit-update stage to its end on either level (engine-kitupdate-2
-  was in its routing at the landing), the engine's kit-update views and
-  the top's stage.
+  was stopped in its routing), the engine's kit-update views and the top's
+  stage.
 - ``eco/swap_route.tcl``, since no swap so far changed a net.
 - Both ECO sign-off configurations, beyond ``signoff validate``. Their lock
   check (a configuration named ``tdfe_engine-kitupdate`` including
