@@ -55,7 +55,7 @@ a clean checkout.
 | Top global routing on the engine's implementation views | no overflow | 0 overflow, 485,799 um; setup +47.7 ps, hold +19.7 ps on global routes | top-route-9, e6cb7fa |
 | Top detailed routing | no violation | not finished: 13,794 and 2,078 violations after the first two passes, stopped in the third by the memory watch; run again on 15 threads | top-route-9 (runs/make-order-13.rst) |
 | Top sign-off | SIGNOFF PASS | not run at the new outline | - |
-| Kit update, engine | SIGNOFF PASS of the ECO configuration | not finished: 0 banned instances to swap; setup -23.16 ps before its repair and +17.05 ps after it in the round's own view; routing not finished | engine-kitupdate-2 (runs/kit-update.rst) |
+| Kit update, engine | SIGNOFF PASS of the ECO configuration | not finished: 0 banned instances to swap; setup -23.16 ps before its repair and +17.05 ps after it in the round's own view; routing stopped at 24 violations beside the east tap macro | engine-kitupdate-2, 12a64d2 (runs/kit-update.rst) |
 | Kit update, top | SIGNOFF PASS of the ECO configuration | not run | - |
 
 The engine's sign-off (`signoff run signoff/tdfe_engine.toml -j 6
@@ -65,6 +65,13 @@ unit 28 and the adder tree's first stage lie far apart at this outline:
 the path crosses five wire buffers (0.22 ns), and each ECO round's repair
 is taken back by the routing of the nets that it changes (about 14 ps).
 Its cause is the placement, which only a new build of the engine moves.
+The third ECO round now also gives the capture register of such a path a
+clock buffer of its own where its hold and the paths it launches have room
+(`flow/common/eco_skew.tcl`, f214fe1). Tried on round 3's database, it
+picked that one register (+10.92 ps in the round's view, hold 141.5 ps,
+launched paths 304.9 ps); on the routed database the buffer gave the
+endpoint +13.1 ps. It has not yet been built and signed off in make's
+order.
 The third ECO round now removes the supply via stack beside the violation
 that the second round's routing left, and the engine routes with no
 violation for the first time at this outline.
