@@ -207,3 +207,11 @@ spared:
 The cause is the third run started beside two routings; no more than one
 detailed routing and one other run go side by side from here. The routing
 was started again at 07:07 from the saved global route, on 15 threads.
+
+The top's routing started again at 07:07 on 15 threads took 40 min for its
+first pass, again with 13,794 violations, and was in its second pass (6,692
+violations at 60%) when the session's time ran out; the landing stopped it.
+The next session starts it again from the saved global route.
+
+CI on a fresh clone at f214fe1 with an empty HOME, beside that routing:
+``11 passed, 0 failed`` in about 26 minutes.

@@ -53,7 +53,7 @@ a clean checkout.
 | Engine DRC, LVS, equiv, gatesim, bench, coverage, mutants | pass | pass (mutants 93.3% / 95%) | engine-eco-13 sign-off |
 | Top die | 218,300-222,700 um2 | 920.646 x 239.49 um, 220,486 um2 | top-route-8, 65ea3d2 |
 | Top global routing on the engine's implementation views | no overflow | 0 overflow, 485,799 um; setup +47.7 ps, hold +19.7 ps on global routes | top-route-9, e6cb7fa |
-| Top detailed routing | no violation | not finished: 13,794 and 2,078 violations after the first two passes, stopped in the third by the memory watch; run again on 15 threads | top-route-9 (runs/make-order-13.rst) |
+| Top detailed routing | no violation | not finished: 13,794 and 2,078 violations after the first two passes, stopped in the third by the memory watch; run again on 15 threads and stopped in its second pass by the landing | top-route-9 (runs/make-order-13.rst) |
 | Top sign-off | SIGNOFF PASS | not run at the new outline | - |
 | Kit update, engine | SIGNOFF PASS of the ECO configuration | not finished: 0 banned instances to swap; setup -23.16 ps before its repair and +17.05 ps after it in the round's own view; routing stopped at 24 violations beside the east tap macro | engine-kitupdate-2, 12a64d2 (runs/kit-update.rst) |
 | Kit update, top | SIGNOFF PASS of the ECO configuration | not run | - |
@@ -85,6 +85,9 @@ then the top's sign-off and the engine's ECO sign-off beside the top's kit
 update, and last the top's ECO sign-off, the own checks of both builds
 (`OWN_VARIANT=frozen` and `kitupdate`) and the hand-off views. It has not
 yet run as a whole.
+
+CI (`.ci/run` on a fresh clone at f214fe1 with an empty HOME, beside the
+top's routing on 15 threads): 11 passed, 0 failed, in about 26 minutes.
 
 A known weakness of the stage keys: the timing ECO's keys hash its scripts
 and input databases but not `flow/flow.mk`, whose recipes set the third
