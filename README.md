@@ -51,6 +51,7 @@ a clean checkout.
 | Engine drop, VDD / VSS | at most 1.0% | 0.834% / 0.803% (estimate: typical-only SRAM views) | engine-eco-13 sign-off |
 | Engine power at TT on the workload | - | 60.71 mW (estimate: typical-only SRAM views) | engine-eco-13 sign-off |
 | Engine DRC, LVS, equiv, gatesim, bench, coverage, mutants | pass | pass (mutants 93.3% / 95%) | engine-eco-13 sign-off |
+| Engine utilization, aspect, pins, layers, chains; SLVT share | 52% within 1 point, 1.8:1 within 0.5%; at most 25% | 52.21%, 1.8000:1, 14 of 14 floorplan checks pass; SLVT 0 of 50,785 | own floorplan and SLVT checks on engine-eco-13's database, run alone (not through own_checks.sh) |
 | Top die | 218,300-222,700 um2 | 920.646 x 239.49 um, 220,486 um2 | top-route-8, 65ea3d2 |
 | Top global routing on the engine's implementation views | no overflow | 0 overflow, 485,799 um; setup +47.7 ps, hold +19.7 ps on global routes | top-route-9, e6cb7fa |
 | Top detailed routing | no violation | not finished: 13,794 and 2,078 violations after the first two passes, stopped in the third by the memory watch; run again on 15 threads and stopped in its second pass by the landing | top-route-9 (runs/make-order-13.rst) |
