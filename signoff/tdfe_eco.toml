@@ -175,7 +175,8 @@ from = ["u_error_return.g_fifo[*].u_fifo.read_gray", "u_error_return.g_fifo[*].u
         "u_tap_staging.u_fifo.read_gray", "u_tap_staging.u_fifo.read_pointer",
         "u_tap_staging.u_fifo.write_gray", "u_tap_staging.u_fifo.write_pointer",
         "u_register_port.acknowledge", "u_register_port.request", "u_reset.engines_ready_core"]
-reason = "Gray pointers of the tap and error FIFOs, the register port's request and acknowledge levels, and the engines' ready level, each into a two-stage synchronizer"
+gated_by = ["u_reset.u_link_core_sync.stage2", "u_reset.u_link_fe_sync.stage2"]
+reason = "Gray pointers of the tap and error FIFOs, the register port's request and acknowledge levels, and the engines' ready level, each into a two-stage synchronizer; the FIFOs' and the ready level's synchronizers clear with their own side's link reset"
 
 [[crossing]]
 scheme = "qualified"

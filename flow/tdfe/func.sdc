@@ -25,10 +25,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # scan enable held low at sign-off
-# The flow leaves scan_en free, so that repair buffers its net to the scan flops and clock gates for slew, and
-# doesn't time it: sign-off holds it at 0 in this mode and gives it half of the 10 ns period in shift mode.
+# Sign-off holds scan_en at 0 in this mode and times it in shift mode (shift.sdc), where it has half of the 10 ns
+# period. The flow leaves it free, so that repair buffers its net to the scan flops and clock gates for slew, and
+# times only its hold here, which is the check that shift mode makes: the 555 ps setup budget below is this mode's
+# and does not apply to a pin that is static in it.
 if {[info exists ::env(TDFE_FLOW)]} {
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -76,6 +78,8 @@ set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # scan, idle in this mode, chains 0 and 1 on clk_core, 2 on clk_fe and 3 on clk_reg
 set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[0] scan_in[1]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1]}]
+set_input_delay {*}$fe -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core -max 555 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
 set_input_delay {*}$fe -max 833 [get_ports {scan_in[2]}]

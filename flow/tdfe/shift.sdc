@@ -22,9 +22,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# scan enable held high
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -34,6 +31,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fe [at_mean_arrival clk_fe]
 set reg [at_mean_arrival clk_reg]
+
+# scan enable
+# scan_en is not held here, so that its paths to the scan flops' enable pins and the clock gates' test enables
+# are timed: the tester gives it half of the 10 ns period against the registers of every clock. With scan_en free,
+# the functional paths into the scan flops are timed at the shift period too.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fe -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fe -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
 
 # scan chains, 0 and 1 on clk_core, 2 on clk_fe and 3 on clk_reg
 set_input_delay {*}$core -max 5000 [get_ports {scan_in[0] scan_in[1]}]
@@ -54,8 +62,8 @@ set_input_delay {*}$fe -max 5000 [get_ports {sym_valid sym_data[*] tap_valid tap
 set_input_delay {*}$fe -min 0 [get_ports {sym_valid sym_data[*] tap_valid tap_data[*] err_ready}]
 set_output_delay {*}$fe -max 5000 [get_ports {sym_ready tap_ready err_valid err_data[*]}]
 set_output_delay {*}$fe -min 0 [get_ports {sym_ready tap_ready err_valid err_data[*]}]
-set_input_delay {*}$core -max 5000 [get_ports {scan_en dec_ready}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en dec_ready}]
+set_input_delay {*}$core -max 5000 [get_ports dec_ready]
+set_input_delay {*}$core -min 0 [get_ports dec_ready]
 set_output_delay {*}$core -max 5000 [get_ports {dec_valid dec_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {dec_valid dec_data[*]}]
 set_input_delay {*}$reg -max 5000 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]

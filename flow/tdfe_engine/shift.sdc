@@ -21,9 +21,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# scan enable held high
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -32,6 +29,15 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fe [at_mean_arrival clk_fe]
+
+# scan enable
+# scan_en is not held here, so that its paths to the scan flops' enable pins and the clock gates' test enables
+# are timed: the tester gives it half of the 10 ns period against the registers of both clocks. With scan_en free,
+# the functional paths into the scan flops are timed at the shift period too.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fe -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fe -min 0 -add_delay [get_ports scan_en]
 
 # scan chains, chain 0 on clk_core and chain 1 on clk_fe
 set_input_delay {*}$core -max 5000 [get_ports {scan_in[0]}]
@@ -44,8 +50,8 @@ set_output_delay {*}$fe -max 5000 [get_ports {scan_out[1]}]
 set_output_delay {*}$fe -min 0 [get_ports {scan_out[1]}]
 
 # functional ports, held by the tester during shift
-set_input_delay {*}$core -max 5000 [get_ports {scan_en tap_avail[*] tap_wvalid tap_wdata[*] cfg_* err_ready dec_ready rst_core_n rst_link_core_n}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en tap_avail[*] tap_wvalid tap_wdata[*] cfg_* err_ready dec_ready rst_core_n rst_link_core_n}]
+set_input_delay {*}$core -max 5000 [get_ports {tap_avail[*] tap_wvalid tap_wdata[*] cfg_* err_ready dec_ready rst_core_n rst_link_core_n}]
+set_input_delay {*}$core -min 0 [get_ports {tap_avail[*] tap_wvalid tap_wdata[*] cfg_* err_ready dec_ready rst_core_n rst_link_core_n}]
 set_output_delay {*}$core -max 5000 [get_ports {tap_take tap_take_channel[*] sts_* err_valid err_data[*] dec_valid dec_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {tap_take tap_take_channel[*] sts_* err_valid err_data[*] dec_valid dec_data[*]}]
 set_input_delay {*}$fe -max 5000 [get_ports {sym_valid sym_data[*] rst_fe_n rst_link_fe_n}]

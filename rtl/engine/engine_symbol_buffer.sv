@@ -112,8 +112,9 @@ module engine_symbol_buffer (
     assign write_gray[7*c +: 7] = gray;
   end
 
-  tdfe_sync #(.WIDTH(57)) u_sync_fe (
+  tdfe_sync_clear #(.WIDTH(57)) u_sync_fe (
     .clk      (clk_fe),
+    .reset_n  (rst_link_fe_n),
     .data_in  ({ready, read_gray}),
     .data_out ({ready_fe, read_gray_fe})
   );
@@ -220,8 +221,9 @@ module engine_symbol_buffer (
     end
   end
 
-  tdfe_sync #(.WIDTH(56)) u_sync_core (
+  tdfe_sync_clear #(.WIDTH(56)) u_sync_core (
     .clk      (clk_core),
+    .reset_n  (rst_link_core_n),
     .data_in  (write_gray),
     .data_out (write_gray_core)
   );

@@ -73,10 +73,11 @@ module top_error_fifo (
   end
 
   // bring the read pointer over
-  tdfe_sync #(
+  tdfe_sync_clear #(
     .WIDTH (8)
   ) u_read_sync (
     .clk      (clk_core),
+    .reset_n  (link_core_reset_n),
     .data_in  (read_gray),
     .data_out (read_gray_core)
   );
@@ -106,10 +107,11 @@ module top_error_fifo (
   );
 
   // bring the write pointer over
-  tdfe_sync #(
+  tdfe_sync_clear #(
     .WIDTH (8)
   ) u_write_sync (
     .clk      (clk_fe),
+    .reset_n  (link_fe_reset_n),
     .data_in  (write_gray),
     .data_out (write_gray_fe)
   );

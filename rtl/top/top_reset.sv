@@ -98,10 +98,11 @@ module top_reset (
   end
 
   // pass readiness to the front end
-  tdfe_sync #(
+  tdfe_sync_clear #(
     .WIDTH (1)
   ) u_ready_sync (
     .clk      (clk_fe),
+    .reset_n  (link_fe_reset_n),
     .data_in  (engines_ready_core),
     .data_out (engines_ready_fe)
   );

@@ -97,10 +97,11 @@ module top_tap_fifo (
   end
 
   // bring the read pointer over
-  tdfe_sync #(
+  tdfe_sync_clear #(
     .WIDTH (4)
   ) u_read_sync (
     .clk      (clk_fe),
+    .reset_n  (link_fe_reset_n),
     .data_in  (read_gray),
     .data_out (read_gray_fe)
   );
@@ -118,10 +119,11 @@ module top_tap_fifo (
   end
 
   // bring the write pointer over
-  tdfe_sync #(
+  tdfe_sync_clear #(
     .WIDTH (4)
   ) u_write_sync (
     .clk      (clk_core),
+    .reset_n  (link_core_reset_n),
     .data_in  (write_gray),
     .data_out (write_gray_core)
   );

@@ -138,8 +138,9 @@ module top_tap_staging (
   assign last_index = index == 7'(LAST_INDEX);
   assign word_fits = receiving & (index == expected) & (channel == set_channel) & (last == last_index);
 
-  // A first word waits for a free slot, so the pool never overflows.
-  assign word_take = word_valid & !(index_zero & !receive_valid);
+  // A first word waits for a free slot, so the pool never overflows. No word is taken in the link reset, so a word
+  // still in the crossing's register at its first edge is lost with the reset, and its set is cut.
+  assign word_take = link_core_reset_n & word_valid & !(index_zero & !receive_valid);
   assign start = word_take & index_zero;
   assign extend = word_take & !index_zero & word_fits;
   assign stray = word_take & !index_zero & !cut & !discarding & !receiving;
