@@ -255,7 +255,8 @@ top-level channel.
    * - ``rst_core_n``
      - in
      - clk_core
-     - Core domain reset: clears every memory, taps included.
+     - Core domain reset: clears every memory, taps included. Its
+       ``clk_core`` outputs fall within three ``clk_core`` cycles.
    * - ``rst_fe_n``
      - in
      - clk_fe
@@ -264,12 +265,16 @@ top-level channel.
      - in
      - clk_core
      - Low while either domain is in reset. Resets the core half of the
-       symbol FIFOs and restarts every channel.
+       symbol FIFOs and restarts every channel. The tap interface and
+       status outputs go on, and a record already made may still be sent.
+       Asserted within one cycle of its clock after either domain reset;
+       it and ``rst_link_fe_n`` need no order.
    * - ``rst_link_fe_n``
      - in
      - clk_fe
      - Low while either domain is in reset. Resets the front-end half of
-       the symbol FIFOs.
+       the symbol FIFOs. Asserted within one cycle of its clock after either
+       domain reset; it and ``rst_link_core_n`` need no order.
    * - ``sym_valid``
      - in
      - clk_fe
@@ -334,7 +339,8 @@ top-level channel.
    * - ``sts_symbol``, ``sts_symbol_channel[2:0]``
      - out
      - clk_core
-     - One-cycle pulse per symbol processed, and its channel.
+     - One-cycle pulse per symbol taken from the FIFO, waiting or running,
+       and its channel.
    * - ``sts_restart``, ``sts_restart_channel[2:0]``
      - out
      - clk_core
@@ -395,7 +401,7 @@ to read-only registers are ignored.
      - ``CH_CONFIG[c]``
      - RW
      - Bit 0 ``dec_en`` and bit 1 ``err_en`` of channel c, both 1 after
-       reset.
+       reset. Bits [31:2] read 0.
    * - 0x0200 + 4c
      - ``CH_SYMBOLS[c]``
      - RO
@@ -449,12 +455,12 @@ Where requests meet
        channel, error records come in symbol order and bytes in the order
        in which they are completed.
    * - ``rst_core_n`` alone in the middle of a transfer
-     - ``sym_ready``, ``tap_ready`` and ``err_valid`` fall within three
-       ``clk_fe`` cycles, ``dec_valid`` at once. A tap set cut short is
+     - ``sym_ready``, ``tap_ready`` and ``err_valid`` fall at the first
+       ``clk_fe`` edge, ``dec_valid`` at once. A tap set cut short is
        dropped. A register request is held until the core leaves reset.
    * - ``rst_fe_n`` alone in the middle of a transfer
      - The front-end ports drop ready and valid at once. A tap set cut
-       short is dropped and counted once the next set begins.
+       short is dropped and counted when the next tap word arrives.
    * - ``rst_reg_n`` alone in the middle of a transfer
      - ``reg_ack`` falls at once. A write that had reached ``clk_core`` is
        performed.

@@ -276,13 +276,20 @@ channel, with the last flag on word 93 alone.
   received counts as one dropped set, and it and the words after it are
   discarded up to the next word with index 0.
 * A reset of either domain drops a set that is being received. A set cut by
-  a reset of ``clk_fe`` is counted when the next tap word arrives.
+  a reset of ``clk_fe`` is counted when the next tap word arrives, and the
+  words up to the next word with index 0 are discarded without another
+  count. A set cut by a reset of ``clk_core`` is not counted.
+* Tap words that have not reached staging when ``clk_fe`` is reset are lost,
+  and a set or stray word lost wholly that way is not counted. A word
+  reaches staging within four ``clk_fe`` cycles of its transfer while a set
+  slot is free.
 
 Each dropped set is counted once in ``SETS_DROPPED``. A complete set waits in
 one of seven set slots until it is committed.
 
 A set is committed to its channel as one atomic update, only while the
-channel is outside its engine's current burst. The new taps apply from the
+channel is outside its engine's current burst. The delay from a set's last
+word to its commit is free. The new taps apply from the
 channel's first symbol processed after the commit. A commit is never blocked
 by a stalled engine: the engine commits to channels outside its current burst
 while it waits for ``err_ready`` or ``dec_ready``. When a newer complete set
@@ -328,9 +335,11 @@ begins. The decision loop of a data symbol takes six cycles:
 A burst serves one channel. The next channel is chosen one slot ahead,
 round-robin from the channel after the current one, among channels with at
 least 24 buffered symbols, or among channels with any buffered symbol when
-none has 24. A channel with a tap set offered to or being written by its
-engine is skipped until the commit ends, so that a commit never waits for a
-burst of its own channel. A burst ends after 48 symbols or when the channel's FIFO runs
+none has 24. A symbol counts as buffered for the choice at most five
+``clk_core`` cycles after the engine takes it. A channel with a tap set
+offered to or being written by its engine is skipped until the commit ends.
+A set offered after the next burst's channel is chosen waits for that burst.
+A burst ends after 48 symbols or when the channel's FIFO runs
 empty, and an empty FIFO is never read. A burst switch costs one slot, and a
 tap commit stalls the datapath for 8 cycles, so the sustained rate is
 112.5 x 48 / 49 = 110.2 Msym/s without commits and stays above 100 Msym/s
@@ -360,8 +369,9 @@ Resets
 
 Each clock domain has its own reset. Every reset is asserted asynchronously
 and released through a synchronizer, and every register other than the
-synchronizers resets synchronously. Every FIFO that crosses clocks is held
-empty while either of its domains is in reset.
+synchronizers resets synchronously. Any assertion of a reset, however short,
+resets its domain fully. Every FIFO that crosses clocks is held empty while
+either of its domains is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +393,9 @@ empty while either of its domains is in reset.
      - Symbols in the FIFOs, error records not yet sent and a tap set being
        received are lost. Every channel waits for a field sync. Taps,
        complete sets in staging, configuration and counters are kept, and
-       bytes already decoded in ``clk_core`` are still sent.
+       bytes already decoded in ``clk_core`` are still sent. ``sym_ready``
+       and ``tap_ready`` return within 256 ``clk_core`` cycles of the
+       release plus the synchronizers' latency.
    * - ``rst_reg_n``
      - The register handshake returns to idle with ``reg_ack`` low. A write
        whose request had already reached ``clk_core`` is performed, any
@@ -392,6 +404,9 @@ empty while either of its domains is in reset.
 No port takes a transfer while the logic behind it is in reset: ``sym_ready``
 and ``tap_ready`` are low and ``err_valid`` is low while either ``clk_fe`` or
 ``clk_core`` is in reset, and ``dec_valid`` is low while ``clk_core`` is.
+These ports fall at the first edge of their clock after the assertion. A
+symbol or tap word taken at that edge is lost, and a record or byte taken
+there is one from before the reset.
 An access in the first cycle after a reset ends is handled like any other:
 it waits for ready, or for ``reg_ack``.
 
@@ -442,9 +457,12 @@ Engine
 ~~~~~~
 
 The data flow sets the floorplan. The tap macros stand at the southwest,
-mirrored so that their pins face each other across a 34.6 um column that holds
-the tap units and the adder tree, wide enough for the hold buffers on the
-macro inputs. The history register files stand north of them with their pins
+mirrored so that their pins face each other across a 64.8 um column that holds
+the tap units, the adder tree and the landing registers, about 1,900 um2 of
+cells with the hold buffers on the macro inputs. Narrower columns packed its
+south half to 80 to 99% cell area after hold repair and left routing overflow
+beside the east macro's pins, so the column takes the width that the outline
+adds. The history register files stand north of them with their pins
 on the column's edges, because the two-row window feeds the same units. The
 symbol register files sit in the northwest corner below the ``sym_`` pins. The
 context macros stand at the east edge, pins west toward the decoder logic.
