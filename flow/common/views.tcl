@@ -17,6 +17,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::env(TDFE_VIEWS) 1
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $::env(TDFE_SDC)
+# The flow leaves scan_en's setup untimed in the functional mode, but the view keeps its arcs, so that the
+# level above times scan_en through this one in its shift mode; its functional mode holds scan_en at 0.
+unset_path_exceptions -setup -from [get_ports scan_en]
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
