@@ -5,7 +5,7 @@
 module tdfe_tb;
 
   localparam int CHANNELS = 32;
-  localparam int MAX_PHASES = 16;
+  localparam int MAX_PHASES = 128;
   localparam int CASE_SPACE = 4096;
   localparam int SYMBOL_SPACE = 1 << 17;
   localparam int TAP_SPACE = 1 << 14;
@@ -29,6 +29,15 @@ module tdfe_tb;
   localparam int MEASURE_START = 13;
   localparam int MEASURE_STOP = 14;
   localparam int CHECK_SETS = 15;
+  localparam int RESET_PULSE = 16;
+  localparam int WAIT_TAP_EDGE = 17;
+  localparam int CHECK_CUT_SET = 18;
+  localparam int WAIT_RECORDS = 19;
+
+  // outcomes that CHECK_CUT_SET accepts
+  localparam int KEPT_OR_DROPPED = 0;
+  localparam int KEPT = 1;
+  localparam int DROPPED = 2;
 
   localparam int CORE = 0;
   localparam int FE = 1;
@@ -185,6 +194,13 @@ module tdfe_tb;
     core_cycles++;
   end
 
+  // clk_fe edges, numbered for the reset pulses
+  longint fe_cycles = 0;
+
+  always @(posedge clk_fe) begin
+    fe_cycles++;
+  end
+
   // reset state seen by the monitors
   bit core_in_reset = 1'b1;
   bit fe_in_reset = 1'b1;
@@ -195,6 +211,33 @@ module tdfe_tb;
   int reg_reset_reg_edges = 0;
   realtime ready_expected_from = 0;
   bit ready_watch = 1'b0;
+
+  // reset pulses
+  // The ports fall at the first edge of their clock after the assertion, so a record or byte taken there is an old
+  // one, and every later record must come from a symbol sent after the pulse. Bytes decoded before an fe reset are
+  // still sent, so after an fe pulse old bytes may follow, each the next one of its channel. sym_ready, tap_ready and
+  // err_valid stay low from the first clk_fe edge through the first one after the release, and dec_valid likewise
+  // on clk_core after a core pulse. A core reset clears the taps of eight channels, at least 64 clk_core cycles of
+  // work at 8 cycles per channel as in a commit, so after a core pulse they stay low that long after the release.
+  localparam longint NO_EDGE = 64'h7FFFFFFFFFFFFFFF;
+  localparam int CLEAR_CYCLES = 64;
+  bit      pulse_seen = 1'b0;
+  bit      pulse_core = 1'b0;
+  bit      pulse_settling = 1'b0;
+  bit      pulse_reported = 1'b0;
+  longint  pulse_fe_edge = 0;
+  longint  pulse_core_edge = 0;
+  longint  quiet_fe_last = 0;
+  longint  quiet_core_last = 0;
+  realtime quiet_until = 0;
+  realtime pulse_released = 0;
+
+  function automatic string since_pulse();
+    if (!pulse_seen || fe_cycles + 1 - pulse_fe_edge > 20000) begin
+      return "";
+    end
+    return $sformatf(", %0d clk_fe cycles after the first edge of the reset pulse", fe_cycles + 1 - pulse_fe_edge);
+  endfunction
 
   // symbol sender
   int  symbol_phase = -1;
@@ -241,6 +284,7 @@ module tdfe_tb;
   int  sets_sent = 0;
   int  tap_longest_wait = 0;
   int  tap_wait = 0;
+  longint tap_last_edge = 0;
 
   always @(negedge clk_fe) begin
     if (tap_taking) begin
@@ -270,6 +314,12 @@ module tdfe_tb;
     tap_data = tap_active ? tap_words[tap_index] : '0;
     tap_taking = tap_valid && tap_ready;
 
+    // note the edge that takes the newest phase's last word
+    if (tap_taking && tap_queued < 0 && !tap_repeat
+        && tap_index == tap_first[tap_phase] + tap_count[tap_phase] - 1) begin
+      tap_last_edge = fe_cycles + 1;
+    end
+
     // longest wait for tap_ready outside resets
     if (tap_valid && !tap_ready && !core_in_reset && !fe_in_reset) begin
       tap_wait++;
@@ -284,6 +334,7 @@ module tdfe_tb;
   // expected records and bytes of the current phase, by channel
   int error_queue [CHANNELS][$];
   int byte_queue [CHANNELS][$];
+  int byte_leftover [CHANNELS][$];
   int records_in_phase [CHANNELS];
   int bytes_in_phase [CHANNELS];
   int check_phase = -1;
@@ -359,7 +410,7 @@ module tdfe_tb;
     err_ready = ready_of(err_mode, err_lfsr);
 
     // output held until taken
-    if (err_last_valid && !err_last_ready && !core_in_reset && !fe_in_reset
+    if (err_last_valid && !err_last_ready && !core_in_reset && !fe_in_reset && !pulse_settling
         && (!err_valid || err_data !== err_last_data)) begin
       fail($sformatf("err_valid or err_data changed before the record %08h was taken", err_last_data));
     end
@@ -373,16 +424,17 @@ module tdfe_tb;
         measured[channel / 8]++;
       end
       if (error_queue[channel].size() == 0) begin
-        fail($sformatf("extra error record %08h for channel %0d after %0d records of phase %0d",
-                       err_data, channel, records_in_phase[channel], check_phase));
+        fail($sformatf("extra error record %08h for channel %0d after %0d records of phase %0d%s",
+                       err_data, channel, records_in_phase[channel], check_phase, since_pulse()));
       end else begin
         index = error_queue[channel].pop_front();
         if (err_data !== error_words[index]) begin
-          fail($sformatf("channel %0d phase %0d record %0d: expected %08h (e %0d, level %0d, data %0d, marks %0d%0d), got %08h (e %0d, level %0d, data %0d, marks %0d%0d)",
+          fail($sformatf("channel %0d phase %0d record %0d: expected %08h (e %0d, level %0d, data %0d, marks %0d%0d), got %08h (e %0d, level %0d, data %0d, marks %0d%0d)%s",
                          channel, check_phase, records_in_phase[channel], error_words[index],
                          $signed(error_words[index][15:0]), error_words[index][18:16], error_words[index][19],
                          error_words[index][20], error_words[index][21],
-                         err_data, $signed(err_data[15:0]), err_data[18:16], err_data[19], err_data[20], err_data[21]));
+                         err_data, $signed(err_data[15:0]), err_data[18:16], err_data[19], err_data[20], err_data[21],
+                         since_pulse()));
         end
         records_checked++;
       end
@@ -398,10 +450,11 @@ module tdfe_tb;
   always @(negedge clk_core) begin
     int channel;
     int index;
+    bit old_byte;
     dec_lfsr = lfsr_step(dec_lfsr);
     dec_ready = ready_of(dec_mode, dec_lfsr);
 
-    if (dec_last_valid && !dec_last_ready && !core_in_reset
+    if (dec_last_valid && !dec_last_ready && !core_in_reset && !(pulse_core && pulse_settling)
         && (!dec_valid || dec_data !== dec_last_data)) begin
       fail($sformatf("dec_valid or dec_data changed before the byte %04h was taken", dec_last_data));
     end
@@ -411,23 +464,35 @@ module tdfe_tb;
 
     if (dec_valid === 1'b1 && dec_ready) begin
       channel = int'(dec_data[12:8]);
-      if (byte_queue[channel].size() == 0) begin
-        fail($sformatf("extra byte %04h for channel %0d after %0d bytes of phase %0d",
-                       dec_data, channel, bytes_in_phase[channel], check_phase));
-      end else begin
-        index = byte_queue[channel].pop_front();
-        if (dec_data !== byte_words[index]) begin
-          fail($sformatf("channel %0d phase %0d byte %0d: expected %04h, got %04h",
-                         channel, check_phase, bytes_in_phase[channel], byte_words[index], dec_data));
-        end
+
+      // a byte decoded before an fe pulse, until the first that is not
+      old_byte = byte_leftover[channel].size() != 0 && dec_data === byte_words[byte_leftover[channel][0]];
+      if (old_byte) begin
+        void'(byte_leftover[channel].pop_front());
         bytes_checked++;
+      end else begin
+        byte_leftover[channel].delete();
+        if (byte_queue[channel].size() == 0) begin
+          fail($sformatf("extra byte %04h for channel %0d after %0d bytes of phase %0d%s",
+                         dec_data, channel, bytes_in_phase[channel], check_phase, since_pulse()));
+        end else begin
+          index = byte_queue[channel].pop_front();
+          if (dec_data !== byte_words[index]) begin
+            fail($sformatf("channel %0d phase %0d byte %0d: expected %04h, got %04h",
+                           channel, check_phase, bytes_in_phase[channel], byte_words[index], dec_data));
+          end
+          bytes_checked++;
+        end
+        bytes_in_phase[channel]++;
       end
-      bytes_in_phase[channel]++;
     end
   end
 
   // ports held quiet while the logic behind them is in reset
   always @(negedge clk_fe) begin
+    bit quiet;
+    bit settled;
+    string taken;
     if (core_in_reset) begin
       core_reset_fe_edges++;
     end
@@ -439,8 +504,24 @@ module tdfe_tb;
         fail($sformatf("sym_ready %b, tap_ready %b, err_valid %b during a reset", sym_ready, tap_ready, err_valid));
       end
     end
-    if (ready_watch && !core_in_reset && !fe_in_reset && sym_ready === 1'b1) begin
+
+    // the same from the first edge after a reset pulse
+    quiet = pulse_seen && fe_cycles + 1 > pulse_fe_edge && (fe_cycles + 1 <= quiet_fe_last || $realtime < quiet_until);
+    if (quiet && !pulse_reported && (sym_ready !== 1'b0 || tap_ready !== 1'b0 || err_valid !== 1'b0)) begin
+      pulse_reported = 1'b1;
+      taken = "";
+      if (sym_valid && sym_ready === 1'b1) begin
+        taken = ", and a symbol is taken";
+      end
+      fail($sformatf("sym_ready %b, tap_ready %b, err_valid %b at clk_fe edge %0d after the %s reset pulse, %0.1f ns %s",
+                     sym_ready, tap_ready, err_valid, fe_cycles + 1 - pulse_fe_edge, domain_name(pulse_core ? CORE : FE),
+                     $realtime - pulse_released, {"after its release", taken}));
+    end
+
+    settled = !pulse_settling || (fe_cycles + 1 > pulse_fe_edge && !quiet);
+    if (ready_watch && !core_in_reset && !fe_in_reset && settled && sym_ready === 1'b1) begin
       ready_watch = 1'b0;
+      pulse_settling = 1'b0;
       note($sformatf("sym_ready rises %0.1f ns after the reset ends", $realtime - ready_expected_from));
       if ($realtime - ready_expected_from > 256.0 * core_period + 12.0 * fe_period) begin
         fail("sym_ready rose later than 256 clk_core cycles after the reset");
@@ -449,11 +530,19 @@ module tdfe_tb;
   end
 
   always @(negedge clk_core) begin
+    bit quiet;
     if (core_in_reset) begin
       core_reset_core_edges++;
       if (core_reset_core_edges > 1 && dec_valid !== 1'b0) begin
         fail("dec_valid high during the core reset");
       end
+    end
+    quiet = pulse_seen && pulse_core && core_cycles + 1 > pulse_core_edge
+            && (core_cycles + 1 <= quiet_core_last || $realtime < quiet_until);
+    if (quiet && !pulse_reported && dec_valid !== 1'b0) begin
+      pulse_reported = 1'b1;
+      fail($sformatf("dec_valid %b at clk_core edge %0d after the core reset pulse", dec_valid,
+                     core_cycles + 1 - pulse_core_edge));
     end
   end
 
@@ -614,6 +703,7 @@ module tdfe_tb;
         rst_core_n = 1'b1;
         core_in_reset = 1'b0;
         sets_sent = 0;
+        clear_set_counts();
       end
       FE: begin
         @(posedge clk_fe);
@@ -631,6 +721,102 @@ module tdfe_tb;
     if (domain != REG) begin
       ready_watch = 1'b1;
       ready_expected_from = $realtime;
+    end
+  endtask
+
+  // a reset pulse of width_ps, offset_ps after a rising edge of the domain's own clock
+  task automatic reset_pulse(int domain, int width_ps, int offset_ps);
+    if (domain == CORE) begin
+      @(posedge clk_core);
+    end else begin
+      @(posedge clk_fe);
+    end
+    #(real'(offset_ps) / 1000.0);
+
+    // assertion, with the edges that follow it
+    pulse_seen = 1'b1;
+    pulse_core = domain == CORE;
+    pulse_settling = 1'b1;
+    pulse_reported = 1'b0;
+    pulse_fe_edge = fe_cycles + 1;
+    pulse_core_edge = core_cycles + 1;
+    quiet_fe_last = NO_EDGE;
+    quiet_core_last = NO_EDGE;
+    quiet_until = 0;
+    check_cut = 1'b1;
+    if (symbol_active) begin
+      symbol_stop = 1'b1;
+    end
+    if (domain == CORE) begin
+      rst_core_n = 1'b0;
+      core_in_reset = 1'b1;
+      core_reset_fe_edges = 0;
+      core_reset_core_edges = 0;
+    end else begin
+      rst_fe_n = 1'b0;
+      fe_in_reset = 1'b1;
+      fe_reset_fe_edges = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        byte_leftover[c] = byte_queue[c];
+        byte_queue[c].delete();
+      end
+    end
+
+    fork
+      begin
+        #(real'(width_ps) / 1000.0);
+        if (domain == CORE) begin
+          rst_core_n = 1'b1;
+          core_in_reset = 1'b0;
+          sets_sent = 0;
+          clear_set_counts();
+          quiet_until = $realtime + real'(CLEAR_CYCLES) * core_period;
+        end else begin
+          rst_fe_n = 1'b1;
+          fe_in_reset = 1'b0;
+        end
+        pulse_released = $realtime;
+        quiet_fe_last = fe_cycles + 2;
+        quiet_core_last = core_cycles + 2;
+        ready_watch = 1'b1;
+        ready_expected_from = $realtime;
+      end
+
+      // records not sent by the first clk_fe edge are lost
+      begin
+        @(posedge clk_fe);
+        for (int c = 0; c < CHANNELS; c++) begin
+          error_queue[c].delete();
+        end
+      end
+
+      // and after a core pulse, bytes not sent by the first clk_core edge
+      begin
+        @(posedge clk_core);
+        if (domain == CORE) begin
+          for (int c = 0; c < CHANNELS; c++) begin
+            byte_queue[c].delete();
+            byte_leftover[c].delete();
+          end
+        end
+      end
+    join
+  endtask
+
+  // wait until the given number of clk_fe edges after the one that took the newest tap phase's last word
+  task automatic wait_tap_edge(int edges, int timeout_ns);
+    realtime limit = $realtime + timeout_ns;
+    longint remaining;
+    while (tap_last_edge == 0 && $realtime < limit) begin
+      @(negedge clk_fe);
+    end
+    remaining = tap_last_edge + edges - fe_cycles;
+    if (tap_last_edge == 0 || remaining < 0) begin
+      fail($sformatf("tap sender: the last word was not taken in time for a wait of %0d clk_fe edges after it", edges));
+      return;
+    end
+    repeat (int'(remaining)) begin
+      @(posedge clk_fe);
     end
   endtask
 
@@ -657,6 +843,33 @@ module tdfe_tb;
     end
   endtask
 
+  // every channel of the phase has sent count records, or all of its own
+  task automatic wait_records(int count, int timeout_ns);
+    realtime limit = $realtime + timeout_ns;
+    bit done;
+    forever begin
+      @(negedge clk_fe);
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (records_in_phase[c] < count && error_queue[c].size() != 0) begin
+          done = 1'b0;
+        end
+      end
+      if (done) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (records_in_phase[c] < count && error_queue[c].size() != 0) begin
+            fail($sformatf("channel %0d of phase %0d: %0d records after %0d ns, waiting for %0d", c, check_phase,
+                           records_in_phase[c], timeout_ns, count));
+          end
+        end
+        break;
+      end
+    end
+  endtask
+
   task automatic drain(int timeout_ns);
     realtime limit = $realtime + timeout_ns;
     forever begin
@@ -672,6 +885,83 @@ module tdfe_tb;
         break;
       end
     end
+  endtask
+
+  // A set whose last or faulty word was taken just before an fe reset is kept or dropped, as that word did or did not
+  // reach staging, never both, and a drop counts once. The bench follows the counters from what it reads.
+  int counted_committed = 0;
+  int counted_dropped = 0;
+  int counted_replaced = 0;
+  int counted_commits [CHANNELS];
+
+  function automatic void clear_set_counts();
+    counted_committed = 0;
+    counted_dropped = 0;
+    counted_replaced = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      counted_commits[c] = 0;
+    end
+  endfunction
+
+  // channel's set kept or dropped as allowed, and other's set after it committed
+  task automatic check_cut_set(int channel, int other, int allowed);
+    logic [31:0] committed;
+    logic [31:0] dropped;
+    logic [31:0] replaced;
+    logic [31:0] commits;
+    logic [31:0] other_commits;
+    realtime limit;
+    int kept;
+    int cut;
+    int others;
+    string outcome;
+    string expected;
+
+    // both sets settled: one commit for other, and a commit or a drop for channel
+    limit = $realtime + 20000.0;
+    forever begin
+      reg_read_now(16'h0008, committed);
+      reg_read_now(16'h000C, dropped);
+      if (int'(committed) + int'(dropped) >= counted_committed + counted_dropped + 2 || $realtime > limit) begin
+        break;
+      end
+    end
+    reg_read_now(16'h0400 + 16'(4 * channel), commits);
+    reg_read_now(16'h0400 + 16'(4 * other), other_commits);
+    reg_read_now(16'h0010, replaced);
+    reg_read_now(16'h0008, committed);
+    reg_read_now(16'h000C, dropped);
+
+    kept = int'(commits[15:0]) - counted_commits[channel];
+    cut = int'(dropped) - counted_dropped;
+    others = int'(other_commits[15:0]) - counted_commits[other];
+    outcome = $sformatf("CH_COMMITS[%0d] +%0d, SETS_DROPPED +%0d", channel, kept, cut);
+    note($sformatf("set of channel %0d: %s, CH_COMMITS[%0d] +%0d, SETS_COMMITTED +%0d", channel, outcome, other,
+                   others, int'(committed) - counted_committed));
+    if (!((kept == 1 && cut == 0 && allowed != DROPPED) || (kept == 0 && cut == 1 && allowed != KEPT))) begin
+      expected = "either one commit or one drop";
+      if (allowed == KEPT) begin
+        expected = "a commit and no drop";
+      end else if (allowed == DROPPED) begin
+        expected = "one drop and no commit";
+      end
+      fail($sformatf("set of channel %0d cut by the reset: %s, expected %s", channel, outcome, expected));
+    end
+    if (others != 1) begin
+      fail($sformatf("the next set, of channel %0d, moved CH_COMMITS[%0d] by %0d", other, other, others));
+    end
+    if (int'(committed) - counted_committed != kept + others) begin
+      fail($sformatf("SETS_COMMITTED moved by %0d, the channels' commits by %0d", int'(committed) - counted_committed,
+                     kept + others));
+    end
+    if (int'(replaced) != counted_replaced) begin
+      fail($sformatf("SETS_REPLACED moved by %0d", int'(replaced) - counted_replaced));
+    end
+    counted_committed = int'(committed);
+    counted_dropped = int'(dropped);
+    counted_replaced = int'(replaced);
+    counted_commits[channel] = int'(commits[15:0]);
+    counted_commits[other] = int'(other_commits[15:0]);
   endtask
 
   task automatic check_sets(int dropped);
@@ -729,15 +1019,15 @@ module tdfe_tb;
   endtask
 
   // case files
-  task automatic load_case();
+  realtime case_deadline = 0;
+
+  task automatic load_case(string name);
     int word;
     int symbols;
     int taps;
     int records;
     int bytes;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
+    test_name = name;
     folder = {"tests/cases/", test_name, "/"};
     $readmemh({folder, "case.hex"}, case_words);
     phase_count = int'(case_words[0]);
@@ -777,20 +1067,41 @@ module tdfe_tb;
     end
     note($sformatf("case %s: %0d phases, %0d symbols, %0d tap words, %0d records, %0d bytes",
                    test_name, phase_count, symbols, taps, records, bytes));
+    case_deadline = $realtime + real'(case_words[1]) * 1000.0;
   endtask
 
-  // watchdog
+  // watchdog, restarted by each case
   initial begin
-    #1;
-    wait (phase_count > 0);
-    #(real'(case_words[1]) * 1000.0);
-    fail("watchdog: the run did not finish");
-    $display("BENCH FAIL %0d errors", errors);
-    $finish;
+    forever begin
+      #1000;
+      if (case_deadline > 0 && $realtime > case_deadline) begin
+        fail($sformatf("watchdog: case %s did not finish", test_name));
+        $display("BENCH FAIL %0d errors", errors);
+        $finish;
+      end
+    end
   end
 
+  // every domain reset again between the cases of one run
+  task automatic restart_block();
+    assert_reset(CORE, 1);
+    assert_reset(FE, 1);
+    assert_reset(REG, 1);
+    err_mode = 0;
+    dec_mode = 0;
+    pulse_seen = 1'b0;
+    pulse_settling = 1'b0;
+    tap_last_edge = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      error_queue[c].delete();
+      byte_queue[c].delete();
+      byte_leftover[c].delete();
+    end
+    #30;
+  endtask
+
   // command interpreter
-  initial begin
+  task automatic run_case();
     int position;
     int code;
     logic [31:0] a;
@@ -799,14 +1110,6 @@ module tdfe_tb;
     real rate;
     real lowest;
     realtime window;
-
-    load_case();
-
-    // power-up reset of every domain
-    #30;
-    release_reset(REG);
-    release_reset(FE);
-    release_reset(CORE);
 
     position = 2 + 4 * phase_count;
     forever begin
@@ -824,6 +1127,7 @@ module tdfe_tb;
           symbol_queued = int'(a);
         end
         SEND_TAPS: begin
+          tap_last_edge = 0;
           if (b != 0) begin
             note($sformatf("phase %0d: %0d tap words, repeated while symbols go out", a, tap_count[a]));
           end else begin
@@ -885,6 +1189,13 @@ module tdfe_tb;
           note($sformatf("longest wait for tap_ready: %0d clk_fe cycles", tap_longest_wait));
         end
         CHECK_SETS: check_sets(int'(a));
+        RESET_PULSE: begin
+          reset_pulse(int'(a), int'(b), int'(c));
+          note($sformatf("%s reset pulse of %0d ps, %0d ps after an edge of its clock", domain_name(a), b, c));
+        end
+        WAIT_TAP_EDGE: wait_tap_edge(int'(a), int'(b));
+        CHECK_CUT_SET: check_cut_set(int'(a), int'(b), int'(c));
+        WAIT_RECORDS: wait_records(int'(a), int'(b));
         default: fail($sformatf("unknown command %0d", code));
       endcase
     end
@@ -897,6 +1208,41 @@ module tdfe_tb;
     end
     note($sformatf("%0d records, %0d bytes and %0d register reads checked, %0d symbols sent, %0d clk_core cycles",
                    records_checked, bytes_checked, reg_checked, symbols_total, core_cycles));
+  endtask
+
+  // cases named by +test, several separated by commas
+  initial begin
+    string names;
+    string cases [$];
+    int start;
+
+    if (!$value$plusargs("test=%s", names)) begin
+      names = "workload";
+    end
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        cases.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    foreach (cases[n]) begin
+      if (n > 0) begin
+        restart_block();
+      end
+      load_case(cases[n]);
+
+      // power-up reset of every domain
+      if (n == 0) begin
+        #30;
+      end
+      release_reset(REG);
+      release_reset(FE);
+      release_reset(CORE);
+      run_case();
+    end
+
     $display("FIGURE cycles %0d", core_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");

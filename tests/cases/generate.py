@@ -217,11 +217,24 @@ COMMANDS = [
     "MEASURE_START",  # count error records per engine from now
     "MEASURE_STOP",   # print each engine's rate and FIGURE engine_msym_s
     "CHECK_SETS",     # dropped: set counters against the sets the bench sent
+    "RESET_PULSE",    # domain (0 core, 1 fe), width ps, ps after the next rising edge of the domain's clock
+    "WAIT_TAP_EDGE",  # clk_fe edges after the one that took the newest tap phase's last word, timeout ns
+    "CHECK_CUT_SET",  # channel, other, outcome: channel's set cut by a reset, then other's set committed
+    "WAIT_RECORDS",   # records, timeout ns: every channel of the phase has sent that many, or all it expects
 ]
 (END, SEND_SYMBOLS, SEND_TAPS, WAIT_SENT, DRAIN, RESET_ASSERT, RESET_RELEASE, WAIT_NS, REG_READ,
- REG_WRITE, REG_WAIT, REG_POLL, SET_READY, MEASURE_START, MEASURE_STOP, CHECK_SETS) = range(len(COMMANDS))
+ REG_WRITE, REG_WAIT, REG_POLL, SET_READY, MEASURE_START, MEASURE_STOP, CHECK_SETS, RESET_PULSE,
+ WAIT_TAP_EDGE, CHECK_CUT_SET, WAIT_RECORDS) = range(len(COMMANDS))
 ALL = 0xFFFFFFFF
 CORE, FE, REG = 0, 1, 2
+
+# outcomes that CHECK_CUT_SET accepts
+KEPT_OR_DROPPED, KEPT, DROPPED = 0, 1, 2
+
+# clock periods and the tap word's last flag
+CORE_PS = 1111
+FE_PS = 1666
+LAST_FLAG = 1 << 60
 
 ID = 0x0000
 STATUS = 0x0004
@@ -309,12 +322,13 @@ class Case:
 
     def op(self, code, a=0, b=0, c=0, overlap=False):
         """Add a command; queued register accesses finish before the next change of state."""
-        if code in (SEND_SYMBOLS, SEND_TAPS, SET_READY, RESET_ASSERT) and self.registers_pending and not overlap:
+        if code in (SEND_SYMBOLS, SEND_TAPS, SET_READY, RESET_ASSERT, RESET_PULSE) and self.registers_pending \
+                and not overlap:
             self.commands.append((REG_WAIT, 30000, 0, 0))
             self.registers_pending = False
         if code in (REG_READ, REG_WRITE):
             self.registers_pending = True
-        if code in (REG_WAIT, REG_POLL, CHECK_SETS):
+        if code in (REG_WAIT, REG_POLL, CHECK_SETS, CHECK_CUT_SET):
             self.registers_pending = False
         self.commands.append((code, a, b, c))
 
@@ -1025,6 +1039,129 @@ def edges(rng):
     return case, []
 
 
+PULSE_CHANNELS = [0, 3, 6, 9, 12, 17, 20, 26, 29, 31]
+ENGINE_GROUPS = [[c for c in PULSE_CHANNELS if c // 8 == e] for e in range(4)]
+DECODED_CHANNELS = [group[0] for group in ENGINE_GROUPS]
+TRAFFIC_PULSES = 36
+SET_PULSES = 12
+SHORT_STREAM = 120
+LONG_STREAM = SEGMENT + 260
+
+
+def fresh_streams(case, phase, long_channels):
+    """Every channel from a field sync; bytes flow only on the long ones, one per engine, to keep the run short."""
+    words = []
+    for c in PULSE_CHANNELS:
+        case.streams[c].cut()
+        case.streams[c].add_field_sync()
+        words.append(case.streams[c].take(LONG_STREAM if c in long_channels else SHORT_STREAM))
+    case.symbols(phase, interleave(words))
+
+
+def reset_pulse(rng):
+    """Resets shorter than a clock period, in mid-traffic and on rst_fe_n while the tap port is idle."""
+    case = Case("reset_pulse", 600)
+    for c in PULSE_CHANNELS:
+        case.stream(c, {})
+    case.op(SET_READY, 2, 2)
+
+    # each pulse of another width and phase, while records flow, and in two of them bytes too
+    for turn in range(TRAFFIC_PULSES):
+        domain = FE if turn % 2 == 0 else CORE
+        period = FE_PS if domain == FE else CORE_PS
+        width = 100 + (turn * 193) % 501
+        offset = 7 + (turn * 389) % (period - 14)
+        decoding = turn in (3, 6)
+        phase = case.phase()
+        fresh_streams(case, phase, DECODED_CHANNELS if decoding else [])
+        case.op(SEND_SYMBOLS, phase.number, overlap=True)
+
+        # every channel started again at its field sync, where one that missed the reset would count a restart
+        case.op(WAIT_RECORDS, 20, 100000)
+        for group in ENGINE_GROUPS:
+            case.read_model(ch_restarts(group[turn % len(group)]))
+        case.read_model(SETS_DROPPED)
+
+        # the pulse while records flow; an fe pulse keeps the counters, so only a core pulse waits for the reads
+        if decoding:
+            records = LONG_STREAM - 10 - (turn * 13) % 40
+        else:
+            records = 20 + (turn * 47) % (SHORT_STREAM - 30)
+        case.op(WAIT_RECORDS, records, 100000)
+        case.op(WAIT_NS, 1 + (turn * 317) % 300)
+        case.op(RESET_PULSE, domain, width, offset, overlap=domain == FE)
+        if domain == FE:
+            case.block.reset_fe()
+        else:
+            case.block.reset_core()
+
+    # after the last pulse, every record and byte
+    last = case.phase()
+    fresh_streams(case, last, DECODED_CHANNELS)
+    case.op(SEND_SYMBOLS, last.number)
+    case.op(DRAIN, 100000)
+    read_counters(case, PULSE_CHANNELS, symbols=False, commits=False)
+
+    # a whole set, the tap port idle, a pulse, then a set for another channel
+    for turn in range(SET_PULSES):
+        channel = (5 + 7 * turn) % model.CHANNELS
+        other = (channel + 16) % model.CHANNELS
+        idle = 40 + (turn * 61) % 301
+        width = 200 + (turn * 137) % 501
+        offset = 7 + (turn * 443) % (FE_PS - 14)
+        whole = case.phase()
+        case.taps(whole, model.tap_words(channel, random_taps(rng)))
+        case.block.commit(channel)
+        case.op(SEND_TAPS, whole.number, 0)
+        case.op(WAIT_TAP_EDGE, idle - 1, 20000)
+        case.op(RESET_PULSE, FE, width, offset)
+        case.block.reset_fe()
+        following = case.phase()
+        case.taps(following, model.tap_words(other, random_taps(rng)))
+        case.block.commit(other)
+        case.op(SEND_TAPS, following.number, 0, overlap=True)
+        case.op(CHECK_CUT_SET, channel, other, KEPT)
+    return case, []
+
+
+SET_END_STEPS = 12
+
+
+def reset_set_end(rng):
+    """rst_fe_n a few cycles after a set's last word, or a word with a wrong last flag, was taken."""
+    case = Case("reset_set_end", 400)
+    case.op(SET_READY, 1, 1)
+
+    # whole sets with the pulse 2 or 3 cycles after word 93, and faulty ones 1 to 3 cycles after their last word
+    whole = [(delay, step) for step in range(SET_END_STEPS) for delay in (2, 3)]
+    faulty = [(1 + (step + sweep) % 3, step) for sweep in range(2) for step in range(SET_END_STEPS)]
+    for turn in range(len(whole) + len(faulty)):
+        cut_short = turn % 2 == 1
+        delay, step = faulty[turn // 2] if cut_short else whole[turn // 2]
+        channel = (3 * turn) % model.CHANNELS
+        other = (channel + 13) % model.CHANNELS
+        width = 4000 + (turn * 2311) % 20001
+        offset = 11 + step * (FE_PS - 22) // SET_END_STEPS + turn % 5
+        words = model.tap_words(channel, random_taps(rng))
+        if cut_short:
+            # word 0 has reached staging by then, so the set is never lost whole
+            last = 4 + (turn * 37) % 89
+            words = words[:last + 1 + min(turn // 2 % 3, model.TAP_WORDS - 1 - last)]
+            words[last] |= LAST_FLAG
+        ended = case.phase()
+        case.taps(ended, words)
+        case.op(SEND_TAPS, ended.number, 0)
+        case.op(WAIT_TAP_EDGE, delay - 1, 20000)
+        case.op(RESET_PULSE, FE, width, offset)
+        case.block.reset_fe()
+        following = case.phase()
+        case.taps(following, model.tap_words(other, random_taps(rng)))
+        case.op(SEND_TAPS, following.number, 0, overlap=True)
+        case.op(CHECK_CUT_SET, channel, other, DROPPED if cut_short else KEPT_OR_DROPPED)
+        case.block.commit_all()
+    return case, []
+
+
 def sanity(rng):
     """Decode a long clean echo channel through two fields and report the bit error rate."""
     echoes = {2: 0.11, 9: -0.07, 12: 0.05, 24: -0.04, 31: 0.08, 140: -0.05, 277: 0.04}
@@ -1061,7 +1198,7 @@ def main():
     total_wrong = wrong
     total_compared = compared
     for build in (workload, reset_core, reset_fe, reset_reg, stall, commit_registers, directed, counters, scheduling,
-                  queues, edges):
+                  queues, edges, reset_pulse, reset_set_end):
         case, clean = build(rng)
         case.write()
         wrong, compared = check_bit_errors(case, clean)
