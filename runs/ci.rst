@@ -88,3 +88,11 @@ A fresh clone of 3669077, with an empty home folder, beside the engine's ECO
 run (5 threads) and its own checks, ended with ``11 passed, 0 failed`` in
 19 minutes 55 seconds: the mutant and coverage checks took 1,088 s beside the
 flow steps, and engine-gplace 758 s.
+
+A fresh clone of e9000fc (repaired reset crossings and tap staging, the two
+new reset runs in the bench, ``scan_en`` timed in shift mode), with an empty
+home folder, beside the engine's detailed routing on 15 threads, ended with
+``11 passed, 0 failed`` in 23 minutes 16 seconds. The benches passed 16 of 16
+items at the engine (117 s) and 17 of 17 at the top (104 s); the mutant check
+caught 96.7% of all and 90% of the control mutants (724 s) and coverage was
+100% of 1,232 lines and 474 branches, both beside the flow steps (1,167 s).

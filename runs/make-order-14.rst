@@ -1,0 +1,43 @@
+New layout on the repaired RTL (engine-route-11)
+================================================
+
+RTL f2666b9: the crossings' state synchronizers clear with their own side's
+link reset, and tap staging takes no word in the link reset. Constraints:
+shift mode times ``scan_en`` (f2666b9), the flow times its hold in the
+functional mode, and the engine's views keep its arcs (220c537). The build
+folder of the earlier runs was gone with the machine, so both levels are
+built from RTL in an empty one (a link to a new folder under /var/cache), on
+2026-12-24.
+
+Command: ``make NUM_CORES=15 engine-impl-views``, started at 20:58 while
+the bench's reset runs were written.
+
+Engine to global routing
+------------------------
+
+Synthesis gives 38,290 cells (12,207.5 um2) against 38,032 on the frozen
+RTL; the difference is the clear gates of the 113 synchronizer bits of the
+symbol FIFOs and their stages. Stage times on 15 threads:
+
+.. code-block:: text
+
+   synthesis 2 min 33 s, floorplan 23 s, global placement 3 min 50 s,
+   resizing 48 s, detailed placement 51 s, tree step 7 min 33 s,
+   global route 20 min
+
+The tree step's hold repair found 5,857 endpoints (worst -79.6 ps, the tap
+macros' write-data inputs, as on the frozen RTL) and inserted 5,000 hold
+buffers; 49,978 cells after it. Global routing ended with 0 overflow and
+450,660 um of wire; its repair left 1 endpoint under the 60 ps setup margin
+(worst 44.3 ps, u_adder_tree/partial_rows[118]) and repaired 339 hold
+endpoints with 222 buffers (worst -19.9 ps before, on scan-in pins).
+
+A trial view of the tree step's database at SS, written by
+``flow/common/views.tcl`` into a scratch folder, shows the arcs of
+``scan_en`` that the views now keep: a setup of 1,251 ps and a hold of
+123 ps against ``clk_core``.
+
+The engine's early sign-off on the placed database
+(``signoff run signoff/tdfe_engine.toml --early .../3_3_place_gp.odb``)
+passed lock, placement, constrained, exceptions and sdc in every mode and
+corner, with the new shift-mode constraints.

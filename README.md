@@ -20,14 +20,29 @@ Run records are in [runs/](runs/), with the table of runs in
 [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
-The design is not signed off, and release 1.0 is not declared. At the
-outlines that the limits set at RTL freeze, the engine's sign-off ends OPEN
-with one miss, a setup path 2.48 ps short at SS. The top has no complete
-detailed routing at the new outline yet, so it has no sign-off there. The
-kit update has run at the engine only, up to its routing. Every miss is listed in
-[signoff/pending](signoff/pending).
+The design is not signed off, and release 1.0 is not declared. The RTL now
+repairs the reset crossings and tap staging at a link reset, and shift mode
+times `scan_en` (see Status). Both levels are being laid out again on that
+RTL and those constraints, and no layout of them is finished yet. Every
+figure in the two tables below comes from layouts of the RTL before the
+repair (a3722d5), which the new build replaces: there, the engine's
+sign-off ended OPEN with one setup path 2.48 ps short at SS, the top had no
+complete detailed routing at the new outline, and the kit update had run at
+the engine only, up to its routing. Every miss is listed in
+[signoff/pending](signoff/pending), keyed by mode and corner.
 
 ## State at the new outlines
+
+On the repaired RTL (f2666b9) and constraints, from CI on a fresh clone of
+e9000fc with an empty HOME (runs/ci.rst):
+
+| Target | Specification | Measured on the repaired RTL | Run, commit |
+|---|---|---|---|
+| Testbench on the full RTL against the model | every run passes | 12 of 12 runs pass, the two reset runs among them (bench check 17 of 17 items at the top, 16 of 16 at the engine) | CI, e9000fc |
+| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | CI bench, e9000fc |
+| RTL line and branch coverage | 90% each | 100% and 100% (1,232 lines, 474 branches) | CI coverage, e9000fc |
+| Top mutants caught, all / control | 85% / 70% | 96.7% / 90% | CI mutants, e9000fc |
+| Layout and sign-off of both levels | SIGNOFF PASS | not finished (runs/make-order-14.rst) | - |
 
 The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
 1.8:1 and the top's to 218,300-222,700 um2. The flow builds the engine at
@@ -87,8 +102,23 @@ update, and last the top's ECO sign-off, the own checks of both builds
 (`OWN_VARIANT=frozen` and `kitupdate`) and the hand-off views. It has not
 yet run as a whole.
 
-CI (`.ci/run` on a fresh clone at f214fe1 with an empty HOME, beside the
-top's routing on 15 threads): 11 passed, 0 failed, in about 26 minutes.
+CI (`.ci/run` on a fresh clone at e9000fc with an empty HOME, beside the
+engine's routing on 15 threads): 11 passed, 0 failed, in 23 min 16 s.
+
+Limits of the bench's reset runs (`reset_pulse`, `reset_set_end`, read from
+their bench code and runs): after a core pulse the bench holds `sym_ready`
+and `tap_ready` low for at least 64 `clk_core` cycles after the release, a
+floor derived from the specification, while the design raises them after
+about 154 ns, so a ready between the two would not be caught; after an fe
+pulse it holds them low only through the first `clk_fe` edge after the
+release. After some short `rst_fe_n` pulses `sym_ready` rises for one
+`clk_fe` cycle about 8 ns after the release and takes a symbol, falls while
+the engines restart their channels, and rises again at about 154 ns; the
+specification allows this, and the records come out right. Rounds cut by the
+next pulse are checked for values and order, not completeness; the last
+round is checked in full. A faulty set's early last flag is on word 4 or
+later, since a shorter set may be lost whole in the crossing, which the
+specification leaves uncounted.
 
 A known weakness of the stage keys: the timing ECO's keys hash its scripts
 and input databases but not `flow/flow.mk`, whose recipes set the third
@@ -141,7 +171,26 @@ new grid.
 ## Status
 
 RTL freeze is declared at commit a3722d5. From there on, an RTL change needs a
-reason from a report, a review or a failing test. The last changes before the
+reason from a report, a review or a failing test. One change has been made
+since, at f2666b9, for two faults that the bench's `reset_pulse` and
+`reset_set_end` runs show on the frozen RTL (both fail there and pass on
+f2666b9, e9000fc):
+
+- The crossings' state synchronizers had no reset, so after a reset pulse
+  shorter than a period of the other clock they passed a value from before
+  the other side's reset: an error FIFO sent old records, the tap FIFO passed
+  old words that staging counted as a dropped set, and `sym_ready` rose while
+  the engines still cleared their memories. The pointer synchronizers of the
+  error, tap and symbol FIFOs and the engines' ready synchronizer now clear
+  with their own side's link reset (`tdfe_sync_clear`).
+- Tap staging took a word in the first `clk_core` edge of the link reset, so
+  a set whose last word came then was committed and also counted as dropped,
+  and a faulty word was counted twice. No word is taken in the link reset.
+
+Shift mode now times `scan_en` against the registers of every clock, with
+half of the 10 ns period (f2666b9); the flow times its hold in the
+functional mode, and the engine's views keep its arcs, so that the top's
+shift mode times it through the engines (220c537). The last changes before the
 freeze came from the runs: the head's tap and lane registers were declared
 packed, so that sign-off's rtl check pairs them by name (runs/power-ir.rst),
 the distributor decides each dispatch a cycle ahead (runs/top-dispatch.rst),
