@@ -41,3 +41,29 @@ The engine's early sign-off on the placed database
 (``signoff run signoff/tdfe_engine.toml --early .../3_3_place_gp.odb``)
 passed lock, placement, constrained, exceptions and sdc in every mode and
 corner, with the new shift-mode constraints.
+
+Engine detailed routing and implementation views
+------------------------------------------------
+
+Detailed routing took 2 h 19 min on 15 threads (peak 23.5 GB), beside CI
+for its first 25 minutes. Violations by pass:
+
+.. code-block:: text
+
+   19878, 7377, 6770, 2284, 1647, 1297, 1097, 945, 791, 727, 524, 393, 345,
+   327, 333, 306
+
+The frozen RTL's build (engine-route-10) went 17,202, 4,470, ... 12, 8. All
+306 left lie beside the east tap macro's pins, at x 95 to 105 um and y 20 to
+30 um, where engine-route-10 left its 8: 144 end-of-line keep-outs, 51
+shorts, 41 spacings, 38 end-of-line spacings, 29 cut spacings and 3 cut
+shorts, on M2 to M5. The timing ECO's first round routes every signal net
+again from a new global route. Fill and the final report took 4 min 30 s,
+and the implementation views 3 min. Setup on the routed parasitics at the
+start of the ECO: -119.09 ps at SS (engine-route-10: -47.42 ps); hold
++1.43 ps at FF.
+
+![Engine after detailed routing, before its ECO](pictures/engine-route-11.png)
+
+At 00:02 ``make NUM_CORES=8 engine-views`` (the timing ECO and final views)
+and ``make NUM_CORES=8 top-route`` started side by side.
