@@ -63,7 +63,8 @@ and the implementation views 3 min. Setup on the routed parasitics at the
 start of the ECO: -119.09 ps at SS (engine-route-10: -47.42 ps); hold
 +1.43 ps at FF.
 
-![Engine after detailed routing, before its ECO](pictures/engine-route-11.png)
+.. image:: pictures/engine-route-11.png
+   :alt: Engine after detailed routing, before its ECO: macros outlined, standard cells grey
 
 At 00:02 ``make NUM_CORES=8 engine-views`` (the timing ECO and final views)
 and ``make NUM_CORES=8 top-route`` started side by side.
