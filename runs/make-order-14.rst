@@ -68,3 +68,16 @@ start of the ECO: -119.09 ps at SS (engine-route-10: -47.42 ps); hold
 
 At 00:02 ``make NUM_CORES=8 engine-views`` (the timing ECO and final views)
 and ``make NUM_CORES=8 top-route`` started side by side.
+
+Top to global routing on the implementation views (top-route-10)
+-----------------------------------------------------------------
+
+On 8 threads beside the engine's ECO: global placement 5 min 20 s, tree step
+8 min 35 s, global route 13 min. Global routing ended with 0 overflow and
+483,377 um of wire, setup +43.18 ps and hold +19.93 ps on global routes
+(top-route-9 on the frozen RTL: 485,799 um, +47.74 ps, +19.69 ps). Detailed
+routing started at 00:38, beside the ECO's first routing.
+
+The ECO's first round (engine-eco-14) repaired 30 setup endpoints and 1 hold
+endpoint on the routed parasitics before routing every signal net again;
+its routing had 18,483 violations after the first pass.

@@ -81,3 +81,4 @@ engine-eco-13,tdfe_engine,timing ECO in three make stages on engine-route-10 (ro
 top-route-9,tdfe,RTL to global routing on the engine's implementation views beside the engine's ECO; detailed routing stopped at one landing and then by the memory watch in its third pass (13794 and 2078 violations after the first two),47.74,,19.69,0,,,,a3722d5,e6cb7fa,make-order-13.rst
 engine-kitupdate-2,tdfe_engine,kit update on engine-eco-13: no swap; repair with the scaled rules to +17.05 ps in its own view (-23.16 before); routing stopped in its 7th pass at 24 violations when round 3 of the timing ECO changed,17.05,,17.22,,24,,,a3722d5,12a64d2,kit-update.rst
 engine-route-11,tdfe_engine,RTL to GDS on the repaired RTL in an empty build folder (306 violations left beside the east tap macro),-119.09,,1.43,0,306,,,f2666b9,220c537,make-order-14.rst
+top-route-10,tdfe,RTL to global routing on engine-route-11's implementation views beside the engine's ECO,43.18,,19.93,0,,,,f2666b9,220c537,make-order-14.rst
