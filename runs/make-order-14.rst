@@ -81,3 +81,21 @@ routing started at 00:38, beside the ECO's first routing.
 The ECO's first round (engine-eco-14) repaired 30 setup endpoints and 1 hold
 endpoint on the routed parasitics before routing every signal net again;
 its routing had 18,483 violations after the first pass.
+
+At the landing
+--------------
+
+The ECO's first round (engine-eco-14) ended at 02:30: its routing of every
+signal net on 8 threads, beside the top's routing, went
+
+.. code-block:: text
+
+   18483, 5778, 5137, 1577, 802, 637, 559, 467, 342, 266, 137, 114, 87, 63,
+   61, 46
+
+and after its LVT pass (72 cells) the round's own view gave setup -53.70 ps
+at SS and hold -9.84 ps at FF (the frozen RTL's engine-eco-13: 16 violations,
+-3.99 ps and +16.90 ps). ``eco1.done`` and ``eco_round1.odb`` stand in the
+build folder; the second round had just started. The top's detailed routing
+had 12,664 violations after its first pass (13,794 on the frozen RTL) and
+was in its second. The landing stopped both.

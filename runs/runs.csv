@@ -82,3 +82,4 @@ top-route-9,tdfe,RTL to global routing on the engine's implementation views besi
 engine-kitupdate-2,tdfe_engine,kit update on engine-eco-13: no swap; repair with the scaled rules to +17.05 ps in its own view (-23.16 before); routing stopped in its 7th pass at 24 violations when round 3 of the timing ECO changed,17.05,,17.22,,24,,,a3722d5,12a64d2,kit-update.rst
 engine-route-11,tdfe_engine,RTL to GDS on the repaired RTL in an empty build folder (306 violations left beside the east tap macro),-119.09,,1.43,0,306,,,f2666b9,220c537,make-order-14.rst
 top-route-10,tdfe,RTL to global routing on engine-route-11's implementation views beside the engine's ECO,43.18,,19.93,0,,,,f2666b9,220c537,make-order-14.rst
+engine-eco-14,tdfe_engine,timing ECO round 1 on engine-route-11 (46 router violations after its routing; figures in the round's own view after the LVT pass); stopped at the landing in round 2,-53.70,,-9.84,0,46,,,f2666b9,220c537,make-order-14.rst

@@ -42,7 +42,7 @@ e9000fc with an empty HOME (runs/ci.rst):
 | Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | CI bench, e9000fc |
 | RTL line and branch coverage | 90% each | 100% and 100% (1,232 lines, 474 branches) | CI coverage, e9000fc |
 | Top mutants caught, all / control | 85% / 70% | 96.7% / 90% | CI mutants, e9000fc |
-| Layout and sign-off of both levels | SIGNOFF PASS | not finished (runs/make-order-14.rst) | - |
+| Layout and sign-off of both levels | SIGNOFF PASS | not finished: engine routed with 306 violations (engine-route-11), its ECO's first round at setup -53.70 ps / hold -9.84 ps in its own view with 46 violations (engine-eco-14); top at global routing with 0 overflow, setup +43.18 ps, hold +19.93 ps (top-route-10), its detailed routing stopped in its second pass | runs/make-order-14.rst, 220c537 |
 
 The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
 1.8:1 and the top's to 218,300-222,700 um2. The flow builds the engine at
