@@ -43,8 +43,10 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-# Connect each macro clock pin to the leaf of its old tree whose driver is nearest.
-proc attach_macro_clocks {} {
+# Connect each macro clock pin to the leaf of its old tree whose driver is nearest, or with levels_up 1 to the net
+# that drives that leaf's buffer, so that the macro's own buffer (below) takes the place of the leaf buffer and the
+# macro is clocked about one buffer stage earlier than the registers of that leaf.
+proc attach_macro_clocks {{levels_up 0}} {
   set block [ord::get_db_block]
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name net_name
@@ -63,6 +65,13 @@ proc attach_macro_clocks {} {
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
+      }
+    }
+    for {set level 0} {$level < $levels_up} {incr level} {
+      set driver [$best getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set best [$input getNet] }
       }
     }
     $iterm connect $best
