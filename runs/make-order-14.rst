@@ -99,3 +99,94 @@ at SS and hold -9.84 ps at FF (the frozen RTL's engine-eco-13: 16 violations,
 build folder; the second round had just started. The top's detailed routing
 had 12,664 violations after its first pass (13,794 on the frozen RTL) and
 was in its second. The landing stopped both.
+
+Second session (2026-12-25): the ECO's rounds 2 and 3, the top's routing
+------------------------------------------------------------------------
+
+The build folder survived. At 02:48 ``make NUM_CORES=8 engine-views``
+(rounds 2 and 3 of the timing ECO from the saved round 1, then the final
+views) and ``make NUM_CORES=7 top-route`` (the top's detailed routing
+again) started side by side.
+
+Round 2 (engine-eco-14). Its repair on round 1's extracted parasitics
+started from setup -53.70 ps at SS and hold -9.84 ps at FF, and ended at
++4.77 ps and +15.39 ps in its own view (21 slew buffers, 28 halfway
+buffers, 18 hold buffers; 77 cells new, resized or moved, the wires of 71
+nets destroyed). Its routing stopped once on two pins without access point
+(g_unit[21].u_tap_unit/_078_/A and
+u_context_memory/decoder_context[126]/SI), and ran again with the wires of
+8 more nets destroyed. Violations by pass of that second run:
+
+.. code-block:: text
+
+   3394, 1161, 1027, 509, 431, 390, 386, 352, 341, 341, 265, 250, 185, 184,
+   163, 159
+
+Round 3 started on round 2's routing at setup -30.55 ps and hold +8.33 ps
+(the routing took 35 ps of setup back), repaired to +10.30 ps and
++16.64 ps in its view, removed 18 supply via stacks beside the violations,
+all on M3 and M4 at x 93 to 99 um, and gave four adder-tree registers a
+clock buffer of their own (worst u_adder_tree/partial_rows[119] at
+7.41 ps). Its routing of the changed nets and of the nets with a violation
+went 2992, 1306, 1077, 768, 678, 617, 585, 545 in its first passes.
+
+Cause of the violations beside the east tap macro
+-------------------------------------------------
+
+Read from engine-route-11's databases with OpenROAD scripts, one thread:
+
+* Cell area in 4 um bins over the tap column, without fill, decap and tap
+  cells: after placement the column stands at 56-77% everywhere; after the
+  tree step the band x 60-108 um, y 16-36 um, in front of the east tap
+  macro's pins, is at 83-103%.
+* Cells named ``hold*`` after the tree step: 12,235 in the engine
+  (893 um2); 3,429 in that band (250 um2 in 960 um2). Their chains end on
+  the tap macros' write-data inputs (780 directly and 1,016 through one
+  gate) and on the landing registers' scan-in pins (about four a pin).
+* Hold at FF on the tree step's database: the tap and context macros were
+  clocked about 30 ps after the registers that write them (SRAM clock pin at
+  178 ps, launching registers at 145 to 150 ps); the macros ask 50 ps of
+  hold and the flow 30 ps of margin. The tree step's hold repair started at
+  -79.6 ps, 38,259 ps total, on 5,857 endpoints.
+* Setup at SS on the routed parasitics: into the east tap macro -12.25 ps
+  and into the south context macro -30.68 ps, out of the macros about
+  +700 ps.
+
+Three trials of the tree step on engine-route-11's placement, each in a
+flow variant of its own with copies of the hook scripts (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold repair start (worst / total)
+     - Cells named hold*
+     - Band x 60-108, y 16-36 um
+   * - none (engine-route-11)
+     - -79.6 ps / -38,259 ps
+     - 12,235 (893 um2)
+     - 83-103%, 7,628 cells
+   * - soft placement blockage 5 um deep in front of each tap macro's pins
+     - -74.4 ps / -34,581 ps
+     - not counted (area +6.5%)
+     - 6,729 cells; the strip's bins at 1-83%, the rest of the band y 20-32 um at 66-104%, most over 90%
+   * - macro clock pins one level up the old tree
+     - -60.7 ps / -27,593 ps
+     - 11,299 (824 um2)
+     - 80-103%, 7,304 cells
+   * - the same, and hold repair may use HB2xp67 to HB4xp67
+     - -60.7 ps / -27,593 ps
+     - 5,494 (561 um2), 5,489 of them delay cells
+     - 56-102%, 5,006 cells
+
+Global routing of the last trial: 373,234 um of wire against 450,660 um,
+34 slew and 53 hold endpoints to repair against 216 and 339, and after the
+repair every endpoint over the 60 ps setup margin (worst 60.11 ps against
+44.33 ps). The change went into ``flow/common/macro_clocks.tcl`` and
+``flow/tdfe_engine/clock_post.tcl`` (4cb75d2), the top's call unchanged,
+and ``make NUM_CORES=5 engine-grt`` ran the engine's tree step and global
+routing again in the build folder: the same figures as the trial, to the
+digit. One row of 4 um bins, y 28 to 32 um at x 80 to 108 um, is still at
+93-102%: 154 landing registers (56.1 um2 of its 112 um2) and 212 hold
+cells (21.6 um2). Whether the router clears it is not known until the
+engine's detailed routing runs again.
