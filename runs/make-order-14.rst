@@ -190,3 +190,82 @@ digit. One row of 4 um bins, y 28 to 32 um at x 80 to 108 um, is still at
 93-102%: 154 landing registers (56.1 um2 of its 112 um2) and 212 hold
 cells (21.6 um2). Whether the router clears it is not known until the
 engine's detailed routing runs again.
+
+Round 3's routing ended after its 16 passes at 113 violations (the last
+passes 439, 410, 366, 291, 249, 181, 114, 113), all beside the east tap
+macro. The final report, GDS and final views followed; ``eco.done`` and
+``views.done`` stand in the build folder.
+
+Top detailed routing and finish (top-route-10)
+----------------------------------------------
+
+The top's detailed routing on engine-route-11's implementation views ended
+at 07:00 with **0 violations**, the first complete routing of the top at the
+new outline: 3 h 57 min on 7 threads (peak 16.2 GB), beside the ECO.
+Violations by pass:
+
+.. code-block:: text
+
+   12664, 1706, 1283, 49, 12, 12, 0
+
+``make top-finish`` was not run, because the engine's tree-step change
+(4cb75d2) changes the engine's stage keys, and make would have built the
+engine again first. The finish ran by hand with the recipe's own ORFS
+targets (``do-finish``, then ``do-gds`` once the ECO's GDS existed), with
+the same ORFS command line as make's; ``finish.done`` was not written.
+
+.. image:: pictures/top-route-10.png
+   :alt: Top after detailed routing (top-route-10): four engines along the south edge, the top's cells north of them
+
+Partial sign-offs on the repaired RTL
+-------------------------------------
+
+``signoff run signoff/tdfe_engine.toml --only
+crossings,structure,equiv,slack,constrained,exceptions,sdc,clocks,electrical,routing,corners,parasitics
+--out build/signoff/engine-trial -j 8`` on engine-eco-14, and the same on
+``signoff/tdfe.toml`` into build/signoff/top-trial on top-route-10 with the
+engine's final views. These are not sign-offs: bench, coverage, mutants,
+gatesim, power, drop, DRC, LVS, levels and the rest were left out.
+
+Engine (SIGNOFF FAIL; 9 groups passed):
+
+.. code-block:: text
+
+   PASS  structure, equiv, crossings (5 of 5), parasitics, corners,
+         constrained, exceptions, clocks (16 of 16), sdc
+   OPEN  slack        setup/func/SS -2.32 ps, 1 of 11,253 endpoints,
+                      u_history/window_active[27] to u_adder_tree/partial_rows[144]
+                      hold +16.76 ps at FF; shift mode setup +2.895 ns at SS
+   FAIL  electrical   slew/func/SS and shift/SS: 1 pin, 0.3538 ns,
+                      u_context_memory/net18736_slew_buffer18811/A
+   FAIL  routing      111 violations at x 91-99 um, y 23-29 um
+
+Top:
+
+.. code-block:: text
+
+   PASS  equiv, structure, crossings (10 of 10), parasitics, corners, sdc,
+         exceptions, constrained, routing (0 violations, 1,512 s)
+         functional setup +46.86 ps at SS, +153.2 ps at TT, +210.5 ps at FF
+   FAIL  slack        hold/func/SS -12.14 ps on 15 endpoints,
+                      u_tap_staging/u_fifo/input_data[15] to g_entry[0].entry[15]
+                      (the entry bank's gated branch 146 ps later at SS);
+                      hold/func/FF -10.83 ps on 13, u_distributor/engine_valid[1]
+                      to u_engine1/sym_valid; hold/func/TT -1.36 ps on 1;
+                      setup/shift/SS -1955.5 ps on 213 endpoints and
+                      setup/shift/TT -83.5 ps on 1, scan_en to u_engine3/scan_en
+   FAIL  electrical   slew/func/SS and shift/SS: 22 pins, worst 0.3647 ns,
+                      u_distributor/_1229_/Y; the pending rows for TT and FF
+                      have nothing under them
+   FAIL  clocks       slew at TT: 103.02 ps on 2 of 4,913 pins,
+                      u_register_port/access_write/CLK
+
+The top's shift-mode miss: from the port to engine 3, ``scan_en`` passes 29
+hold buffers (the functional mode times its hold against the engines'
+123 ps hold arc) and then 73 repair buffers in series (``load_slew*`` and
+``wire*``, BUFx16f each driving 12 to 24 loads), 4.79 ns at SS, on top of
+the 5 ns input delay, 0.62 ns of clock latency and the engine's 1.55 ns
+setup arc. The flow holds ``scan_en`` out of buffering until placement
+(``flow/common/place_pre.tcl``), and the repair after placement buffers it
+for slew as a chain. The crossings check accepts the link-reset clear that
+the top's synchroniser entry names (``gated_by``).

@@ -81,5 +81,6 @@ engine-eco-13,tdfe_engine,timing ECO in three make stages on engine-route-10 (ro
 top-route-9,tdfe,RTL to global routing on the engine's implementation views beside the engine's ECO; detailed routing stopped at one landing and then by the memory watch in its third pass (13794 and 2078 violations after the first two),47.74,,19.69,0,,,,a3722d5,e6cb7fa,make-order-13.rst
 engine-kitupdate-2,tdfe_engine,kit update on engine-eco-13: no swap; repair with the scaled rules to +17.05 ps in its own view (-23.16 before); routing stopped in its 7th pass at 24 violations when round 3 of the timing ECO changed,17.05,,17.22,,24,,,a3722d5,12a64d2,kit-update.rst
 engine-route-11,tdfe_engine,RTL to GDS on the repaired RTL in an empty build folder (306 violations left beside the east tap macro),-119.09,,1.43,0,306,,,f2666b9,220c537,make-order-14.rst
-top-route-10,tdfe,RTL to global routing on engine-route-11's implementation views beside the engine's ECO,43.18,,19.93,0,,,,f2666b9,220c537,make-order-14.rst
-engine-eco-14,tdfe_engine,timing ECO round 1 on engine-route-11 (46 router violations after its routing; figures in the round's own view after the LVT pass); stopped at the landing in round 2,-53.70,,-9.84,0,46,,,f2666b9,220c537,make-order-14.rst
+top-route-10,tdfe,RTL to GDS on engine-route-11's implementation views and engine-eco-14's final views and GDS; detailed routing 0 violations after 7 passes (3 h 57 min on 7 threads); finish run by hand with the recipe's ORFS targets; hold figure from a partial sign-off (worst -12.14 ps at SS; shift-mode setup -1955.5 ps on scan_en; wns is the functional mode's at SS),46.86,,-12.14,0,0,,,f2666b9,220c537,make-order-14.rst
+engine-eco-14,tdfe_engine,timing ECO rounds 1-3 on engine-route-11 (113 router violations after round 3 beside the east tap macro; figures from a partial sign-off: crossings; structure; equiv; timing; routing),-2.32,,16.76,0,111,,,f2666b9,220c537,make-order-14.rst
+engine-grt-12,tdfe_engine,tree step and global routing again on engine-route-11's placement with the SRAM clocks one level up and HB2-HB4 delay cells for hold (5494 hold cells against 12235; 373234 um of wire against 450660),60.11,,,0,,,,f2666b9,4cb75d2,make-order-14.rst

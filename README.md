@@ -22,19 +22,28 @@ Run records are in [runs/](runs/), with the table of runs in
 
 The design is not signed off, and release 1.0 is not declared. The RTL now
 repairs the reset crossings and tap staging at a link reset, and shift mode
-times `scan_en` (see Status). Both levels are being laid out again on that
-RTL and those constraints, and no layout of them is finished yet. Every
-figure in the two tables below comes from layouts of the RTL before the
-repair (a3722d5), which the new build replaces: there, the engine's
-sign-off ended OPEN with one setup path 2.48 ps short at SS, the top had no
-complete detailed routing at the new outline, and the kit update had run at
-the engine only, up to its routing. Every miss is listed in
-[signoff/pending](signoff/pending), keyed by mode and corner.
+times `scan_en` (see Status). Both levels have been laid out once on that
+RTL and those constraints (runs/make-order-14.rst): the top routes with no
+violation, but the engine's timing ECO left 113 router violations beside
+the east tap macro, and a partial sign-off at both levels found the top's
+`scan_en` 1.96 ns late in shift mode. The engine's tree step has been
+changed for the first cause and is being built again (4cb75d2); the second
+needs a buffer tree for `scan_en` at the top. Every figure in the second
+table below comes from layouts of the RTL before the repair (a3722d5): there,
+the engine's sign-off ended OPEN with one setup path 2.48 ps short at SS,
+the top had no complete detailed routing at the new outline, and the kit
+update had run at the engine only, up to its routing. Every miss of those
+runs is listed in [signoff/pending](signoff/pending), keyed by mode and
+corner.
 
 ## State at the new outlines
 
-On the repaired RTL (f2666b9) and constraints, from CI on a fresh clone of
-e9000fc with an empty HOME (runs/ci.rst):
+On the repaired RTL (f2666b9) and constraints: the first four rows from CI
+on a fresh clone of e9000fc with an empty HOME (runs/ci.rst), the rest from
+the layout of runs/make-order-14.rst and two partial sign-off runs on it
+(`signoff run ... --only crossings,structure,equiv,slack,constrained,exceptions,sdc,clocks,electrical,routing,corners,parasitics`),
+which leave out the bench, mutant, gate-level, power, drop, deck and level
+checks:
 
 | Target | Specification | Measured on the repaired RTL | Run, commit |
 |---|---|---|---|
@@ -42,7 +51,13 @@ e9000fc with an empty HOME (runs/ci.rst):
 | Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | CI bench, e9000fc |
 | RTL line and branch coverage | 90% each | 100% and 100% (1,232 lines, 474 branches) | CI coverage, e9000fc |
 | Top mutants caught, all / control | 85% / 70% | 96.7% / 90% | CI mutants, e9000fc |
-| Layout and sign-off of both levels | SIGNOFF PASS | not finished: engine routed with 306 violations (engine-route-11), its ECO's first round at setup -53.70 ps / hold -9.84 ps in its own view with 46 violations (engine-eco-14); top at global routing with 0 overflow, setup +43.18 ps, hold +19.93 ps (top-route-10), its detailed routing stopped in its second pass | runs/make-order-14.rst, 220c537 |
+| Layout of both levels | no router violation | top: 0 violations after 7 passes (top-route-10, 3 h 57 min on 7 threads); engine: 113 left by the timing ECO's third round beside the east tap macro (engine-eco-14), 111 in the partial sign-off's routing check, all at x 91-99 um, y 23-29 um | runs/make-order-14.rst, 4cb75d2 |
+| Sign-off of both levels | SIGNOFF PASS | not run in full; partial runs (SIGNOFF PARTIAL) below | - |
+| Crossings, final netlist | pass | pass at both levels (engine 5 of 5, top 10 of 10 items, the link-reset clear accepted) | partial sign-offs on engine-eco-14 and top-route-10 |
+| scan_en in shift mode, setup at SS | met | engine met; top -1.9555 ns on 213 endpoints, `scan_en` to the engines' `scan_en` (from the port to engine 3 the net passes 29 hold buffers and then 73 repair buffers in series, 4.79 ns at SS) | partial sign-off on top-route-10 |
+| Engine setup at SS / hold at FF | met | -2.32 ps on 1 of 11,253 endpoints (u_history/window_active[27] to u_adder_tree/partial_rows[144]) / +16.8 ps; shift mode +2.895 ns / +16.8 ps | partial sign-off on engine-eco-14 |
+| Top setup, func mode, SS / TT / FF | met | +46.86 / +153.2 / +210.5 ps; routing check 0 violations | partial sign-off on top-route-10 |
+| Top hold, func mode | met | -12.1 ps at SS on 15 endpoints (tap FIFO entries, gated branch clocked 146 ps later), -10.8 ps at FF on 13, -1.4 ps at TT on 1 | partial sign-off on top-route-10 |
 
 The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
 1.8:1 and the top's to 218,300-222,700 um2. The flow builds the engine at
