@@ -59,6 +59,18 @@ checks:
 | Top setup, func mode, SS / TT / FF | met | +46.86 / +153.2 / +210.5 ps; routing check 0 violations | partial sign-off on top-route-10 |
 | Top hold, func mode | met | -12.1 ps at SS on 15 endpoints (tap FIFO entries, gated branch clocked 146 ps later), -10.8 ps at FF on 13, -1.4 ps at TT on 1 | partial sign-off on top-route-10 |
 
+The engine's violations beside the east tap macro came from its tree step:
+the hold repair for the SRAMs' 50 ps write-data hold and the landing
+registers' scan-in pins put 3,429 of its 12,235 hold cells into a 48 x 20 um
+band in front of that macro's pins and packed it to 83-103% cell area. The
+tree step now hangs the SRAM clocks one level up the tree and lets the hold
+repair use the HB2xp67-HB4xp67 delay cells (4cb75d2). Rerun on the same
+placement (engine-grt-12), it leaves 5,494 hold cells, and global routing
+needs 17% less wire, with every endpoint over the 60 ps setup margin. Its
+detailed routing, the ECO and the top's build on it have not run yet. The
+top's `scan_en` miss in shift mode needs a buffer tree on that net in place
+of the repair's chain. That is not yet written.
+
 The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
 1.8:1 and the top's to 218,300-222,700 um2. The flow builds the engine at
 222.102 x 123.39 um (27,405 um2) and the top at 920.646 x 239.49 um
