@@ -96,3 +96,9 @@ home folder, beside the engine's detailed routing on 15 threads, ended with
 items at the engine (117 s) and 17 of 17 at the top (104 s); the mutant check
 caught 96.7% of all and 90% of the control mutants (724 s) and coverage was
 100% of 1,232 lines and 474 branches, both beside the flow steps (1,167 s).
+
+A fresh clone of d4cc262 (the engine's tree-step change, records), with an
+empty home folder and the machine otherwise idle, ended with ``11 passed, 0
+failed`` in 11 minutes 44 seconds; the top's mutant and coverage checks took
+629 s side by side. CI builds the engine only to global placement, so the
+tree-step change is not exercised by it.

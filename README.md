@@ -129,8 +129,8 @@ update, and last the top's ECO sign-off, the own checks of both builds
 (`OWN_VARIANT=frozen` and `kitupdate`) and the hand-off views. It has not
 yet run as a whole.
 
-CI (`.ci/run` on a fresh clone at e9000fc with an empty HOME, beside the
-engine's routing on 15 threads): 11 passed, 0 failed, in 23 min 16 s.
+CI (`.ci/run` on a fresh clone at d4cc262 with an empty HOME, the machine
+otherwise idle): 11 passed, 0 failed, in 11 min 44 s (runs/ci.rst).
 
 Limits of the bench's reset runs (`reset_pulse`, `reset_set_end`, read from
 their bench code and runs): after a core pulse the bench holds `sym_ready`
