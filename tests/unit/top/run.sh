@@ -28,7 +28,7 @@ bench() {
 }
 
 bench top_distributor_tb rtl/common/tdfe_clock_gate.sv rtl/top/top_distributor.sv tests/unit/top/top_distributor_tb.sv
-bench top_tap_staging_tb rtl/common/tdfe_sync.sv rtl/common/tdfe_clock_gate.sv rtl/common/tdfe_sram_256x64.sv \
+bench top_tap_staging_tb rtl/common/tdfe_sync.sv rtl/common/tdfe_sync_clear.sv rtl/common/tdfe_clock_gate.sv rtl/common/tdfe_sram_256x64.sv \
   rtl/macros/fakeram_256x64.sv \
   rtl/top/top_tap_fifo.sv rtl/top/top_tap_staging.sv tests/unit/top/top_tap_staging_tb.sv
 bench top_register_port_tb rtl/common/tdfe_sync.sv rtl/common/tdfe_clock_gate.sv rtl/top/top_channel_counters.sv \
