@@ -45,7 +45,8 @@ export IO_CONSTRAINTS = $(TOP)/pins.tcl
 export TDFE_SCAN_CHAINS = {clk_core u_engine0:0 u_engine1:0} {clk_core u_engine2:0 u_engine3:0} \
   {clk_fe u_engine0:1 u_engine1:1 u_engine2:1 u_engine3:1} {clk_reg}
 
-# placement
+# placement, with a clustered buffer tree on scan_en after global placement
+export POST_GLOBAL_PLACE_TCL = $(TOP)/place_post.tcl
 export PLACE_DENSITY = 0.60
 # The engines' abstracts block M1 to M6, so the placer's congestion estimate finds every tile above them
 # overflowed (48% of the tiles) and inflates the top's cells without end. The top places for timing alone.
