@@ -13,10 +13,11 @@ source $::env(TDFE_ROOT)/flow/common/place_post.tcl
 # beside it. The resizer then sizes the buffers and adds repeaters on the long nets; hold repair after the
 # clock tree adds delay where the func mode hold at the engines needs it.
 
-set scan_tree_block [ord::get_db_block]
-set scan_tree_dbu [$scan_tree_block getDbUnitsPerMicron]
-set scan_tree_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-if {$scan_tree_buffer eq "NULL"} { error "scan_tree: no master BUFx4f_ASAP7_75t_R" }
+# globals, since ORFS sources this file inside a procedure
+set ::scan_tree_block [ord::get_db_block]
+set scan_tree_dbu [$::scan_tree_block getDbUnitsPerMicron]
+set ::scan_tree_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+if {$::scan_tree_buffer eq "NULL"} { error "scan_tree: no master BUFx4f_ASAP7_75t_R" }
 
 # Location of an input iterm in dbu: the centre of its pin shapes, or of its instance.
 proc scan_tree_xy {iterm} {
@@ -47,7 +48,8 @@ proc scan_tree_split {items fanout span} {
 
 # Put a buffer between net and the iterms of cluster, at x y; return {input-iterm x y} of the buffer.
 proc scan_tree_buffer {net cluster name x y} {
-  upvar #0 scan_tree_block block scan_tree_buffer master
+  set block $::scan_tree_block
+  set master $::scan_tree_buffer
   set inst [odb::dbInst_create $block $master $name]
   set out_net [odb::dbNet_create $block ${name}_net]
   foreach item $cluster {
@@ -77,26 +79,26 @@ proc scan_tree_site {cluster} {
   return [lrange $best 1 2]
 }
 
-set scan_tree_net [$scan_tree_block findNet scan_en]
+set scan_tree_net [$::scan_tree_block findNet scan_en]
 if {$scan_tree_net eq "NULL"} { error "scan_tree: no net scan_en" }
 if {[llength [$scan_tree_net getBTerms]] != 1} { error "scan_tree: scan_en is not a port net" }
-set scan_tree_row_height [[lindex [$scan_tree_block getRows] 0] getSite]
+set scan_tree_row_height [[lindex [$::scan_tree_block getRows] 0] getSite]
 set scan_tree_row_height [$scan_tree_row_height getHeight]
 
 set scan_tree_cells {}
 set scan_tree_leaves {}
 set scan_tree_count 0
-foreach iterm [$scan_tree_net getITerms] {
-  if {![$iterm isInputSignal]} { error "scan_tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives scan_en" }
-  lassign [scan_tree_xy $iterm] x y
-  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+foreach scan_tree_iterm [$scan_tree_net getITerms] {
+  if {![$scan_tree_iterm isInputSignal]} { error "scan_tree: [[$scan_tree_iterm getInst] getName]/[[$scan_tree_iterm getMTerm] getName] drives scan_en" }
+  lassign [scan_tree_xy $scan_tree_iterm] scan_tree_x scan_tree_y
+  if {[[[$scan_tree_iterm getInst] getMaster] getType] eq "BLOCK"} {
     # an engine pin on its north edge: a leaf buffer of its own, one row north of the pin
-    set site [list $x [expr {[[[$iterm getInst] getBBox] yMax] + $scan_tree_row_height}]]
-    lappend scan_tree_leaves [scan_tree_buffer $scan_tree_net [list [list $iterm $x $y]] \
-      scan_en_tree_engine_$scan_tree_count {*}$site]
+    set scan_tree_at [list $scan_tree_x [expr {[[[$scan_tree_iterm getInst] getBBox] yMax] + $scan_tree_row_height}]]
+    lappend scan_tree_leaves [scan_tree_buffer $scan_tree_net [list [list $scan_tree_iterm $scan_tree_x $scan_tree_y]] \
+      scan_en_tree_engine_$scan_tree_count {*}$scan_tree_at]
     incr scan_tree_count
   } else {
-    lappend scan_tree_cells [list $iterm $x $y]
+    lappend scan_tree_cells [list $scan_tree_iterm $scan_tree_x $scan_tree_y]
   }
 }
 set scan_tree_sinks [expr {[llength $scan_tree_cells] + $scan_tree_count}]
@@ -106,34 +108,34 @@ if {$scan_tree_sinks < 2} { error "scan_tree: scan_en has $scan_tree_sinks sinks
 set scan_tree_fanout 24
 set scan_tree_span [expr {40 * $scan_tree_dbu}]
 set scan_tree_root_fanout 4
-set level 1
-set nodes $scan_tree_leaves
-set index 0
-foreach cluster [scan_tree_split $scan_tree_cells $scan_tree_fanout $scan_tree_span] {
-  lappend nodes [scan_tree_buffer $scan_tree_net $cluster scan_en_tree_1_$index {*}[scan_tree_site $cluster]]
-  incr index
+set scan_tree_level 1
+set scan_tree_nodes $scan_tree_leaves
+set scan_tree_index 0
+foreach scan_tree_cluster [scan_tree_split $scan_tree_cells $scan_tree_fanout $scan_tree_span] {
+  lappend scan_tree_nodes [scan_tree_buffer $scan_tree_net $scan_tree_cluster scan_en_tree_1_$scan_tree_index {*}[scan_tree_site $scan_tree_cluster]]
+  incr scan_tree_index
 }
-puts "scan_tree: level 1, [llength $nodes] buffers for $scan_tree_sinks sinks"
-while {[llength $nodes] > $scan_tree_root_fanout} {
-  incr level
-  if {$level > 8} { error "scan_tree: more than 8 levels" }
-  set next {}
-  set index 0
-  foreach cluster [scan_tree_split $nodes 8 [expr {(80 << ($level - 1)) * $scan_tree_dbu}]] {
-    if {[llength $cluster] == 1} {
-      lappend next [lindex $cluster 0]
+puts "scan_tree: level 1, [llength $scan_tree_nodes] buffers for $scan_tree_sinks sinks"
+while {[llength $scan_tree_nodes] > $scan_tree_root_fanout} {
+  incr scan_tree_level
+  if {$scan_tree_level > 8} { error "scan_tree: more than 8 levels" }
+  set scan_tree_next {}
+  set scan_tree_index 0
+  foreach scan_tree_cluster [scan_tree_split $scan_tree_nodes 8 [expr {(80 << ($scan_tree_level - 1)) * $scan_tree_dbu}]] {
+    if {[llength $scan_tree_cluster] == 1} {
+      lappend scan_tree_next [lindex $scan_tree_cluster 0]
       continue
     }
-    lappend next [scan_tree_buffer $scan_tree_net $cluster scan_en_tree_${level}_$index {*}[scan_tree_site $cluster]]
-    incr index
+    lappend scan_tree_next [scan_tree_buffer $scan_tree_net $scan_tree_cluster scan_en_tree_${scan_tree_level}_$scan_tree_index {*}[scan_tree_site $scan_tree_cluster]]
+    incr scan_tree_index
   }
-  if {[llength $next] >= [llength $nodes]} { error "scan_tree: level $level does not reduce [llength $nodes] nodes" }
-  set nodes $next
-  puts "scan_tree: level $level, [llength $nodes] nodes"
+  if {[llength $scan_tree_next] >= [llength $scan_tree_nodes]} { error "scan_tree: level $scan_tree_level does not reduce [llength $scan_tree_nodes] nodes" }
+  set scan_tree_nodes $scan_tree_next
+  puts "scan_tree: level $scan_tree_level, [llength $scan_tree_nodes] nodes"
 }
 
 # every sink is now driven by a tree buffer, and the port drives only the tree's top
-if {[llength [$scan_tree_net getITerms]] != [llength $nodes]} {
-  error "scan_tree: port net has [llength [$scan_tree_net getITerms]] loads, expected [llength $nodes]"
+if {[llength [$scan_tree_net getITerms]] != [llength $scan_tree_nodes]} {
+  error "scan_tree: port net has [llength [$scan_tree_net getITerms]] loads, expected [llength $scan_tree_nodes]"
 }
-puts "scan_tree: $level levels, [llength $nodes] loads on the port net"
+puts "scan_tree: $scan_tree_level levels, [llength $scan_tree_nodes] loads on the port net"
