@@ -71,10 +71,33 @@ $(WORK)/$(1)/$(2).key: FORCE $(if $(3),$(WORK)/$(1)/$(3).done) $(6)
 	@ORFS_MAKE='$(call orfs,$(1),$(4))' flow/key.py $$@ $($(2)_stages) $(5) $(if $(3),$(call results,$(1))/$($(3)_result))
 
 $(WORK)/$(1)/$(2).done: $(WORK)/$(1)/$(2).key
-	$(call orfs,$(1),$(4)) $($(2)_targets)
+	$(call stage_command,$(1),$(2),$(4))
 	test -s $(call results,$(1))/$($(2)_result)
 	touch $$@
 endef
+
+# stage_command LEVEL STAGE RTL: the level's own recipe for the stage, LEVEL_STAGE_recipe, called with the RTL, or
+# else the stage's ORFS targets
+stage_command = $(if $(value $(1)_$(2)_recipe),$(call $(1)_$(2)_recipe,$(3)),$(call orfs,$(1),$(3)) $($(2)_targets))
+
+# The top's finish repairs the routed database once more before its final report, with the engine's final views:
+# top-route-10's partial sign-off on routed parasitics found hold 12.1 ps short at SS on 15 tap FIFO entries,
+# whose gated branch is clocked 146 ps after the launching registers, 10.8 ps short at FF on 13 inputs of the
+# engines, whose final views differ from the implementation views that the top was built on, 22 pins over the
+# data slew limit at SS and 2 register clock pins at 103 ps at TT. After the fill step, the routing is extracted
+# in a session of its own (flow/common/eco_extract.tcl), repaired on those parasitics by the engine's later ECO
+# rounds' script (flow/common/eco_fix.tcl: clock pins over 75 ps at SS get a buffer of their own, then slew,
+# setup to 0 ps and hold to 15 ps), and only the nets that it changes are routed again (flow/eco_route.sh).
+top_final_orfs = $(call orfs,tdfe,$(1)) ENGINE_VIEWS=$(ENGINE_FINAL_VIEWS)
+tdfe_finish_recipe = $(call top_final_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+  $(call top_final_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract && \
+  rm -f $(call results,tdfe)/eco_fix_access.txt && \
+  $(call top_final_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix \
+    TDFE_ECO_CLOCK_SLEW=75 && \
+  flow/eco_route.sh $(call results,tdfe) eco_fix_route $(call top_final_orfs,$(1)) && \
+  $(call top_final_orfs,$(1)) do-6_report do-gds
+tdfe_finish_files = flow/common/eco_extract.tcl flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh \
+  $(foreach corner,slow typical fast,$(ENGINE_FINAL_VIEWS)/tdfe_engine_$(corner).lib) $(ENGINE_FINAL_VIEWS)/tdfe_engine.lef
 
 # level LEVEL SHORT RTL VIEWS-BELOW
 define level
@@ -86,7 +109,7 @@ $(call stage,$(1),place,gplace,$(3),)
 $(call stage,$(1),cts,place,$(3),flow/common/macro_clocks.tcl flow/common/clock_sinks.tcl flow/$(1)/func.sdc $(wildcard flow/$(1)/engine_clocks.tcl))
 $(call stage,$(1),grt,cts,$(3),$(wildcard flow/$(1)/engine_clocks.tcl))
 $(call stage,$(1),route,grt,$(3),)
-$(call stage,$(1),finish,route,$(3),)
+$(call stage,$(1),finish,route,$(3),$($(1)_finish_files))
 
 .PHONY: $(2)-netlist $(2)-synth $(2)-floorplan $(2)-gplace $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-finish
 $(2)-netlist: $(WORK)/$(1)/netlist.done

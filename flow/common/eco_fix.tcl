@@ -130,7 +130,9 @@ detailed_placement
 # Margins: setup to 0 ps and hold to 15 ps by default, so that the round touches few cells.
 set setup_margin [expr {[info exists ::env(TDFE_ECO_SETUP_MARGIN)] ? $::env(TDFE_ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(TDFE_ECO_HOLD_MARGIN)] ? $::env(TDFE_ECO_HOLD_MARGIN) : 15}]
-buffer_slow_clock_pins 60 5 BUFx4_ASAP7_75t_L
+# Clock pins over TDFE_ECO_CLOCK_SLEW ps at SS (60 by default, the TT limit) get a buffer of their own.
+buffer_slow_clock_pins [expr {[info exists ::env(TDFE_ECO_CLOCK_SLEW)] ? $::env(TDFE_ECO_CLOCK_SLEW) : 60}] 5 \
+  BUFx4_ASAP7_75t_L
 repair_design_helper
 buffer_slow_nets 288 BUFx4_ASAP7_75t_L
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
