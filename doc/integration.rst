@@ -95,7 +95,10 @@ all four engines) and chain 3 (clk_reg, the register port's 54 flops). The
 ASAP7 scan flop has only an inverted output, so chains invert where the
 chain list says so. Shift with ``scan_en`` high at the shift period of the
 shift mode's SDC; ``scripts/scan/shift_sim.py`` flushes every chain through
-the routed netlist.
+the routed netlist. Shift mode gives ``scan_en`` half of the 10 ns period
+from its port. Inside the top it reaches the engines' ``scan_en`` pins and
+the top's scan flops and clock gates through a clustered buffer tree that
+the flow builds after global placement (``flow/tdfe/place_post.tcl``).
 
 Views
 -----

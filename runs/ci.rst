@@ -102,3 +102,13 @@ empty home folder and the machine otherwise idle, ended with ``11 passed, 0
 failed`` in 11 minutes 44 seconds; the top's mutant and coverage checks took
 629 s side by side. CI builds the engine only to global placement, so the
 tree-step change is not exercised by it.
+
+A fresh clone of c30f6eb (``tdfe_sync_clear`` in a file of its own, the
+top's ``scan_en`` tree and finish repair), with an empty home folder, at
+nice 10 beside the engine's timing ECO (5 threads) and the top's detailed
+routing (10 threads), ended with ``11 passed, 0 failed`` in 37 minutes 56
+seconds. The benches passed 16 of 16 items at the engine (109 s) and 17 of
+17 at the top (116 s); engine-gplace took 1,551 s, and the mutant and
+coverage checks 2,022 s beside the flow steps. CI builds the engine only to
+global placement and the top only to its netlist, so neither flow change is
+exercised by it.
