@@ -84,19 +84,21 @@ stage_command = $(if $(value $(1)_$(2)_recipe),$(call $(1)_$(2)_recipe,$(3)),$(c
 # top-route-10's partial sign-off on routed parasitics found hold 12.1 ps short at SS on 15 tap FIFO entries,
 # whose gated branch is clocked 146 ps after the launching registers, 10.8 ps short at FF on 13 inputs of the
 # engines, whose final views differ from the implementation views that the top was built on, 22 pins over the
-# data slew limit at SS and 2 register clock pins at 103 ps at TT. After the fill step, the routing is extracted
-# in a session of its own (flow/common/eco_extract.tcl), repaired on those parasitics by the engine's later ECO
-# rounds' script (flow/common/eco_fix.tcl: clock pins over 75 ps at SS get a buffer of their own, then slew,
-# setup to 0 ps and hold to 15 ps), and only the nets that it changes are routed again (flow/eco_route.sh).
+# data slew limit at SS and 2 register clock pins at 103 ps at TT. After the fill step and the final report's
+# name fixes (flow/tdfe/finish_names.tcl), the routing is extracted in a session of its own
+# (flow/common/eco_extract.tcl), repaired on those parasitics by the engine's later ECO rounds' script
+# (flow/common/eco_fix.tcl: clock pins over 75 ps at SS get a buffer of their own, then slew, setup to 0 ps and
+# hold to 15 ps), and only the nets that it changes are routed again (flow/eco_route.sh).
 top_final_orfs = $(call orfs,tdfe,$(1)) ENGINE_VIEWS=$(ENGINE_FINAL_VIEWS)
 tdfe_finish_recipe = $(call top_final_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+  $(call top_final_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/tdfe/finish_names.tcl RUN_LOG_NAME_STEM=finish_names && \
   $(call top_final_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract && \
   rm -f $(call results,tdfe)/eco_fix_access.txt && \
   $(call top_final_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix \
     TDFE_ECO_CLOCK_SLEW=75 && \
   flow/eco_route.sh $(call results,tdfe) eco_fix_route $(call top_final_orfs,$(1)) && \
   $(call top_final_orfs,$(1)) do-6_report do-gds
-tdfe_finish_files = flow/common/eco_extract.tcl flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh \
+tdfe_finish_files = flow/tdfe/finish_names.tcl flow/common/eco_extract.tcl flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh \
   $(foreach corner,slow typical fast,$(ENGINE_FINAL_VIEWS)/tdfe_engine_$(corner).lib) $(ENGINE_FINAL_VIEWS)/tdfe_engine.lef
 
 # level LEVEL SHORT RTL VIEWS-BELOW
