@@ -84,3 +84,5 @@ engine-route-11,tdfe_engine,RTL to GDS on the repaired RTL in an empty build fol
 top-route-10,tdfe,RTL to GDS on engine-route-11's implementation views and engine-eco-14's final views and GDS; detailed routing 0 violations after 7 passes (3 h 57 min on 7 threads); finish run by hand with the recipe's ORFS targets; hold figure from a partial sign-off (worst -12.14 ps at SS; shift-mode setup -1955.5 ps on scan_en; wns is the functional mode's at SS),46.86,,-12.14,0,0,,,f2666b9,220c537,make-order-14.rst
 engine-eco-14,tdfe_engine,timing ECO rounds 1-3 on engine-route-11 (113 router violations after round 3 beside the east tap macro; figures from a partial sign-off: crossings; structure; equiv; timing; routing),-2.32,,16.76,0,111,,,f2666b9,220c537,make-order-14.rst
 engine-grt-12,tdfe_engine,tree step and global routing again on engine-route-11's placement with the SRAM clocks one level up and HB2-HB4 delay cells for hold (5494 hold cells against 12235; 373234 um of wire against 450660),60.11,,,0,,,,f2666b9,4cb75d2,make-order-14.rst
+engine-route-12,tdfe_engine,RTL to GDS on the final RTL in an empty build folder (detailed routing 0 violations after 8 passes in 25 min on 15 threads); figures are the timing ECO's view of the routed parasitics at its start,54.95,,1.95,0,0,,,028e45e,028e45e,make-order-15.rst
+engine-eco-15,tdfe_engine,timing ECO rounds 1-3 on engine-route-12 (0 router violations after each round); signed off: SIGNOFF PASS with 28 groups passing,57.87,,17.92,0,0,6080.73,,028e45e,028e45e,make-order-15.rst

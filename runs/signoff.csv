@@ -16,16 +16,16 @@ tdfe,timed_endpoints,22072
 tdfe,wire_length_um,422367
 tdfe_engine,bench_cycles,153010
 tdfe_engine,bench_engine_msym_s,108.52
-tdfe_engine,cell_area_um2,6469.8
+tdfe_engine,cell_area_um2,6080.73
 tdfe_engine,core_area_um2,26663.6
 tdfe_engine,die_area_um2,27405.2
-tdfe_engine,excepted_endpoints,452
-tdfe_engine,exceptions,10
-tdfe_engine,hold_slack_ns,0.016224
+tdfe_engine,excepted_endpoints,10320
+tdfe_engine,exceptions,9
+tdfe_engine,hold_slack_ns,0.017922
 tdfe_engine,max_delays_ns,11.111
 tdfe_engine,period_ns,1.111
-tdfe_engine,power_mw,60.7108
-tdfe_engine,setup_slack_ns,-0.002483
-tdfe_engine,synth_cells,38032
-tdfe_engine,timed_endpoints,22638
-tdfe_engine,wire_length_um,348217
+tdfe_engine,power_mw,60.1065
+tdfe_engine,setup_slack_ns,0.05787
+tdfe_engine,synth_cells,38282
+tdfe_engine,timed_endpoints,27572
+tdfe_engine,wire_length_um,304684

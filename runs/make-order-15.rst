@@ -1,0 +1,148 @@
+Both levels on the final RTL, in make's order (engine-route-12, top-route-11)
+============================================================================
+
+RTL 028e45e: ``tdfe_sync_clear`` in a file of its own, the netlist
+unchanged. Flow: the engine's tree-step fix (4cb75d2), the top's clustered
+``scan_en`` tree (e6b1b56, 4fc4298), and the top's finish with one repair
+round on its routed database (c30f6eb). The build folder
+of the earlier runs was gone, so both levels were built from RTL in an empty
+one (a link to a new folder under /var/cache), on 2026-12-25.
+
+Commands: ``make NUM_CORES=15 engine-impl-views`` at 10:07; at 10:53
+``make NUM_CORES=10 top-route`` and ``make NUM_CORES=5 engine-views`` side by
+side.
+
+Engine to GDS (engine-route-12)
+-------------------------------
+
+Stage times on 15 threads:
+
+.. code-block:: text
+
+   synthesis 1 min 32 s, floorplan 16 s, global placement 2 min 11 s,
+   resizing 23 s, detailed placement 24 s, tree step 3 min 50 s,
+   global route 3 min 48 s, detailed route 25 min 32 s, final report 2 min 12 s
+
+The tree step started its hold repair at -60.7 ps, -27,593 ps in total, on
+5,710 endpoints, as engine-grt-12 did, and global routing gave the same
+373,234 um of wire. Detailed routing ended with **0 violations** after 8
+passes (peak 22.0 GB):
+
+.. code-block:: text
+
+   12225, 1576, 1242, 53, 9, 5, 5, 0
+
+engine-route-11, with the tree step before 4cb75d2, had 19,878 after its first
+pass and 306 left after 2 h 19 min. On the routed parasitics the timing ECO
+started at setup +54.95 ps at SS and hold +1.95 ps at FF (engine-route-11:
+-119.09 ps and +1.43 ps).
+
+Top scan_en tree, tried on trial views
+--------------------------------------
+
+Before the implementation views existed, a trial top in a scratch work folder
+ran to global routing on views written from the engine's tree-step database
+(``make VIEW_STAGE=4_cts engine-views``, copied aside), 3 threads. The tree
+step (``flow/tdfe/place_post.tcl``) gave 286 leaf buffers for 4,979 sinks,
+4 levels and 2 loads on the port's net. Shift mode at SS, from the port to the
+engines' ``scan_en``:
+
+.. code-block:: text
+
+   after placement, ideal clocks:        +2.15 to +2.65 ns
+   after global routing, propagated:     +1.55 to +1.84 ns
+   (top-route-10, routed, old chain):    -1.9555 ns
+
+with 0.94 ns from the port to engine 2 after placement (4.79 ns through the
+old chain). The engine's setup arc in those trial views is 1.27 ns; in the
+routed views it was 1.55 ns.
+
+The top's finish repair, tried
+------------------------------
+
+A copy of ``flow/common/eco_fix.tcl`` that reads the trial top's global
+routing with placement parasitics instead of a SPEF ran through at the top:
+6 clock pins over 75 ps at SS got 4 buffers, 202 nets a halfway buffer, 2
+hold endpoints 2 buffers, 208 cells in all.
+
+Engine timing ECO (engine-eco-15)
+---------------------------------
+
+On 5 threads beside the top's build, from 10:53 to 13:05. Round 1 repaired
+on the routed parasitics (24 slew violations, 13 hold buffers, 38 cells new,
+resized or moved) and routed every signal net again from new guides (44,429
+nets): 12094, 1892, 1279, 45, 3, 2, 2, 0 violations. On its extraction the
+round's view gave setup +21.73 ps at SS and hold +11.30 ps at FF, and after
+its LVT pass (7 cells) +55.81 ps and +11.30 ps. Round 2 added 11 hold
+buffers (41 cells changed, the wires of 51 nets destroyed) and routed them:
+964, 395, 388, 0. Round 3 started at +57.48 ps and +17.85 ps, changed one
+cell, removed no supply via stack, gave no register a clock buffer of its
+own, and routed: 226, 215, 215, 2, 0. The engine is routed with **0
+violations** at every round, and the final views were written at 13:07.
+engine-eco-14, on the tree step before 4cb75d2, ended with 113 violations
+beside the east tap macro and -2.32 ps of setup at SS.
+
+.. image:: pictures/engine-eco-15.png
+   :alt: Engine after its timing ECO (engine-eco-15): macros outlined, standard cells grey
+
+Top to global routing on the implementation views (top-route-11)
+----------------------------------------------------------------
+
+On 10 threads beside the ECO: synthesis 41 s (again, since the engine's
+implementation LEF now existed), global placement 3 min 58 s, tree step
+5 min 46 s, global route 9 min 32 s. The ``scan_en`` tree gave 283 leaf
+buffers for 4,979 sinks, 4 levels and 2 loads on the port's net. The tree
+step's hold repair found 4,943 endpoints and inserted 7,295 hold buffers,
+ending at setup +60.03 ps and hold +20.00 ps. Global routing ended with 0
+overflow and 481,053 um of wire (top-route-10: 483,377 um). Its repair
+brought setup from -77.0 ps to +54.8 ps and then hold from -21.7 ps to
++20.0 ps with 681 hold buffers; on the global routes after it, setup was
+-12.43 ps and hold +19.15 ps (top-route-10: +43.18 ps and +19.93 ps). The
+path under 0 was not read before detailed routing started; the finish's
+repair on the routed parasitics repairs setup to 0 ps. Engine clocks
+against the facing top registers on the global routes: -16.3 to +13.6 ps at
+SS, -36.8 to +17.5 ps at FF.
+
+Top detailed routing
+--------------------
+
+From 11:22 to 12:54 on 10 threads (peak 17.8 GB), beside the ECO: **0
+violations** after 7 passes, in 1 h 32 min (top-route-10: 3 h 57 min on 7
+threads).
+
+.. code-block:: text
+
+   12758, 1889, 1368, 50, 1, 1, 0
+
+Engine sign-off (engine-eco-15)
+-------------------------------
+
+``signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine -j 7
+--record`` at c30f6eb, beside the top's finish, from 13:08 to 13:23, with the
+engine's setup row removed from signoff/pending: **SIGNOFF PASS tdfe_engine:
+28 passed**; not applicable: frozen, antenna, rebuilt, levels, faults,
+record.
+
+.. code-block:: text
+
+   setup/func/SS   +57.87 ps, u_history/window_active[29] to u_adder_tree/partial_rows[143]
+   setup/func/TT   +205.4 ps; setup/func/FF +283.0 ps
+   hold/func/FF    +17.92 ps, u_tap_memory/g_landing[1].slot[112] to the east tap macro's wd_in[240]
+   hold/func/SS    +38.71 ps; hold/func/TT +32.13 ps
+   setup/shift/SS  +2.9155 ns, scan_en to u_symbol_buffer/g_write[4].u_gate/u_cell/SE
+   slew/func/SS    0 pins over; worst 0.2555 ns (at most 0.32)
+   clock slew, TT  30.13 ps (at most 60), 0 of 4,878 pins over
+   port skew, SS   clk_core 21.3 ps (at most 55.5), clk_fe 25.5 ps (at most 83.3)
+   drop            VDD 0.833%, VSS 0.803% (at most 1%)
+   power           60.11 mW on the workload at TT
+   routing         0 violations, 0 opens, 0 shorts; drc, lvs pass
+   coverage        727 of 727 lines, 302 of 302 branches
+   mutants         93.3% of all (28 of 30), 95% of control (19 of 20)
+
+Figures: die 222.102 x 123.39 um (27,405.2 um2), 6,080.7 um2 of cells,
+304,684 um of wire, 38,282 cells after synthesis. Power and drop rest on the
+SRAMs' typical-only views and are estimates. The mutant survivors are 10 and
+14 of all (``u_sequencer.excluded[7]`` stuck at 0; the symbol buffer's
+register-file read enable stuck at 1) and 94 of control
+(``u_symbol_buffer.read_tag`` stuck at 1 as the condition of
+``case (read_lane_tag)``). They were not analysed and have no test yet.
