@@ -68,7 +68,9 @@ hold endpoints 2 buffers, 208 cells in all.
 Engine timing ECO (engine-eco-15)
 ---------------------------------
 
-On 5 threads beside the top's build, from 10:53 to 13:05. Round 1 repaired
+On 5 threads beside the top's build, from 10:53 to 13:05. Rounds 2 and 3
+ran with ``flow/common/eco_fix.tcl`` of c30f6eb, whose new clock-slew setting
+keeps the engine's 60 ps by default. Round 1 repaired
 on the routed parasitics (24 slew violations, 13 hold buffers, 38 cells new,
 resized or moved) and routed every signal net again from new guides (44,429
 nets): 12094, 1892, 1279, 45, 3, 2, 2, 0 violations. On its extraction the
@@ -118,7 +120,8 @@ Engine sign-off (engine-eco-15)
 -------------------------------
 
 ``signoff run signoff/tdfe_engine.toml --out build/signoff/tdfe_engine -j 7
---record`` at c30f6eb, beside the top's finish, from 13:08 to 13:23, with the
+--record`` at d0f49b2 (the pending row's removal committed in 2a4cb97), beside
+the top's finish, from 13:08 to 13:23, with the
 engine's setup row removed from signoff/pending: **SIGNOFF PASS tdfe_engine:
 28 passed**; not applicable: frozen, antenna, rebuilt, levels, faults,
 record.
