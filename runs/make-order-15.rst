@@ -149,3 +149,75 @@ SRAMs' typical-only views and are estimates. The mutant survivors are 10 and
 register-file read enable stuck at 1) and 94 of control
 (``u_symbol_buffer.read_tag`` stuck at 1 as the condition of
 ``case (read_lane_tag)``). They were not analysed and have no test yet.
+
+Top finish
+----------
+
+``make NUM_CORES=8 top-finish`` started at 13:08 and stopped in its
+extraction's reader: ``eco_fix.tcl`` read the SPEF of the filled database,
+whose macro clock buffers still had escaped names (STA-1670 at
+``u_error_return/g_fifo\[0\]\.u_fifo/u_records/..._wclk_clock8186``), since
+the final report's name fixes come later. The finish now runs those fixes
+first (``flow/tdfe/finish_names.tcl``, ad09f7f: 16 names made legal), and
+started again at 13:16.
+
+On the extracted routing with the engine's final views, the repair round
+started at setup +7.62 ps at SS and hold -6.63 ps, with 42 pins over the
+320 ps slew limit at SS (worst u_register_port/_05813_/Y, 405.6 ps; most in
+tap staging), the hold misses at the engines' ``sym_data`` inputs (worst
+-25.3 ps at u_engine2/sym_data[16], before the margin). It gave 6 clock pins
+over 75 ps at SS 5 buffers of their own (worst 145.9 ps, two clock gates of
+the register port's symbol counters), resized 74 cells and added 58 buffers
+for slew, a halfway buffer on 205 nets, and 118 hold buffers (122
+endpoints): 460 cells new, resized or moved, and the wires of 428 nets
+destroyed.
+
+Engine kit update (engine-kitupdate-3)
+--------------------------------------
+
+``make NUM_CORES=6 engine-kit-views`` from 13:28 to 14:03, beside the top's
+finish, on a copy of engine-eco-15's database: 0 of the 29 banned cells in
+the engine, so the swap changed nothing and the routing stood. With the
+scaled rules (M1 to M4 capacitance +10%) the repair round started at setup
++36.39 ps at SS and hold +20.52 ps at FF, added 4 hold buffers (20 cells
+changed, the wires of 24 nets destroyed) and routed them: 409, 189, 193, 0
+violations. Then the final report, GDS, and the views and insertion delays
+for the top's kit update.
+
+The repair round's routing stopped once on a pin without access point
+(``[ERROR DRT-1231] Pin u_tap_staging/g_engine\[1\].data\[59\]$_DFF_P_/SE
+does not have access point``) after two passes (7957, 1221 violations), 53
+minutes in, and ``flow/eco_route.sh`` started it again with that pin's nets
+unrouted too, at 14:25.
+
+Engine kit-update sign-off
+--------------------------
+
+``signoff run signoff/tdfe_engine_eco.toml --out
+build/signoff/tdfe_engine-kitupdate -j 6 --record`` at 2a4cb97, from 14:04
+to 14:22: **SIGNOFF FAIL tdfe_engine-kitupdate**, 28 passed, failed: goals.
+Setup +36.09 ps at SS and hold +20.52 ps at FF with every corner extracted
+by the scaled rules, data slew 255.8 ps, clock-pin slew 31.1 ps, drop
+0.833%, DRC and LVS pass; 15 cells added, 5 resized, 0 moved, 138 nets
+rerouted. The failed goal is utilization: 50.751% against at least 51.
+
+Engine utilization
+------------------
+
+The own floorplan check on engine-eco-15's database (``make
+CHECK_STAGE=6_final engine-check-floorplan``) fails the same target:
+
+.. code-block:: text
+
+   check_floorplan: FAIL utilization (50.75% for 52.0% within 1 point, routed: cells 6183,
+     macros and partitions 7348, over 26664 um2; fill 12272 um2 left out)
+   13 passed, 1 failed, 0 not run
+
+The outline was sized for engine-eco-8's 6,500 um2 of routed cells. The
+repaired tree step needs 5,494 hold cells instead of 12,235, so the cells
+now take 6,183 um2, and the 26,664 um2 core gives 50.75%. The locked die
+area allows 27,230 to 27,510 um2, and 52% of these cells and macros would
+need a core of about 26,020 um2, a die of about 26,740 um2. The smallest
+die within the lock at 1.8:1 within 0.5% on the site grid is 447 rows by
+4,065 sites: a 219.51 x 120.69 um core in a 221.67 x 122.85 um die,
+27,232.2 um2 at 1.8044:1, which gives 51.07% with today's cells.

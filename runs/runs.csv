@@ -86,3 +86,5 @@ engine-eco-14,tdfe_engine,timing ECO rounds 1-3 on engine-route-11 (113 router v
 engine-grt-12,tdfe_engine,tree step and global routing again on engine-route-11's placement with the SRAM clocks one level up and HB2-HB4 delay cells for hold (5494 hold cells against 12235; 373234 um of wire against 450660),60.11,,,0,,,,f2666b9,4cb75d2,make-order-14.rst
 engine-route-12,tdfe_engine,RTL to GDS on the final RTL in an empty build folder (detailed routing 0 violations after 8 passes in 25 min on 15 threads); figures are the timing ECO's view of the routed parasitics at its start,54.95,,1.95,0,0,,,028e45e,028e45e,make-order-15.rst
 engine-eco-15,tdfe_engine,timing ECO rounds 1-3 on engine-route-12 (0 router violations after each round); signed off: SIGNOFF PASS with 28 groups passing,57.87,,17.92,0,0,6080.73,,028e45e,028e45e,make-order-15.rst
+top-route-11,tdfe,RTL to detailed routing on engine-route-12's implementation views with the clustered scan_en tree (0 overflow; 481053 um; wns and hold on the global routes); detailed routing 0 violations after 7 passes in 1 h 32 min on 10 threads; finish not reached,-12.43,,19.15,0,0,,,028e45e,c30f6eb,make-order-15.rst
+engine-kitupdate-3,tdfe_engine,kit update on engine-eco-15 (0 banned instances; one repair round with the scaled rules; 0 router violations); sign-off FAIL on the utilization goal alone (50.751%),36.09,,20.52,0,0,6081.87,,028e45e,2a4cb97,make-order-15.rst

@@ -29,3 +29,19 @@ tdfe_engine,setup_slack_ns,0.05787
 tdfe_engine,synth_cells,38282
 tdfe_engine,timed_endpoints,27572
 tdfe_engine,wire_length_um,304684
+tdfe_engine-kitupdate,bench_cycles,153010
+tdfe_engine-kitupdate,bench_engine_msym_s,108.52
+tdfe_engine-kitupdate,cell_area_um2,6081.87
+tdfe_engine-kitupdate,cells_moved_not_resized,-5
+tdfe_engine-kitupdate,core_area_um2,26663.6
+tdfe_engine-kitupdate,die_area_um2,27405.2
+tdfe_engine-kitupdate,excepted_endpoints,10320
+tdfe_engine-kitupdate,exceptions,9
+tdfe_engine-kitupdate,hold_slack_ns,0.020521
+tdfe_engine-kitupdate,max_delays_ns,11.111
+tdfe_engine-kitupdate,period_ns,1.111
+tdfe_engine-kitupdate,power_mw,60.276
+tdfe_engine-kitupdate,setup_slack_ns,0.036089
+tdfe_engine-kitupdate,synth_cells,38282
+tdfe_engine-kitupdate,timed_endpoints,27572
+tdfe_engine-kitupdate,wire_length_um,304516

@@ -20,106 +20,73 @@ Run records are in [runs/](runs/), with the table of runs in
 [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
-The design is not signed off, and release 1.0 is not declared. The RTL now
-repairs the reset crossings and tap staging at a link reset, and shift mode
-times `scan_en` (see Status). Both levels have been laid out once on that
-RTL and those constraints (runs/make-order-14.rst): the top routes with no
-violation, but the engine's timing ECO left 113 router violations beside
-the east tap macro, and a partial sign-off at both levels found the top's
-`scan_en` 1.96 ns late in shift mode. The engine's tree step has been
-changed for the first cause and is being built again (4cb75d2); the second
-needs a buffer tree for `scan_en` at the top. Every figure in the second
-table below comes from layouts of the RTL before the repair (a3722d5): there,
-the engine's sign-off ended OPEN with one setup path 2.48 ps short at SS,
-the top had no complete detailed routing at the new outline, and the kit
-update had run at the engine only, up to its routing. Every miss of those
-runs is listed in [signoff/pending](signoff/pending), keyed by mode and
-corner.
+Release 1.0 is not declared. On the final RTL (028e45e), both levels have
+been built in make's order from an empty build folder (runs/make-order-15.rst).
+The engine's sign-off, `signoff run signoff/tdfe_engine.toml`, ends
+**SIGNOFF PASS** with 28 groups passing (engine-eco-15), but the engine now
+misses its 52% utilization target at 50.75%, because the repaired tree step
+needs 390 um2 fewer hold cells, so its outline must shrink to the smallest die
+that its locked limits allow (see the section below). The top is routed with
+no violation; its finish and sign-off did not finish this session. The
+engine's kit update ran and fails its sign-off only on that utilization. Every open item is listed in
+[signoff/pending](signoff/pending), keyed by mode and corner.
 
 ## State at the new outlines
 
-On the repaired RTL (f2666b9) and constraints: the first four rows from CI
-on a fresh clone of e9000fc with an empty HOME (runs/ci.rst), the rest from
-the layout of runs/make-order-14.rst and two partial sign-off runs on it
-(`signoff run ... --only crossings,structure,equiv,slack,constrained,exceptions,sdc,clocks,electrical,routing,corners,parasitics`),
-which leave out the bench, mutant, gate-level, power, drop, deck and level
-checks:
+On the final RTL (028e45e) and flow, built in make's order from an empty
+build folder (runs/make-order-15.rst). The first four rows come from CI on a
+fresh clone of c30f6eb with an empty HOME (runs/ci.rst), the rest from the
+layouts and sign-off runs named in each row.
 
-| Target | Specification | Measured on the repaired RTL | Run, commit |
+| Target | Specification | Measured on the final RTL | Run, commit |
 |---|---|---|---|
-| Testbench on the full RTL against the model | every run passes | 12 of 12 runs pass, the two reset runs among them (bench check 17 of 17 items at the top, 16 of 16 at the engine) | CI, e9000fc |
-| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | CI bench, e9000fc |
-| RTL line and branch coverage | 90% each | 100% and 100% (1,232 lines, 474 branches) | CI coverage, e9000fc |
-| Top mutants caught, all / control | 85% / 70% | 96.7% / 90% | CI mutants, e9000fc |
-| Layout of both levels | no router violation | top: 0 violations after 7 passes (top-route-10, 3 h 57 min on 7 threads); engine: 113 left by the timing ECO's third round beside the east tap macro (engine-eco-14), 111 in the partial sign-off's routing check, all at x 91-99 um, y 23-29 um | runs/make-order-14.rst, 4cb75d2 |
-| Sign-off of both levels | SIGNOFF PASS | not run in full; partial runs (SIGNOFF PARTIAL) below | - |
-| Crossings, final netlist | pass | pass at both levels (engine 5 of 5, top 10 of 10 items, the link-reset clear accepted) | partial sign-offs on engine-eco-14 and top-route-10 |
-| scan_en in shift mode, setup at SS | met | engine met; top -1.9555 ns on 213 endpoints, `scan_en` to the engines' `scan_en` (from the port to engine 3 the net passes 29 hold buffers and then 73 repair buffers in series, 4.79 ns at SS) | partial sign-off on top-route-10 |
-| Engine setup at SS / hold at FF | met | -2.32 ps on 1 of 11,253 endpoints (u_history/window_active[27] to u_adder_tree/partial_rows[144]) / +16.8 ps; shift mode +2.895 ns / +16.8 ps | partial sign-off on engine-eco-14 |
-| Top setup, func mode, SS / TT / FF | met | +46.86 / +153.2 / +210.5 ps; routing check 0 violations | partial sign-off on top-route-10 |
-| Top hold, func mode | met | -12.1 ps at SS on 15 endpoints (tap FIFO entries, gated branch clocked 146 ps later), -10.8 ps at FF on 13, -1.4 ps at TT on 1 | partial sign-off on top-route-10 |
+| Testbench on the full RTL against the model | every run passes | bench check 17 of 17 items at the top and 16 of 16 at the engine, the two reset runs among them | CI, c30f6eb |
+| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | engine-eco-15 sign-off |
+| RTL line and branch coverage | 90% each | 100% and 100% (1,232 lines, 474 branches) through the top's bench; the engine's 727 lines and 302 branches all covered | CI, c30f6eb; engine-eco-15 sign-off |
+| Top mutants caught, all / control | 85% / 70% | 96.7% / 90% | CI, c30f6eb |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups pass | engine-eco-15, d0f49b2 |
+| Engine setup at SS / hold at FF | met | +57.87 ps / +17.92 ps; shift mode setup +2.9155 ns at SS | engine-eco-15 sign-off |
+| Freeze margins at the engine, setup at SS / hold at FF | 50 ps / 10 ps | +57.87 ps (met) / +17.92 ps (met) | engine-eco-15 sign-off |
+| Engine data slew at SS | at most 320 ps | 255.5 ps, 0 pins over | engine-eco-15 sign-off |
+| Engine clock-pin slew at TT | at most 60 ps | 30.1 ps, 0 of 4,878 pins over | engine-eco-15 sign-off |
+| Engine skew at port registers, SS | 55.5 ps clk_core, 83.3 ps clk_fe | 21.3 ps / 25.5 ps | engine-eco-15 sign-off |
+| Engine router violations | none | 0 after routing and after each ECO round | engine-route-12, engine-eco-15 |
+| Engine drop, VDD / VSS | at most 1.0% | 0.833% / 0.803% (estimate: typical-only SRAM views) | engine-eco-15 sign-off |
+| Engine power at TT on the workload | - | 60.11 mW (estimate: typical-only SRAM views) | engine-eco-15 sign-off |
+| Engine DRC, LVS, equiv, gatesim, crossings, mutants | pass | pass (crossings 5 of 5; mutants 93.3% / 95%) | engine-eco-15 sign-off |
+| Engine die | 27,230-27,510 um2, 1.8:1 | 222.102 x 123.39 um, 27,405.2 um2 | engine-eco-15 sign-off |
+| Engine utilization | 52% within 1 point | **50.75% (missed)**: 6,183 um2 of cells and 7,348 um2 of macros over 26,664 um2; 13 of the 14 other floorplan checks pass | own floorplan check on engine-eco-15's database (`make CHECK_STAGE=6_final engine-check-floorplan`) |
+| Kit update, engine | SIGNOFF PASS of the ECO configuration | SIGNOFF FAIL: 28 groups pass, goals fail on utilization 50.75% (at least 51); setup +36.09 ps at SS, hold +20.52 ps at FF with the scaled rules; 0 banned instances, 15 cells added, 0 router violations | engine-kitupdate-3, 2a4cb97 |
+| Top global routing | no overflow | 0 overflow, 481,053 um; setup -12.43 ps and hold +19.15 ps on the global routes | top-route-11, c30f6eb |
+| Top detailed routing | no violation | 0 violations after 7 passes, 1 h 32 min on 10 threads | top-route-11 |
+| scan_en in shift mode at the top, setup at SS | met | +1.55 to +1.84 ns at the engines on a trial top at global routing (top-route-10's chain: -1.9555 ns) | trial, runs/make-order-15.rst |
+| Top utilization | 54% within 1 point | 54.06% on the routed database before the finish (23 of 23 floorplan checks pass) | own floorplan check on top-route-11's 5_route.odb, run alone |
+| Top finish and sign-off | SIGNOFF PASS | not reached: the finish's repair round (118 hold, 205 halfway, 58 slew and 5 clock buffers) was still routing its changed nets at the landing | top-route-11 |
+| Kit update, top | SIGNOFF PASS of the ECO configuration | not run | - |
 
-The engine's violations beside the east tap macro came from its tree step:
-the hold repair for the SRAMs' 50 ps write-data hold and the landing
-registers' scan-in pins put 3,429 of its 12,235 hold cells into a 48 x 20 um
-band in front of that macro's pins and packed it to 83-103% cell area. The
-tree step now hangs the SRAM clocks one level up the tree and lets the hold
-repair use the HB2xp67-HB4xp67 delay cells (4cb75d2). Rerun on the same
-placement (engine-grt-12), it leaves 5,494 hold cells, and global routing
-needs 17% less wire, with every endpoint over the 60 ps setup margin. Its
-detailed routing, the ECO and the top's build on it have not run yet. The
-top's `scan_en` miss in shift mode needs a buffer tree on that net in place
-of the repair's chain. That is not yet written.
+Two flow changes made this build. The engine's tree step hangs the SRAM
+clocks one level up the tree and lets its hold repair use the HB2xp67 to
+HB4xp67 delay cells (4cb75d2): before it, the hold repair packed 3,429 of
+its 12,235 hold cells into a 48 x 20 um band in front of the east tap
+macro's pins, and every routing left violations there (306 after 2 h 19 min
+in engine-route-11). With it, the engine needs 5,494 hold cells and routes
+with 0 violations in 25 minutes. At the top, `scan_en` now reaches its
+4,979 sinks through a clustered buffer tree built after global placement
+(`flow/tdfe/place_post.tcl`, 283 leaf buffers, 4 levels); the resizer had
+buffered it as one chain of 73 BUFx16f, 4.79 ns at SS, and shift mode missed
+by 1.96 ns at the engines. The top's finish also repairs the routed,
+extracted database once more with the engine's final views before its final
+report (`tdfe_finish_recipe` in `flow/flow.mk`): on top-route-10, hold, data
+slew and two clock pins had missed at sign-off on paths that no flow step saw
+on routed parasitics.
+
+![Engine after its timing ECO (engine-eco-15): macros outlined, standard cells grey](runs/pictures/engine-eco-15.png)
 
 The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
 1.8:1 and the top's to 218,300-222,700 um2. The flow builds the engine at
 222.102 x 123.39 um (27,405 um2) and the top at 920.646 x 239.49 um
-(220,486 um2). The engine's figures come from make's stages in an empty
-build folder, run over two sessions (engine-route-10 and engine-eco-13,
-runs/make-order-13.rst): the ECO's second and third rounds resumed from the
-first round's saved database. They do not come from one `make signoff` from
-a clean checkout.
-
-| Target | Specification | Measured at the new outlines | Run, commit |
-|---|---|---|---|
-| Engine die | 27,230-27,510 um2, 1.8:1 | 222.102 x 123.39 um, 27,405.2 um2, 1.8000:1; utilization 52.21% | engine-eco-13 sign-off, 12a64d2 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass, slack open | engine-eco-13 sign-off, 12a64d2 |
-| Engine setup at SS / hold at FF | met | -2.48 ps on 1 of 11,253 endpoints (missed) / +16.2 ps | engine-eco-13 sign-off |
-| Freeze margins at the engine, setup at SS / hold at FF | 50 ps / 10 ps | -2.48 ps (missed) / +16.2 ps (met) | engine-eco-13 sign-off |
-| Engine data slew at SS | at most 320 ps | 287 ps, 0 pins over | engine-eco-13 sign-off |
-| Engine clock-pin slew at TT | at most 60 ps | 31.2 ps, 0 of 4,878 pins over | engine-eco-13 sign-off |
-| Engine skew at port registers, SS | 55.5 ps clk_core, 83.3 ps clk_fe | 44.1 ps / 22.0 ps | engine-eco-13 sign-off |
-| Engine router violations | none | 0 | engine-eco-13 sign-off (routing) |
-| Engine drop, VDD / VSS | at most 1.0% | 0.834% / 0.803% (estimate: typical-only SRAM views) | engine-eco-13 sign-off |
-| Engine power at TT on the workload | - | 60.71 mW (estimate: typical-only SRAM views) | engine-eco-13 sign-off |
-| Engine DRC, LVS, equiv, gatesim, bench, coverage, mutants | pass | pass (mutants 93.3% / 95%) | engine-eco-13 sign-off |
-| Engine utilization, aspect, pins, layers, chains; SLVT share | 52% within 1 point, 1.8:1 within 0.5%; at most 25% | 52.21%, 1.8000:1, 14 of 14 floorplan checks pass; SLVT 0 of 50,785 | own floorplan and SLVT checks on engine-eco-13's database, run alone (not through own_checks.sh) |
-| Top die | 218,300-222,700 um2 | 920.646 x 239.49 um, 220,486 um2 | top-route-8, 65ea3d2 |
-| Top global routing on the engine's implementation views | no overflow | 0 overflow, 485,799 um; setup +47.7 ps, hold +19.7 ps on global routes | top-route-9, e6cb7fa |
-| Top detailed routing | no violation | not finished: 13,794 and 2,078 violations after the first two passes, stopped in the third by the memory watch; run again on 15 threads and stopped in its second pass by the landing | top-route-9 (runs/make-order-13.rst) |
-| Top sign-off | SIGNOFF PASS | not run at the new outline | - |
-| Kit update, engine | SIGNOFF PASS of the ECO configuration | not finished: 0 banned instances to swap; setup -23.16 ps before its repair and +17.05 ps after it in the round's own view; routing stopped at 24 violations beside the east tap macro | engine-kitupdate-2, 12a64d2 (runs/kit-update.rst) |
-| Kit update, top | SIGNOFF PASS of the ECO configuration | not run | - |
-
-The engine's sign-off (`signoff run signoff/tdfe_engine.toml -j 6
---record`, runs/make-order-13.rst) passes everything but one setup path at
-SS, u_history/window_active[28] to u_adder_tree/partial_rows[117]. Tap
-unit 28 and the adder tree's first stage lie far apart at this outline:
-the path crosses five wire buffers (0.22 ns), and each ECO round's repair
-is taken back by the routing of the nets that it changes (about 14 ps).
-Its cause is the placement, which only a new build of the engine moves.
-The third ECO round now also gives the capture register of such a path a
-clock buffer of its own where its hold and the paths it launches have room
-(`flow/common/eco_skew.tcl`, f214fe1). Tried on round 3's database, it
-picked that one register (+10.92 ps in the round's view, hold 141.5 ps,
-launched paths 304.9 ps); on the routed database the buffer gave the
-endpoint +13.1 ps. It has not yet been built and signed off in make's
-order.
-The third ECO round now removes the supply via stack beside the violation
-that the second round's routing left, and the engine routes with no
-violation for the first time at this outline.
-
-![Engine at the 52% outline after its timing ECO (engine-eco-13): macros outlined, standard cells grey](runs/pictures/engine-eco-13.png)
+(220,486 um2). The figures above come from make's stages in one build folder
+during one session, not from one `make signoff` from a clean checkout.
 
 `make signoff` now runs the whole chain of the release in five phases
 (`flow/signoff.sh`): the engine to GDS, then its timing ECO beside the top's
@@ -129,8 +96,9 @@ update, and last the top's ECO sign-off, the own checks of both builds
 (`OWN_VARIANT=frozen` and `kitupdate`) and the hand-off views. It has not
 yet run as a whole.
 
-CI (`.ci/run` on a fresh clone at d4cc262 with an empty HOME, the machine
-otherwise idle): 11 passed, 0 failed, in 11 min 44 s (runs/ci.rst).
+CI (`.ci/run` on a fresh clone at c30f6eb with an empty HOME, at nice 10
+beside two routings): 11 passed, 0 failed, in 37 min 56 s; on d4cc262 with
+the machine otherwise idle it took 11 min 44 s (runs/ci.rst).
 
 Limits of the bench's reset runs (`reset_pulse`, `reset_set_end`, read from
 their bench code and runs): after a core pulse the bench holds `sym_ready`
@@ -146,6 +114,13 @@ next pulse are checked for values and order, not completeness; the last
 round is checked in full. A faulty set's early last flag is on word 4 or
 later, since a shorter set may be lost whole in the crossing, which the
 specification leaves uncounted.
+
+The engine's mutant check passes its limits, but three mutants survive it
+and have no test yet; they were not analysed: 10 and 14 of all
+(`u_sequencer.excluded[7]` stuck at 0 in the occupancy logic; the symbol
+buffer's register-file read enable stuck at 1) and 94 of control
+(`u_symbol_buffer.read_tag` stuck at 1 as the condition of
+`case (read_lane_tag)`), engine-eco-15's sign-off.
 
 A known weakness of the stage keys: the timing ECO's keys hash its scripts
 and input databases but not `flow/flow.mk`, whose recipes set the third
@@ -231,8 +206,9 @@ nets they change, and rerun their routing when the router stops on a pin
 without access point, `flow/eco_route.sh`), the top's strip under the engines
 is blocked for signals, and the scan ports stand at the channel mouth nearest
 their chains. `make signoff` has not yet run from a clean checkout at the new
-outlines; with three ECO rounds of about 45 minutes each it will be longer
-than the 4 h 24 min below.
+outlines. In the build of runs/make-order-15.rst the engine took 40 minutes
+to GDS on 15 threads and its three ECO rounds 2 h 12 min on 5 threads, and
+the top took 1 h 32 min of detailed routing on 10 threads beside them.
 
 Both levels have been built at the frozen RTL from a clean checkout in one
 `make signoff` at d992709 (4 h 24 min on this machine, runs/make-signoff.rst),
@@ -324,7 +300,7 @@ tool, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
     make engine-impl-views  # the engine's implementation views, one corner a session, from its routed database before the ECO
     make engine-views   # the engine's final timing views and abstract, one corner a session, from the ECO's database
     make top-route      # top from RTL to detailed routing, on the engine's implementation views (runs beside the ECO)
-    make top-finish     # the top's finish, which waits for the engine's final views and merges the ECO's layout
+    make top-finish     # the top's finish: waits for the engine's final views, repairs the routed database once on them, merges the ECO's layout
     make engine-kitupdate top-kitupdate   # the kit update's ECO on copies of the frozen databases (flow variant kitupdate; not yet run to its end)
     make engine-kit-views  # the engine's views and insertion delays from its kit-update database, for the top's kit update
     make signoff        # both levels and their kit update from a clean checkout, the four sign-off runs, the own checks of both builds, the hand-off (flow/signoff.sh)
