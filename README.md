@@ -28,8 +28,9 @@ misses its 52% utilization target at 50.75%, because the repaired tree step
 needs 390 um2 fewer hold cells, so its outline must shrink to the smallest die
 that its locked limits allow (see the section below). The top is routed with
 no violation; its finish and sign-off did not finish this session. The
-engine's kit update ran and fails its sign-off only on that utilization. Every open item is listed in
-[signoff/pending](signoff/pending), keyed by mode and corner.
+engine's kit update ran and fails its sign-off only on that utilization.
+Every open item is listed in [signoff/pending](signoff/pending), keyed by
+mode and corner.
 
 ## State at the new outlines
 
@@ -55,7 +56,7 @@ layouts and sign-off runs named in each row.
 | Engine power at TT on the workload | - | 60.11 mW (estimate: typical-only SRAM views) | engine-eco-15 sign-off |
 | Engine DRC, LVS, equiv, gatesim, crossings, mutants | pass | pass (crossings 5 of 5; mutants 93.3% / 95%) | engine-eco-15 sign-off |
 | Engine die | 27,230-27,510 um2, 1.8:1 | 222.102 x 123.39 um, 27,405.2 um2 | engine-eco-15 sign-off |
-| Engine utilization | 52% within 1 point | **50.75% (missed)**: 6,183 um2 of cells and 7,348 um2 of macros over 26,664 um2; 13 of the 14 other floorplan checks pass | own floorplan check on engine-eco-15's database (`make CHECK_STAGE=6_final engine-check-floorplan`) |
+| Engine utilization | 52% within 1 point | **50.75% (missed)**: 6,183 um2 of cells and 7,348 um2 of macros over 26,664 um2; the other 13 of the 14 floorplan checks pass | own floorplan check on engine-eco-15's database (`make CHECK_STAGE=6_final engine-check-floorplan`) |
 | Kit update, engine | SIGNOFF PASS of the ECO configuration | SIGNOFF FAIL: 28 groups pass, goals fail on utilization 50.75% (at least 51); setup +36.09 ps at SS, hold +20.52 ps at FF with the scaled rules; 0 banned instances, 15 cells added, 0 router violations | engine-kitupdate-3, 2a4cb97 |
 | Top global routing | no overflow | 0 overflow, 481,053 um; setup -12.43 ps and hold +19.15 ps on the global routes | top-route-11, c30f6eb |
 | Top detailed routing | no violation | 0 violations after 7 passes, 1 h 32 min on 10 threads | top-route-11 |
@@ -64,7 +65,7 @@ layouts and sign-off runs named in each row.
 | Top finish and sign-off | SIGNOFF PASS | not reached: the finish's repair round (118 hold, 205 halfway, 58 slew and 5 clock buffers) was still routing its changed nets at the landing | top-route-11 |
 | Kit update, top | SIGNOFF PASS of the ECO configuration | not run | - |
 
-Two flow changes made this build. The engine's tree step hangs the SRAM
+Three flow changes made this build. The engine's tree step hangs the SRAM
 clocks one level up the tree and lets its hold repair use the HB2xp67 to
 HB4xp67 delay cells (4cb75d2): before it, the hold repair packed 3,429 of
 its 12,235 hold cells into a 48 x 20 um band in front of the east tap
