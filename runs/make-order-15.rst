@@ -221,3 +221,44 @@ need a core of about 26,020 um2, a die of about 26,740 um2. The smallest
 die within the lock at 1.8:1 within 0.5% on the site grid is 447 rows by
 4,065 sites: a 219.51 x 120.69 um core in a 221.67 x 122.85 um die,
 27,232.2 um2 at 1.8044:1, which gives 51.07% with today's cells.
+
+Two trial outlines for the utilization
+--------------------------------------
+
+Each in a scratch work folder from engine-route-12's netlist, to global
+routing on 7 threads, with ``DIE_AREA`` and ``CORE_AREA`` given on ORFS's
+command line; the utilization is the own floorplan check's on the global
+routing (the one-point window applies only once routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Core
+     - Utilization at global routing
+     - Global routing
+   * - smallest die in the lock: 221.67 x 122.85 um (27,232.2 um2, 1.8044:1),
+       1.08 um margins
+     - 219.51 x 120.69 um, 26,493 um2
+     - 51.03% (cells 6,172 um2)
+     - 0 overflow, 373,756 um; setup +61.72 ps, hold +28.05 ps
+   * - today's die, 222.102 x 123.39 um, margins 2.106 / 2.052 um in x and
+       1.89 / 2.16 um in y (``CORE_AREA = 2.106 1.89 220.05 121.23``)
+     - 217.944 x 119.34 um (4,036 sites, 442 rows), 26,009 um2
+     - 51.93% (cells 6,158 um2)
+     - 0 overflow, 367,702 um; setup +60.61 ps, hold +19.11 ps
+
+The second keeps the engine's die, pins and abstract, so the top's floorplan
+and the limits' die areas stand, and it meets 52% within a point with room;
+the first leaves 0.03 to 0.07 points above the window's floor. Not yet
+checked for the second: the engine's M6 supply straps, which pdngen offsets
+from the core's corner and which the top's grid and the engine's feed points
+(``signoff/tdfe_engine.feeds.toml``, written by ``make feeds``) use; those
+move by 1.026 um unless the strap offset moves with the core.
+
+At the landing
+--------------
+
+The top's finish was still in the repair round's second routing run (pass 1
+at 80% with 5,736 violations at 14:53), and the landing stopped it. No top
+sign-off ran on top-route-11.
