@@ -184,10 +184,12 @@ changed, the wires of 24 nets destroyed) and routed them: 409, 189, 193, 0
 violations. Then the final report, GDS, and the views and insertion delays
 for the top's kit update.
 
-The repair round's routing stopped once on a pin without access point
+The repair round's first routing run went 7957 and 1221 violations in its
+first two passes, 27 minutes each on 8 threads; 222 M1 spacings and 251 V5
+cut spacings stood in both. It then stopped on a pin without access point
 (``[ERROR DRT-1231] Pin u_tap_staging/g_engine\[1\].data\[59\]$_DFF_P_/SE
-does not have access point``) after two passes (7957, 1221 violations), 53
-minutes in, and ``flow/eco_route.sh`` started it again with that pin's nets
+does not have access point``), 53 minutes in, and ``flow/eco_route.sh``
+started it again with that pin's nets
 unrouted too, at 14:25.
 
 Engine kit-update sign-off
