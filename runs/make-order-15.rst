@@ -172,6 +172,13 @@ for slew, a halfway buffer on 205 nets, and 118 hold buffers (122
 endpoints): 460 cells new, resized or moved, and the wires of 428 nets
 destroyed.
 
+The repair round's first routing run went 7957 and 1221 violations in its
+first two passes, 27 minutes each on 8 threads; 222 M1 spacings and 251 V5
+cut spacings stood in both. It then stopped on a pin without access point
+(``[ERROR DRT-1231] Pin u_tap_staging/g_engine\[1\].data\[59\]$_DFF_P_/SE
+does not have access point``), 53 minutes in, and ``flow/eco_route.sh``
+started it again with that pin's nets unrouted too, at 14:25.
+
 Engine kit update (engine-kitupdate-3)
 --------------------------------------
 
@@ -183,14 +190,6 @@ scaled rules (M1 to M4 capacitance +10%) the repair round started at setup
 changed, the wires of 24 nets destroyed) and routed them: 409, 189, 193, 0
 violations. Then the final report, GDS, and the views and insertion delays
 for the top's kit update.
-
-The repair round's first routing run went 7957 and 1221 violations in its
-first two passes, 27 minutes each on 8 threads; 222 M1 spacings and 251 V5
-cut spacings stood in both. It then stopped on a pin without access point
-(``[ERROR DRT-1231] Pin u_tap_staging/g_engine\[1\].data\[59\]$_DFF_P_/SE
-does not have access point``), 53 minutes in, and ``flow/eco_route.sh``
-started it again with that pin's nets
-unrouted too, at 14:25.
 
 Engine kit-update sign-off
 --------------------------
