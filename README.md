@@ -31,7 +31,8 @@ with 0 overflow (runs/make-order-15.rst); it is not yet in the flow. The top is 
 no violation; its finish and sign-off did not finish this session. The
 engine's kit update ran and fails its sign-off only on that utilization.
 Every open item is listed in [signoff/pending](signoff/pending), keyed by
-mode and corner.
+mode and corner; the top's rows there still quote top-route-7, its last
+complete sign-off, since no sign-off has run on top-route-11.
 
 ## State at the new outlines
 
