@@ -26,7 +26,7 @@ The engine's sign-off, `signoff run signoff/tdfe_engine.toml`, ends
 **SIGNOFF PASS** with 28 groups passing (engine-eco-15), but the engine now
 misses its 52% utilization target at 50.75%, because the repaired tree step
 needs 390 um2 fewer hold cells. Its core must shrink: a trial with the same
-die and a core 1 um narrower on each side reached 51.93% at global routing
+die and a core about 1 um narrower on each side reached 51.93% at global routing
 with 0 overflow (runs/make-order-15.rst); it is not yet in the flow. The top is routed with
 no violation; its finish and sign-off did not finish this session. The
 engine's kit update ran and fails its sign-off only on that utilization.
