@@ -34,7 +34,8 @@ Outline and pins
        ``scan_in[1]``, ``scan_out[1]``, ``scan_out[2]``. Signal pins on the
        flow's pin layers (M4 and M5). No pin on the north edge.
    * - ``tdfe_engine``
-     - 222.102 x 123.39 um (27,405 um2, 1.8:1), core inset 1.08 um
+     - 222.102 x 123.39 um (27,405 um2, 1.8:1), core of 442 rows of 4,036
+       sites (217.944 x 119.34 um), inset 1.89 to 2.16 um
      - Every signal pin on the north edge, on M5 tracks, at a place fixed by
        ``flow/tdfe_engine/pins.tcl`` so that the abstract keeps them from one
        build to the next. Supply pins on M6.

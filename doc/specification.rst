@@ -422,8 +422,11 @@ eight macros take 4 x 1556 + 4 x 281 = 7348 um2. Its outline is sized from the
 routed cell area of the frozen design (6,500 um2), so the core holds that area
 plus the macros at 52%: 26,631 um2 of core, and with the 1.08 um core margin a
 die of 27,371 um2 at 1.8:1. On the row and site grid this is a
-222.102 x 123.39 um die (27,405 um2, 1.8000:1). The outlines of earlier RTL
-were taken from each synthesis, and the run records give each one.
+222.102 x 123.39 um die (27,405 um2, 1.8000:1). The final RTL routes with
+6,183 um2 of cells, so its core is 442 rows of 4,036 sites (26,009 um2) inside
+that die, inset about 2.1 um on each side, which puts it at 52%. The outlines
+of earlier RTL were taken from each synthesis, and the run records give each
+one.
 
 The top's core is four engine widths and three 10 um channels wide. Its height
 follows from 54% utilization of the engines, the six top macros (2528 um2) and

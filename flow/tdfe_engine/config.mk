@@ -15,11 +15,13 @@ export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram7_64x256.lib $(MACRO_VIE
 
 # floorplan
 # The die at 1.8:1 for 52% utilization of the frozen design: 6,500 um2 of routed cells and 7,348 um2 of macros
-# (run engine-eco-8) over 0.52 give a 26,631 um2 core, which with the 1.08 um margins is a 27,371 um2 die. On the
-# site grid that is 449 rows and 4,073 sites: a 219.942 x 121.23 um core in a 222.102 x 123.39 um die,
-# 27,405 um2 at 1.8000:1.
+# (run engine-eco-8) over 0.52 give a 26,631 um2 core, which with 1.08 um margins is a 27,371 um2 die. On the
+# site grid that is a 222.102 x 123.39 um die, 27,405 um2 at 1.8000:1.
+# The final RTL routes with 6,183 um2 of cells (engine-eco-15), 50.75% of that die's 449-row core. The core is
+# therefore 442 rows of 4,036 sites (217.944 x 119.34 um, 26,009 um2) in the same die, about 2.1 um in from
+# each edge: 52.02% on those cells, and 51.93% at global routing in a trial on this core.
 export DIE_AREA = 0 0 222.102 123.39
-export CORE_AREA = 1.08 1.08 221.022 122.31
+export CORE_AREA = 2.106 1.89 220.05 121.23
 export MACRO_PLACEMENT_TCL = $(ENGINE)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(ENGINE)/pdn.tcl
