@@ -19,7 +19,7 @@
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_fe", "+test=reset_reg",
                  "+test=stall", "+test=commit_registers", "+test=directed",
-                 "+test=counters", "+test=scheduling", "+test=queues", "+test=edges",
+                 "+test=counters", "+test=scheduling,burst_limit", "+test=queues", "+test=edges",
                  "+test=reset_pulse,reset_set_end"]
   },
   "spec": "doc/specification.rst",

@@ -1162,6 +1162,39 @@ def reset_set_end(rng):
     return case, []
 
 
+BURST_SYMBOLS = 48
+LEFT_AFTER_BURST = 40
+
+
+def burst_limit(rng):
+    """A set offered during a burst that ends at 48 symbols with more buffered, so it commits before the next burst."""
+    case = Case("burst_limit", 100)
+    channels = [7, 12]
+    taps = {c: case.stream(c, dense_echoes(rng)).taps() for c in channels}
+    case.op(SET_READY, 1, 1)
+
+    # start both channels at a field sync, with their taps still zero
+    traffic = case.phase()
+    for c in channels:
+        case.streams[c].add_field_sync()
+    case.symbols(traffic, interleave([case.streams[c].take(BURST_SYMBOLS) for c in channels]))
+
+    # Each set is complete while its channel's first burst runs, and waits for its end. The channel is then
+    # skipped until the commit ends, although it is the only one with buffered symbols, so its last 40 symbols
+    # use the new taps.
+    for c in channels:
+        case.taps(traffic, model.tap_words(c, taps[c]))
+        case.block.commit(c)
+    case.symbols(traffic, interleave([case.streams[c].take(LEFT_AFTER_BURST) for c in channels]))
+    case.op(SEND_SYMBOLS, traffic.number)
+    case.op(WAIT_SENT, 0, 2 * len(channels), 5000)
+    case.op(SEND_TAPS, traffic.number, 0)
+    case.op(DRAIN, 20000)
+    case.sets_committed()
+    read_counters(case, channels)
+    return case, []
+
+
 def sanity(rng):
     """Decode a long clean echo channel through two fields and report the bit error rate."""
     echoes = {2: 0.11, 9: -0.07, 12: 0.05, 24: -0.04, 31: 0.08, 140: -0.05, 277: 0.04}
@@ -1198,7 +1231,7 @@ def main():
     total_wrong = wrong
     total_compared = compared
     for build in (workload, reset_core, reset_fe, reset_reg, stall, commit_registers, directed, counters, scheduling,
-                  queues, edges, reset_pulse, reset_set_end):
+                  queues, edges, reset_pulse, reset_set_end, burst_limit):
         case, clean = build(rng)
         case.write()
         wrong, compared = check_bit_errors(case, clean)
