@@ -134,9 +134,15 @@ set hold_margin [expr {[info exists ::env(TDFE_ECO_HOLD_MARGIN)] ? $::env(TDFE_E
 buffer_slow_clock_pins [expr {[info exists ::env(TDFE_ECO_CLOCK_SLEW)] ? $::env(TDFE_ECO_CLOCK_SLEW) : 60}] 5 \
   BUFx4_ASAP7_75t_L
 repair_design_helper
-buffer_slow_nets 288 BUFx4_ASAP7_75t_L
+# Input pins over TDFE_ECO_NET_SLEW ps at SS (288 by default, a tenth inside the 320 ps limit) get a buffer halfway.
+buffer_slow_nets [expr {[info exists ::env(TDFE_ECO_NET_SLEW)] ? $::env(TDFE_ECO_NET_SLEW) : 288}] BUFx4_ASAP7_75t_L
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+# A level's own step between repair and legalization (TDFE_ECO_PRE_LEGALIZE_TCL); `before` holds each cell's
+# master and place from before the round.
+if {[info exists ::env(TDFE_ECO_PRE_LEGALIZE_TCL)] && $::env(TDFE_ECO_PRE_LEGALIZE_TCL) ne ""} {
+  source $::env(TDFE_ECO_PRE_LEGALIZE_TCL)
+}
 
 # Legalize the new and resized cells alone.
 set locked {}
