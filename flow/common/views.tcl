@@ -29,6 +29,39 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+
+# Each input but the clocks gets a transition limit, which write_timing_model leaves out. The arcs assume the
+# SDC's BUFx4 at the pin, and without a limit neither the level above's repair nor its sign-off looked at the
+# slew there: on top-route-11's routed parasitics, 492 engine inputs saw over 250 ps, and up to 891 ps.
+set limit_ps 250
+set lib_file $views/$::env(DESIGN_NAME)_$corner.lib
+set handle [open $lib_file]
+set lines [split [read $handle] "\n"]
+close $handle
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+}
+set out {}
+set pin {}
+set limited 0
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    if {$pin ni $clocks} {
+      lappend out "${indent}max_transition : $limit_ps;"
+      incr limited
+    }
+    set pin {}
+  }
+}
+set handle [open $lib_file w]
+puts -nonewline $handle [join $out "\n"]
+close $handle
+if {$limited == 0} { error "views: no input pin given a transition limit in $lib_file" }
+puts "views: $limited inputs of $lib_file limited to $limit_ps ps transition"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
