@@ -95,10 +95,10 @@ tdfe_finish_recipe = $(call top_final_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-
   $(call top_final_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract && \
   rm -f $(call results,tdfe)/eco_fix_access.txt && \
   $(call top_final_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix \
-    TDFE_ECO_CLOCK_SLEW=75 && \
+    TDFE_ECO_CLOCK_SLEW=75 TDFE_ECO_PRE_LEGALIZE_TCL=$(CURDIR)/flow/tdfe/eco_pre_legalize.tcl && \
   flow/eco_route.sh $(call results,tdfe) eco_fix_route $(call top_final_orfs,$(1)) && \
   $(call top_final_orfs,$(1)) do-6_report do-gds
-tdfe_finish_files = flow/tdfe/finish_names.tcl flow/common/eco_extract.tcl flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh \
+tdfe_finish_files = flow/tdfe/finish_names.tcl flow/tdfe/eco_pre_legalize.tcl flow/common/eco_extract.tcl flow/common/eco_fix.tcl flow/common/eco_fix_route.tcl flow/eco_route.sh \
   $(foreach corner,slow typical fast,$(ENGINE_FINAL_VIEWS)/tdfe_engine_$(corner).lib) $(ENGINE_FINAL_VIEWS)/tdfe_engine.lef
 
 # level LEVEL SHORT RTL VIEWS-BELOW
