@@ -88,3 +88,7 @@ engine-route-12,tdfe_engine,RTL to GDS on the final RTL in an empty build folder
 engine-eco-15,tdfe_engine,timing ECO rounds 1-3 on engine-route-12 (0 router violations after each round); signed off: SIGNOFF PASS with 28 groups passing,57.87,,17.92,0,0,6080.73,,028e45e,028e45e,make-order-15.rst
 top-route-11,tdfe,RTL to detailed routing on engine-route-12's implementation views with the clustered scan_en tree (0 overflow; 481053 um; wns and hold on the global routes); detailed routing 0 violations after 7 passes in 1 h 32 min on 10 threads; finish not reached,-12.43,,19.15,0,0,,,028e45e,c30f6eb,make-order-15.rst
 engine-kitupdate-3,tdfe_engine,kit update on engine-eco-15 (0 banned instances; one repair round with the scaled rules; 0 router violations); sign-off FAIL on the utilization goal alone (50.751%),36.09,,20.52,0,0,6081.87,,028e45e,2a4cb97,make-order-15.rst
+engine-route-13,tdfe_engine,RTL to GDS on the core of 442 rows of 4036 sites in the same die (global routing 367702 um; detailed routing 0 violations after 8 passes in 27 min on 15 threads); figures are the timing ECO's view of the routed parasitics at its start,62.07,,17.24,0,0,,,028e45e,5db43c0,make-order-16.rst
+engine-eco-16,tdfe_engine,timing ECO rounds 1-3 on engine-route-13 (0 router violations after each round); signed off: SIGNOFF PASS with 28 groups passing; utilization 51.93%,67.47,,15.13,0,0,6059,,028e45e,58db964,make-order-16.rst
+top-route-12,tdfe,RTL to GDS on engine-route-13's implementation views and engine-eco-16's final views (global routing 0 overflow; 489106 um; detailed routing 0 violations after 9 passes in 1 h 31 min on 10 threads; finish repair round 147 cells and 0 violations); sign-off FAIL on macros; lvs and drc (implementation abstract in the database; M6.AUX.3 inside the engines); figures are sign-off's,9.08,,4.60,0,0,4593.2,,028e45e,9b0d443,make-order-16.rst
+engine-kitupdate-4,tdfe_engine,kit update on engine-eco-16 (0 banned instances; one repair round with the scaled rules; 0 router violations); signed off: SIGNOFF PASS with 29 groups passing,49.86,,15.50,0,0,6059.3,,028e45e,58db964,make-order-16.rst

@@ -21,74 +21,93 @@ Run records are in [runs/](runs/), with the table of runs in
 [runs/signoff.csv](runs/signoff.csv).
 
 Release 1.0 is not declared. On the final RTL (028e45e), both levels have
-been built in make's order from an empty build folder (runs/make-order-15.rst).
-The engine's sign-off, `signoff run signoff/tdfe_engine.toml`, ends
-**SIGNOFF PASS** with 28 groups passing (engine-eco-15), but the engine now
-misses its 52% utilization target at 50.75%, because the repaired tree step
-needs 390 um2 fewer hold cells. Its core must shrink: a trial with the same
-die and a core about 1 um narrower on each side reached 51.93% at global routing
-with 0 overflow (runs/make-order-15.rst); it is not yet in the flow. The top is routed with
-no violation; its finish and sign-off did not finish this session. The
-engine's kit update ran and fails its sign-off only on that utilization.
-Every open item is listed in [signoff/pending](signoff/pending), keyed by
-mode and corner; the top's rows there still quote top-route-7, its last
-complete sign-off, since no sign-off has run on top-route-11.
+been built in make's order (runs/make-order-16.rst). The engine's sign-off,
+`signoff run signoff/tdfe_engine.toml`, ends **SIGNOFF PASS** with 28 groups
+passing (engine-eco-16), now at 51.93% utilization on a core of 442 rows in
+the same die, and its kit update ends **SIGNOFF PASS** with 29 groups. The
+top is routed, finished and extracted with no router violation, and its
+sign-off passes every timing, slew, clock, drop, bench, coverage and mutant
+group, but ends **SIGNOFF FAIL** on three: macros, lvs and drc. The top's
+database carries the engine's implementation abstract, whose obstructions
+reach up to 45 nm further out than those of the final abstract that the
+sign-off names, so the GDS's engine cell is not the database's and LVS does
+not trace; and the top's DRC found 208 markers of M6.AUX.3 inside the
+engines, by their places where the topmost M6 strap crosses the narrower core's edge, a row
+that the engine's own sampled DRC did not reach. Both need the engine and the
+top built again. The top also misses its freeze margins (setup +9.08 ps,
+hold +4.60 ps), and its kit update has not run. Every open item is listed in
+[signoff/pending](signoff/pending).
 
 ## State at the new outlines
 
-On the final RTL (028e45e) and flow, built in make's order from an empty
-build folder (runs/make-order-15.rst). The first four rows come from CI on a
-fresh clone of c30f6eb with an empty HOME (runs/ci.rst), the rest from the
-layouts and sign-off runs named in each row.
+On the final RTL (028e45e), built in make's order (runs/make-order-16.rst):
+engine-route-13 and engine-eco-16 at 58db964 and before, top-route-12 at
+9b0d443 and before. The sign-off rows come from `signoff run` on those
+layouts at 58db964 (engine) and after it (top, kit update), each named in
+its row; the own checks were run one by one, not through
+`scripts/own_checks.sh`.
 
 | Target | Specification | Measured on the final RTL | Run, commit |
 |---|---|---|---|
-| Testbench on the full RTL against the model | every run passes | bench check 17 of 17 items at the top and 16 of 16 at the engine, the two reset runs among them | CI, c30f6eb |
-| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | engine-eco-15 sign-off |
-| RTL line and branch coverage | 90% each | 100% and 100% (1,232 lines, 474 branches) through the top's bench; the engine's 727 lines and 302 branches all covered | CI, c30f6eb; engine-eco-15 sign-off |
-| Top mutants caught, all / control | 85% / 70% | 96.7% / 90% | CI, c30f6eb |
-| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups pass | engine-eco-15, d0f49b2 |
-| Engine setup at SS / hold at FF | met | +57.87 ps / +17.92 ps; shift mode setup +2.9155 ns at SS | engine-eco-15 sign-off |
-| Freeze margins at the engine, setup at SS / hold at FF | 50 ps / 10 ps | +57.87 ps (met) / +17.92 ps (met) | engine-eco-15 sign-off |
-| Engine data slew at SS | at most 320 ps | 255.5 ps, 0 pins over | engine-eco-15 sign-off |
-| Engine clock-pin slew at TT | at most 60 ps | 30.1 ps, 0 of 4,878 pins over | engine-eco-15 sign-off |
-| Engine skew at port registers, SS | 55.5 ps clk_core, 83.3 ps clk_fe | 21.3 ps / 25.5 ps | engine-eco-15 sign-off |
-| Engine router violations | none | 0 after routing and after each ECO round | engine-route-12, engine-eco-15 |
-| Engine drop, VDD / VSS | at most 1.0% | 0.833% / 0.803% (estimate: typical-only SRAM views) | engine-eco-15 sign-off |
-| Engine power at TT on the workload | - | 60.11 mW (estimate: typical-only SRAM views) | engine-eco-15 sign-off |
-| Engine DRC, LVS, equiv, gatesim, crossings, mutants | pass | pass (crossings 5 of 5; mutants 93.3% / 95%) | engine-eco-15 sign-off |
-| Engine die | 27,230-27,510 um2, 1.8:1 | 222.102 x 123.39 um, 27,405.2 um2 | engine-eco-15 sign-off |
-| Engine utilization | 52% within 1 point | **50.75% (missed)**: 6,183 um2 of cells and 7,348 um2 of macros over 26,664 um2; the other 13 of the 14 floorplan checks pass | own floorplan check on engine-eco-15's database (`make CHECK_STAGE=6_final engine-check-floorplan`) |
-| Kit update, engine | SIGNOFF PASS of the ECO configuration | SIGNOFF FAIL: 28 groups pass, goals fail on utilization 50.75% (at least 51); setup +36.09 ps at SS, hold +20.52 ps at FF with the scaled rules; 0 banned instances, 15 cells added, 0 router violations | engine-kitupdate-3, 2a4cb97 |
-| Top global routing | no overflow | 0 overflow, 481,053 um; setup -12.43 ps and hold +19.15 ps on the global routes | top-route-11, c30f6eb |
-| Top detailed routing | no violation | 0 violations after 7 passes, 1 h 32 min on 10 threads | top-route-11 |
-| scan_en in shift mode at the top, setup at SS | met | +1.55 to +1.84 ns at the engines on a trial top at global routing (top-route-10's chain: -1.9555 ns) | trial, runs/make-order-15.rst |
-| Top utilization | 54% within 1 point | 54.06% on the routed database before the finish (23 of 23 floorplan checks pass) | own floorplan check on top-route-11's 5_route.odb, run alone |
-| Top finish and sign-off | SIGNOFF PASS | not reached: the finish's repair round (118 hold, 205 halfway, 58 slew and 5 clock buffers) was still routing its changed nets at the landing | top-route-11 |
+| Testbench on the full RTL against the model | every run passes | bench check 17 of 17 items at the top and 16 of 16 at the engine, the two reset runs and the new `burst_limit` case among them | top-route-12 and engine-eco-16 sign-off |
+| Engine sustained rate (workload) | at least 86.1 Msym/s | 108.52 Msym/s | engine-eco-16 sign-off |
+| RTL line and branch coverage | 90% each | 100% and 100% (1,232 lines, 474 branches) through the top's bench | top-route-12 sign-off |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%; engine 96.7% / 95% (two survivors, argued equivalent below) | top-route-12 and engine-eco-16 sign-off |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups pass; but see the M6.AUX.3 row below, which its sampled DRC did not reach | engine-eco-16, 58db964 |
+| Engine setup at SS / hold at FF | met | +67.47 ps / +15.13 ps; shift mode setup +2.6738 ns at SS | engine-eco-16 sign-off |
+| Freeze margins at the engine, setup at SS / hold at FF | 50 ps / 10 ps | +67.47 ps (met) / +15.13 ps (met) | engine-eco-16 sign-off |
+| Engine data slew at SS | at most 320 ps | 256 ps, 0 pins over | engine-eco-16 sign-off |
+| Engine clock-pin slew at TT | at most 60 ps | 38.4 ps, 0 of 4,878 pins over | engine-eco-16 sign-off |
+| Engine skew at port registers, SS | 55.5 ps clk_core, 83.3 ps clk_fe | 27.0 ps / 9.1 ps | engine-eco-16 sign-off |
+| Engine router violations | none | 0 after routing and after each ECO round | engine-route-13, engine-eco-16 |
+| Engine drop, VDD / VSS | at most 1.0% | 0.849% / 0.735% (estimate: typical-only SRAM views) | engine-eco-16 sign-off |
+| Engine power at TT on the workload | - | 60.02 mW (estimate: typical-only SRAM views) | engine-eco-16 sign-off |
+| Engine DRC, LVS, equiv, gatesim, crossings | pass | pass (crossings 5 of 5; DRC on 60 of 299 windows) | engine-eco-16 sign-off |
+| Engine die and utilization | 27,230-27,510 um2 at 1.8:1; 52% within 1 point | 222.102 x 123.39 um, 27,405.2 um2, 1.8000:1; **51.93%** (6,159 um2 of cells and 7,348 um2 of macros over a 26,009 um2 core); 14 of 14 floorplan checks pass | own floorplan check on engine-eco-16 (`make CHECK_STAGE=6_final engine-check-floorplan`) |
+| Kit update, engine | SIGNOFF PASS of the ECO configuration | **SIGNOFF PASS**, 29 groups pass; setup +49.86 ps at SS, hold +15.50 ps at FF with the scaled rules; 0 banned instances, 6 cells added, 0 router violations, utilization 51.934% | engine-kitupdate-4 sign-off at 58db964, with its utilization row removed from signoff/pending |
+| Top global routing | no overflow | 0 overflow, 489,106 um; setup +59.52 ps and hold +19.37 ps on the global routes | top-route-12 |
+| Top detailed routing | no violation | 0 violations after 9 passes, 1 h 31 min on 10 threads; after the finish's repair round (147 cells changed) 0 after 6 passes in 17 min | top-route-12 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 groups pass; macros, lvs and drc fail on the engine's abstract (the database's is the implementation one) and drc also on 208 M6.AUX.3 markers inside the engines | top-route-12 sign-off at 58db964, with the seven pending rows of earlier layouts removed (committed with its record) |
+| Top setup at SS / hold at FF | met | +9.08 ps (into u_engine0/dec_ready) / +4.60 ps; hold +22.97 ps at TT | top-route-12 sign-off |
+| Freeze margins at the top, setup at SS / hold at FF | 50 ps / 10 ps | +9.08 ps / +4.60 ps (**both missed**) | top-route-12 sign-off |
+| scan_en in shift mode at the top, setup at SS | met | +1.4178 ns, into u_engine3/scan_en | top-route-12 sign-off |
+| Top data slew at SS / TT / FF | within Liberty's limits | 0 pins over; worst 199.3 ps at u_engine3/tap_wdata[115] (limit 250 ps from the engine views) | top-route-12 sign-off |
+| Top clock-pin slew at TT | at most 60 ps | 55.8 ps, 0 of 4,913 pins over | top-route-12 sign-off |
+| Top drop, VDD / VSS | at most 2.0% | 1.4617% / 1.3343% | top-route-12 sign-off |
+| Chip power at TT on the workload | - | 281.5 mW (estimate: typical-only SRAM views) | top-route-12 sign-off |
+| Top utilization | 54% within 1 point | 54.09% on the routed database before the finish (23 of 23 floorplan checks pass) | own floorplan check on top-route-12's 5_route.odb, run alone |
+| Flat timing of the chip, setup at SS / hold at FF | met | setup -39.8 ps on 4 clk_core endpoints into u_engine0's output clock gates (**missed**); hold +4.6 ps | `scripts/flat_timing.sh` on top-route-12 with engine-eco-16 |
+| Engine against top registers across the boundary | within sign-off's bar | 24 of 96 interfaces and corners over, worst clk_fe 184.6 ps at SS (bar 83.3) (**missed**) | `make top-port-skew` on top-route-12 |
 | Kit update, top | SIGNOFF PASS of the ECO configuration | not run | - |
 
-Three flow changes made this build. The engine's tree step hangs the SRAM
-clocks one level up the tree and lets its hold repair use the HB2xp67 to
-HB4xp67 delay cells (4cb75d2): before it, the hold repair packed 3,429 of
-its 12,235 hold cells into a 48 x 20 um band in front of the east tap
-macro's pins, and every routing left violations there (306 after 2 h 19 min
-in engine-route-11). With it, the engine needs 5,494 hold cells and routes
-with 0 violations in 25 minutes. At the top, `scan_en` now reaches its
-4,979 sinks through a clustered buffer tree built after global placement
-(`flow/tdfe/place_post.tcl`, 283 leaf buffers, 4 levels); the resizer had
-buffered it as one chain of 73 BUFx16f, 4.79 ns at SS, and shift mode missed
-by 1.96 ns at the engines. The top's finish also repairs the routed,
-extracted database once more with the engine's final views before its final
-report (`tdfe_finish_recipe` in `flow/flow.mk`): on top-route-10, hold, data
-slew and two clock pins had missed at sign-off on paths that no flow step saw
-on routed parasitics.
+Four flow changes made this build (runs/make-order-16.rst). The engine's
+core is 442 rows of 4,036 sites inside the same die (5db43c0), for 52% of
+the final RTL's 6,159 um2 of cells, where the 449-row core gave 50.75%. The
+engine views give every input but the clocks a 250 ps transition limit
+(06b8b72): write_timing_model writes none, so on top-route-11 no repair and
+no sign-off read the slew at the engines' pins, which reached 891 ps, and
+the finish's repair round needed 205 buffers halfway along those nets, in
+the rows beside the pins. At the top, global routing takes the tree's
+non-default rule off the nets between stacked clock delay buffers (a9eee51),
+without which its incremental route stopped on one gcell at engine 2's
+`clk_fe` pin, and the finish's repair round takes the non-default rules off
+before it routes its changes (9b0d443): the rules that the router kept on
+existing clock wires held about 670 of the 1,221 violations after two passes
+of top-route-11's repair routing. The repair round now changes 147 cells
+(top-route-11: 460) and routes them to 0 violations in 6 passes and 17
+minutes (top-route-11: 1,221 after 2 passes of 27 minutes each, and a stop).
+The tree-step fix (4cb75d2), the top's `scan_en` tree (e6b1b56, 4fc4298)
+and the finish's repair round on the routed database (c30f6eb) came in the
+build before (runs/make-order-15.rst).
 
-![Engine after its timing ECO (engine-eco-15): macros outlined, standard cells grey](runs/pictures/engine-eco-15.png)
+![Engine after its timing ECO (engine-eco-16): macros outlined, standard cells grey](runs/pictures/engine-eco-16.png)
+
+![Top after its finish (top-route-12): four engines along the south edge, the top's cells north of them](runs/pictures/top-route-12.png)
 
 The limits changed at RTL freeze set the engine's die to 27,230-27,510 um2 at
 1.8:1 and the top's to 218,300-222,700 um2. The flow builds the engine at
-222.102 x 123.39 um (27,405 um2) and the top at 920.646 x 239.49 um
-(220,486 um2). The figures above come from make's stages in one build folder
+222.102 x 123.39 um (27,405 um2, with a core of 217.944 x 119.34 um) and the
+top at 920.646 x 239.49 um (220,486 um2). The figures above come from make's stages in one build folder
 during one session, not from one `make signoff` from a clean checkout.
 
 `make signoff` now runs the whole chain of the release in five phases
@@ -118,12 +137,52 @@ round is checked in full. A faulty set's early last flag is on word 4 or
 later, since a shorter set may be lost whole in the crossing, which the
 specification leaves uncounted.
 
-The engine's mutant check passes its limits, but three mutants survive it
-and have no test yet; they were not analysed: 10 and 14 of all
-(`u_sequencer.excluded[7]` stuck at 0 in the occupancy logic; the symbol
-buffer's register-file read enable stuck at 1) and 94 of control
-(`u_symbol_buffer.read_tag` stuck at 1 as the condition of
-`case (read_lane_tag)`), engine-eco-15's sign-off.
+What this build leaves open, each with its row in signoff/pending:
+
+- **The top is placed and routed on the engine's implementation abstract.**
+  The views written from engine-route-13 before its timing ECO give the
+  engine obstructions from (2.106, 0.796) to (220.667, 123.39) um on every
+  layer; the final views, which the top's sign-off names, give (2.106,
+  0.841) to (220.631, 123.39). The pins are the same and the final
+  obstructions lie inside the ones the top routed around, but the database
+  keeps the implementation master, so macros, lvs and drc fail on it and LVS
+  does not trace. An abstract whose obstructions depend only on the outline
+  and pins would make the two views equal; either that or a finish rebuilt on
+  the final abstract needs the top built again.
+- **M6.AUX.3 inside the engines.** The top's DRC, on 447 of its 2,232
+  windows, found 208 markers of "M6 may not bend" along a row 121.06 um up
+  in each engine, every 5.4 um. By their places they lie where the engine's
+  topmost VSS strap on M6 (121.059 to 121.347 um) crosses the edge of the
+  narrower core (121.23 um) over the ends of the M5 straps. The engine's own
+  DRC, on 60 of its 299 windows, did not sample that row, so its SIGNOFF
+  PASS does not cover it. The strap offset must keep every strap inside the
+  core; the engine and the top must then be built again.
+- **Top freeze margins.** Setup +9.08 ps at SS and hold +4.60 ps at FF pass
+  sign-off but miss the 50 ps and 10 ps freeze margins.
+- **Flat timing** misses setup by 39.8 ps at SS on 4 endpoints, from the
+  top's output merge into engine 0's output clock gates through `dec_ready`,
+  while the top's sign-off, which times the engine by its Liberty, passes
+  that pin at +9.08 ps; the path was not read further. The own port-skew
+  check has 24 of 96 interfaces and corners over its bar.
+- **The top's kit update** did not run. Its repair round would run with the
+  engine's settings (clock pins over 60 ps at SS, non-default rules kept),
+  which the top's finish no longer uses; the kit-update recipe needs the
+  top's settings first.
+
+The engine's mutant check passes its limits (engine-eco-16's sign-off: 29
+of 30 of all, 19 of 20 of control). Of the three mutants that survived
+engine-eco-15's draw, 10 of all (`u_sequencer.excluded[7]` stuck at 0 in the
+sequencer's fall-back choice of a channel with any buffered symbol) is now
+caught, by the bench case `burst_limit` (a4107be): a tap set that waits
+through a burst ending at its 48-symbol limit must commit before the
+channel's next burst. Two survive with no test: 14 of all (the symbol
+buffer's register-file read enable stuck at 1 on macro 0) and 94 of control
+(`u_symbol_buffer.read_tag` stuck at 1 as the load condition of `entry`). By
+a reading of the RTL, neither changes an output under any input: `entry` is
+loaded from the word that the register file read at the same address in the
+cycle before, is used only in the classify cycle of the same slot, and no
+read happens in between, so extra reads and loads give the same value. That
+is reasoning, not a proof, and sign-off's own analysis did not decide them.
 
 A known weakness of the stage keys: the timing ECO's keys hash its scripts
 and input databases but not `flow/flow.mk`, whose recipes set the third
@@ -209,9 +268,10 @@ nets they change, and rerun their routing when the router stops on a pin
 without access point, `flow/eco_route.sh`), the top's strip under the engines
 is blocked for signals, and the scan ports stand at the channel mouth nearest
 their chains. `make signoff` has not yet run from a clean checkout at the new
-outlines. In the build of runs/make-order-15.rst the engine took 40 minutes
-to GDS on 15 threads and its three ECO rounds 2 h 12 min on 5 threads, and
-the top took 1 h 32 min of detailed routing on 10 threads beside them.
+outlines. In the build of runs/make-order-16.rst the engine took 44 minutes
+from its floorplan to GDS on 15 threads and its three ECO rounds 1 h 56 min
+on 5 threads, and the top took 1 h 31 min of detailed routing on 10 threads
+beside them and 29 minutes for its finish.
 
 Both levels have been built at the frozen RTL from a clean checkout in one
 `make signoff` at d992709 (4 h 24 min on this machine, runs/make-signoff.rst),
