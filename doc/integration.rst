@@ -52,12 +52,13 @@ top (from its bumps to each engine's M6 supply pins) and 1.0% for the engine
 (from those pins to its cells), on each rail. The top feeds its M9 grid from
 the bumps listed in ``signoff/tdfe.bumps.toml`` (357 VDD and 348 VSS, written
 by ``make feeds`` from the floorplan); its M7 straps land on the engine's M6
-supply pins at the points listed in ``signoff/tdfe_engine.feeds.toml`` (3,956
-VDD and 3,956 VSS). M8 and M9 carry supply only.
+supply pins at the points listed in ``signoff/tdfe_engine.feeds.toml`` (3,762
+VDD and 3,910 VSS, the vias that land on the engine's own pins). M8 and M9
+carry supply only.
 
-Measured at the new outlines: the engine's drop is 0.834% on VDD and 0.803%
-on VSS (engine-eco-11 sign-off). The top's drop at the new outline is not yet
-measured. All drop and power figures rest on typical-only SRAM views and are
+Measured at the new outlines: the engine's drop is 0.849% on VDD and 0.735%
+on VSS (engine-eco-16 sign-off), and the top's 1.4617% and 1.3343%
+(top-route-12 sign-off). All drop and power figures rest on typical-only SRAM views and are
 estimates.
 
 Keep-out
@@ -123,11 +124,18 @@ Views
 Not checked
 -----------
 
-- Neither level is signed off at the new outlines; the open items are in
+- The engine is signed off at the new outline (engine-eco-16); the top is
+  not (top-route-12 fails macros, lvs and drc). The open items are in
   ``signoff/pending`` and the README.
-- The top has not been routed or timed on the engine's final views at the
-  new outline, so port skew across the boundary and flat timing there are
-  not measured.
+- The top is placed and routed on the engine's implementation abstract and
+  finished on its final views; the two abstracts differ in their
+  obstructions, so the top's database does not yet carry the abstract that
+  is handed off.
+- The engine's layout breaks M6.AUX.3 along its topmost M6 strap (seen in
+  the top's DRC); the engine's own sampled DRC did not reach that row.
+- Flat timing misses setup by 39.8 ps at SS into engine 0's output clock
+  gates, and 24 of 96 engine interfaces and corners are over the own
+  port-skew bar (top-route-12 with engine-eco-16).
 - The SRAMs have typical-only views, derated 10% at SS: every path through
   them is an estimate.
 - The kit has no LVS deck; LVS is by connectivity of the GDS to cell pins.
