@@ -112,3 +112,12 @@ seconds. The benches passed 16 of 16 items at the engine (109 s) and 17 of
 coverage checks 2,022 s beside the flow steps. CI builds the engine only to
 global placement and the top only to its netlist, so neither flow change is
 exercised by it.
+
+A fresh clone of 0725743 (the narrower engine core, the views' input
+transition limit, the top's global-routing and finish fixes, the
+``burst_limit`` case), with an empty home folder and the machine otherwise
+idle, ended with ``11 passed, 0 failed`` in 7 minutes 5 seconds. The benches
+passed at both levels (23 s and 24 s); the top's mutant and coverage checks
+took 377 s side by side. CI builds the engine only to global placement and
+the top only to its netlist, so the views', routing and finish changes are
+not exercised by it.
